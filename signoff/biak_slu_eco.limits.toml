@@ -1,0 +1,1 @@
+include = "signoff/biak_slu.limits.toml"

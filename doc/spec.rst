@@ -1,0 +1,376 @@
+Biak-SLU specification
+======================
+
+Biak-SLU is the segment load unit of one core of the server processor. It
+executes RISC-V unit-stride segment loads (``vlseg<nf>e<eew>.v`` and their
+fault-only-first forms) from whole 64-byte L1D lines and writes every field's
+elements into the destination vector registers (VLEN = 512) with byte
+enables. The unit is one flat level, ``biak_slu``, in ASAP7 at 850 MHz at the
+slow corner (SS, 0.63 V, 100 C). The poisoned-line change after sign-off is
+the level ``biak_slu_eco``.
+
+The ports, handshakes and the core's obligations are in the Biak-SLU
+interface specification. This document gives the function, the rules that
+verification needs and the microarchitecture that implements them.
+
+Operation
+---------
+
+An operation carries a base address ``A``, the field count ``nf`` (2 to 8),
+the element width ``E`` (1, 2, 4 or 8 bytes), the registers per field
+``EMUL`` (1, 2 or 4, a fractional EMUL is sent as 1), ``vl`` and ``vstart``
+in segments, the first destination register ``vd``, the fault-only-first
+flag and a tag. A segment is ``S = nf * E`` bytes.
+
+Element ``f`` of segment ``s`` (field ``f``) starts at address
+``A + s*S + f*E``. It is written to register ``vd + f*EMUL + (s*E) / 64`` at
+byte ``(s*E) mod 64``. Only segments with ``vstart <= s < vend`` are
+written, where ``vend`` is ``vl``, or the first faulting segment when a
+fault is reported (see Faults).
+
+For one operation the unit writes register ``vd + f*EMUL + k`` once for
+every field ``f`` and every ``k`` from ``k_lo = (vstart*E) / 64`` to
+``k_hi = (vend*E - 1) / 64``, and never when ``vend <= vstart``. Byte ``j``
+of that register is enabled exactly when its element
+``e = (64*k + j) / E`` satisfies ``vstart <= e < vend``. Enabled bytes carry
+memory data, the other bytes are don't care.
+
+The registers of one operation are written in slot order: ``k`` ascending,
+and for each ``k`` the fields 0 to ``nf - 1``. Operations are written and
+completed in issue order.
+
+An operation covers the bytes from ``A + vstart*S`` to ``A + vl*S - 1``. It
+requests every line that holds one of these bytes, in ascending address
+order, one request a cycle. That is at most 512 bytes, so 8 lines when line
+aligned and 9 when not. A request is one line, so no request crosses a
+4 KiB page, and the walk needs no separate page split. An operation with
+``vl <= vstart`` requests nothing, writes nothing and completes in issue
+order with ``cmp_vl = vl``.
+
+Configuration packets travel on the issue port in order with the
+operations. A packet with register number ``iss_addr[47:40]`` and value
+``iss_addr[31:0]`` takes effect when every older operation has sent all its
+requests. Packets produce no completion.
+
+.. list-table:: Configuration registers
+   :header-rows: 1
+
+   * - Number
+     - Name
+     - Reset
+     - Function
+   * - 0
+     - LINE_CREDITS
+     - 128
+     - Most line requests in flight, 1 to 128. Bits [7:0] are used, and 0
+       or a value above 128 acts as 128.
+   * - 1
+     - GATE_ENABLE
+     - 1
+     - Bit 0 lets the group clock gates close when the unit is idle. With
+       0 the gates stay open.
+
+Other register numbers are ignored.
+
+Faults
+------
+
+The response status is 00 for OK, 01 for an access fault, 10 for a page
+fault and 11 reserved. The frozen design treats 11 as OK. A line with status
+01 or 10 is a faulting line, and every element with a byte in it faults.
+
+The first faulting segment ``s*`` of an operation is the lowest segment at or
+above ``vstart`` that has a byte in a faulting line. For the lowest faulting
+line at address ``X`` it is ``max(vstart, (X - A) / S)``, with a negative
+difference counted as 0. Because lines return out of order, the unit keeps
+the lowest faulting line seen so far. Where two faulting lines hold bytes of
+segment ``s*``, the lower line's cause is reported.
+
+The outcome depends on ``s*`` and the fault-only-first flag:
+
+.. list-table:: Outcome of a fault
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Completion
+   * - fault-only-first and ``s* > 0``
+     - truncation, ``vend = s*``, younger operations go on
+     - ``cmp_trunc = 1``, ``cmp_vl = s*``
+   * - not fault-only-first, or ``s* = 0``
+     - exception, ``vend = s*``, younger operations are discarded
+     - ``cmp_fault = 1``, ``cmp_page_fault`` from the cause,
+       ``cmp_second_page``, ``cmp_vl = s*`` (the new vstart)
+
+Fault-only-first traps only for element 0, as RISC-V defines it, so a
+fault-only-first operation whose ``vstart`` is above 0 always truncates, also
+when ``s* = vstart`` (then nothing is written and ``cmp_vl = vstart``).
+``cmp_second_page`` is 1 when segment ``s*`` starts below ``X`` and ``X`` is
+the first line of a 4 KiB page, so the fault lies in the second page of a
+segment that crosses a page.
+
+Elements below ``s*`` are written in both outcomes, and no element at or
+above ``s*`` is ever written. A register is only written after every line
+that holds a byte of its segments has been read, so a fault found later can
+never follow a write of its segment.
+
+Squash. In the cycle after a faulting response is captured, the line table
+squashes the faulting entry and every younger entry of the same operation,
+and for an exception every younger entry of any operation. The sequencer
+sends no further request for a squashed operation. An entry that has
+arrived is freed at once; an entry still in flight is freed when its
+response arrives, so an ID is never reused while a response for it can
+still come. An exception also frees the slots of the younger operations and
+drops them from the operation table and the issue queue, in the same cycle.
+They are discarded without completion.
+
+After an exception the unit starts no further operation until ``iss_kill``.
+The core must send ``iss_kill`` after every completion with
+``cmp_fault = 1``, because the trap flushes every younger instruction.
+
+Kill
+----
+
+``iss_kill`` asserted in cycle ``t`` discards every operation accepted in
+cycle ``t`` or earlier that has not completed by cycle ``t``, with its
+lines, slots and pipeline contents. An operation accepted in cycle ``t + 1``
+is kept. Writes and completions shown in cycles ``t`` and ``t + 1`` may
+belong to discarded operations: the core holds ``rf_wr_ready`` low in those
+two cycles and ignores ``cmp_valid`` in cycle ``t + 1``. From cycle
+``t + 2`` no write or completion of a discarded operation is shown. Requests
+already presented on the L1D port stay until accepted, and their lines are
+freed when they return.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and must be held low for at least
+8 cycles. It resets the whole unit. It is registered twice, and the second
+stage resets the control registers. The first stage forces ``iss_ready``,
+``l1d_req_valid``, ``rf_wr_valid`` and ``cmp_valid`` low, so they are low
+from the cycle after ``rst_n`` is first sampled low until the unit has left
+reset. ``iss_ready`` rises in the third cycle after the first cycle in which
+``rst_n`` is sampled high, and an operation offered from then on is
+accepted. Responses are ignored during reset. The L1D is reset with the
+unit, so no response for a request from before a reset arrives after it.
+Data-path registers and the macros are not reset. The configuration
+registers return to their reset values.
+
+Latency and throughput
+----------------------
+
+The pipeline, counted from the cycle in which a response is valid at the
+port:
+
+.. list-table:: Line pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - RSP
+     - response captured in the response register
+   * - 1
+     - LBW
+     - line-buffer write, entry marked arrived, fault decode
+   * - 2
+     - RDA
+     - reader selects the line, word schedule, read address presented
+   * - 3
+     - DIL
+     - read data (218 ps after the clock) through the gather crossbar
+   * - 4
+     - SCH
+     - words steered to their staging columns
+   * - 5
+     - SBW
+     - staging write
+
+The limit of 8 cycles from a line's return to the staging write of the
+words that it completes is counted from the later of the line's response
+cycle and the cycle after the previous line of its operation was read, with
+no contention (older words waiting for columns, or a full staging buffer).
+The pipeline gives 5.
+
+The drain adds a read cycle, a de-skew cycle and the output register. At
+the ports, a register whose last needed line returns in cycle 0 is shown on
+``rf_wr_valid`` by cycle 10 when no older register waits for the port, its
+operation's earlier lines have been read, and ``rf_wr_ready`` is high.
+
+The crossbar places ``XBAR_SLICES * 16`` bytes a cycle. With
+``XBAR_SLICES = 4`` a line of an operation with ``nf`` of 2, 4 or 8 is
+consumed in one cycle, so back-to-back 512-byte operations stream 1 KiB in
+16 cycles. A line that completes more words than the crossbar places, the
+last line of an operation that ends in a partial word, and lines of
+``nf`` = 3, 5, 6 or 7 whose words meet in one column take more cycles.
+Over every element width, EMUL and line offset of full-length operations
+the schedule takes 1.48, 1.54, 1.40 and 1.28 cycles a line for ``nf`` of 3,
+5, 6 and 7. The reference model reports the rate of every shape.
+
+Microarchitecture
+-----------------
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - issue
+     - ``slu_issue``
+     - two-entry issue queue, configuration registers, kill, wake flag
+   * - sequencer
+     - ``slu_sequencer``
+     - operation table (16 entries), per-operation setup, line walk,
+       line and slot allocation, request port
+   * - line table
+     - ``slu_line_table``
+     - per-entry state, fault decode, squash
+   * - line buffer
+     - ``slu_line_buffer``
+     - 8 x ``fakeregfile_128x64``, macro ``k`` holds bytes ``8k`` to
+       ``8k + 7`` of every line
+   * - reader
+     - ``slu_reader``
+     - in-order read of arrived entries, word schedule, truncation
+   * - crossbar
+     - ``slu_xbar`` with ``slu_deinterleave`` and ``slu_pack``
+     - window gather of whole words, word-to-column steering
+   * - staging
+     - ``slu_staging``
+     - 8 x ``fakeregfile_64x64``, slot ring
+   * - drain
+     - ``slu_drain``
+     - slot read, column de-skew, byte enables, register-file write port
+   * - completion
+     - ``slu_complete``
+     - completion port
+   * - wrappers
+     - ``slu_lb_ram``, ``slu_sb_ram``, ``slu_clock_gate``,
+       ``slu_reset_pipe``
+     - macros, clock gates and the reset pipeline
+
+Line buffer and line table
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every request allocates the next entry of the 128-entry line buffer in
+circular order, and the entry index is the request ID. Allocation waits
+while that entry is not free or LINE_CREDITS requests are in flight. An
+entry is free, pending (requested), or arrived, and carries a squash bit,
+its status and its operation. The response is always accepted, because its
+entry is reserved. The line buffer is written in LBW for every response,
+squashed or not, and the entry becomes arrived in the same cycle. The
+reader frees an entry after its last read.
+
+Word gather
+~~~~~~~~~~~
+
+The data path moves whole 8-byte words of the destination registers. Word
+``w`` of field ``f`` is the field's stream bytes ``8w`` to ``8w + 7``, where
+stream byte ``q`` is byte ``q mod E`` of element ``q / E``, and its
+register is ``w / 8``. A word spans at most 57 bytes of memory, so every
+word that completes in a line lies within that line and the one before it.
+
+The reader reads the lines of the oldest operation in order, and keeps the
+previous line of the same operation in a 64-byte register. The crossbar
+gathers each output byte from the 128-byte window of the previous and the
+current line. Byte ``b`` of word ``w`` of field ``f`` sits at window index
+
+``(8*w*nf + f*E - R + 64 + (b / E)*S + (b mod E)) mod 128``
+
+where ``R`` is the current line's address minus ``A``. The line's segment
+phase is folded into these selects, so there is no rotator and no per-field
+byte carry. The window register is the carry.
+
+The reader keeps the end of the current line, ``R + 64``, as a quotient
+``Q`` and remainder by ``S``, and steps it by ``64 / S`` and ``64 mod S`` per
+line. After a line, field ``f`` has ``Q`` complete elements, one more if the
+remainder reaches ``(f + 1) * E``, and never more than ``vend``. Its
+complete words are that count times ``E / 8``, rounded down, or rounded up
+once the count has reached ``vend``, which flushes the partial last word.
+Words below ``vstart*E / 8`` are never produced. In each cycle the
+schedule goes through the fields in order. Field ``f`` takes its next
+``min(n, 2*XBAR_SLICES - t)`` words of the line, where ``n`` is the count it
+still has in the line and ``t`` the count already taken in the cycle, when
+all their columns are still free, and otherwise none. The reader stays on a
+line for at least one cycle and until all its words are taken.
+
+Staging and columns
+~~~~~~~~~~~~~~~~~~~
+
+The staging buffer holds 64 register slots in 8 columns, one macro each,
+and each column has its own write address in every cycle. Slots are
+allocated to an operation at setup as a ring, in slot order, and drained
+in the same order. Word ``p`` of a register whose slot has skew ``σ`` lies
+in column ``(p + σ) mod 8``, at the slot's address. All registers of field
+``f`` of an operation share ``σ_f``, so a field's words always run through
+consecutive columns.
+
+The skews are chosen at setup from the first line. If field ``f`` completes
+``a_f`` words by the end of the operation's first line, then
+``σ_f = (c_f - a_f) mod 8`` with ``c_f = (8 * f) / nf``. For ``nf`` of 2, 4
+and 8 every later line completes exactly ``8 / nf`` words of each field,
+starting at column ``c_f`` plus a constant, so the fields' runs tile the 8
+columns with no conflict and a line is consumed in one cycle.
+
+Drain and completion
+~~~~~~~~~~~~~~~~~~~~
+
+The drain takes the slots in ring order. A slot drains when its operation
+has been read to the end, or when the reader has passed every line that
+holds a byte of the register's segments and those lines' words have been
+written. A slot of a register wholly at or above ``vend`` is freed unwritten
+once its operation has been read to the end. The drain reads the 8 columns
+at the slot's address, rotates the words by ``σ``, computes the byte
+enables and passes the write to the output register, which has a skid
+buffer so that ``rf_wr_ready`` only enables registers. An operation
+completes after its last write has been accepted, or when the drain
+reaches it if it writes nothing.
+
+Truncation
+~~~~~~~~~~
+
+The reader meets the lowest faulting line in order, because it never skips
+a line of an operation. There it sets ``vend`` to ``s*``, produces the
+flush words from the previous line, records the cause and
+``cmp_second_page``, and moves to the next operation's first entry.
+
+Clocks and modes
+----------------
+
+There is one clock, ``clk``, and no asynchronous input. The modes are
+``func`` at 1,176 ps and ``shift`` at 10 ns, with full scan in 16 chains.
+
+Three group clock gates near the root cover the sequencer and line table,
+the reader and crossbar, and the staging, drain and completion. Each
+enable is a register, set while the reset pipeline is active, while the
+wake flag is set, while any line is outstanding (squashed lines included)
+or any operation, slot, drain or completion is pending, or while
+GATE_ENABLE is 0. The wake flag is registered from the issue queue. With no
+operation in flight only the issue queue, the configuration registers, the
+reset pipeline and the clock root up to the group gates are clocked. The
+response register is gated at its leaves by ``l1d_rsp_valid``, and the
+issue queue by the accepted transfer. In ``shift``, ``scan_en`` opens every
+clock gate through its test enable and holds the macros' read and write
+enables low.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide as high at 47% utilization,
+counted as the synthesized standard cells (flops at their scan size) and the
+macros over the core. The L1D request and response pins are on the south
+edge, the register-file write port on the north edge in the register file's
+bit order, and issue, completion, clock, reset and scan on the west edge.
+Signals route on M2 to M7, and M8 and M9 carry power. The line-buffer
+macros form two groups above the south edge, the staging macros two groups
+below the north edge, and the data path runs in a column between them.
+The physical notes give the derived sizes.
+
+What the protocol models leave out
+----------------------------------
+
+The Murphi models in ``model/`` check the line ID protocol and the line
+table pipeline at two operations and three entries. Their scope and
+findings are given in the protocol model notes.

@@ -1,6 +1,6 @@
 # Reference model, word schedule and vector files
 
-.PHONY: cases model-test
+.PHONY: cases model-test schedule-report
 
 # Regenerate in place, then fail if the committed vectors differ.
 cases:
@@ -10,3 +10,7 @@ cases:
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
+
+schedule-report:
+	mkdir -p $(BUILD)/model
+	set -o pipefail; python3 model/schedule.py | tee $(BUILD)/model/schedule_report.txt

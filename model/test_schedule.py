@@ -16,7 +16,7 @@ def gathered_registers(sched, memory):
     """Registers as the staging buffer would hold them, from window selects."""
     op = sched.op
     registers = {}
-    for line, position in zip(sched.lines, range(len(sched.lines))):
+    for position, line in enumerate(sched.lines):
         previous = memory[line.address - 1].data if position else bytes([0xee] * 64)
         window = previous + memory[line.address].data
         for word in line.words:

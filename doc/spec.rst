@@ -320,8 +320,10 @@ Drain and completion
 The drain takes the slots in ring order. A slot drains when its operation
 has been read to the end, or when the reader has passed every line that
 holds a byte of the register's segments and those lines' words have been
-written. A slot of a register wholly at or above ``vend`` is freed unwritten
-once its operation has been read to the end. The drain reads the 8 columns
+written. A slot of a register with no element in ``[vstart, vend)``, that
+is ``vend <= max(vstart, 64*k/E)``, is freed unwritten once its operation has
+been read to the end. This covers a truncation or an exception at
+``vstart``, which writes nothing. The drain reads the 8 columns
 at the slot's address, rotates the words by ``σ``, computes the byte
 enables and passes the write to the output register, which has a skid
 buffer so that ``rf_wr_ready`` only enables registers. An operation

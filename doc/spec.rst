@@ -205,8 +205,9 @@ consumed in one cycle, so back-to-back 512-byte operations stream 1 KiB in
 last line of an operation that ends in a partial word, and lines of
 ``nf`` = 3, 5, 6 or 7 whose words meet in one column take more cycles.
 Over every element width, EMUL and line offset of full-length operations
-the schedule takes 1.48, 1.54, 1.40 and 1.28 cycles a line for ``nf`` of 3,
-5, 6 and 7. The reference model reports the rate of every shape.
+the schedule model (``make schedule-report``) gives 1.48, 1.54, 1.40 and
+1.28 cycles a line for ``nf`` of 3, 5, 6 and 7. The reference model notes
+give the rate of every shape.
 
 Microarchitecture
 -----------------

@@ -12,6 +12,109 @@ high. Once the unit raises a valid, it holds it and the payload unchanged
 until the transfer, except in reset and where the Kill section says
 otherwise.
 
+Operation
+---------
+
+An operation carries a base address ``A``, the field count ``nf`` (2 to 8),
+the element width ``E`` (1, 2, 4 or 8 bytes), the registers per field
+``EMUL`` (1, 2 or 4, a fractional EMUL is sent as 1), ``vl`` and ``vstart``
+in segments, the first destination register ``vd``, the fault-only-first
+flag and a tag. A segment is ``S = nf * E`` bytes.
+
+Element ``f`` of segment ``s`` (field ``f``) starts at address
+``A + s*S + f*E``. It is written to register ``vd + f*EMUL + (s*E) / 64`` at
+byte ``(s*E) mod 64``. Only segments with ``vstart <= s < vend`` are
+written, where ``vend`` is ``vl``, or the first faulting segment when a
+fault is reported (see Faults).
+
+For one operation the unit writes register ``vd + f*EMUL + k`` once for
+every field ``f`` and every ``k`` from ``k_lo = (vstart*E) / 64`` to
+``k_hi = (vend*E - 1) / 64``, and nothing when ``vend <= vstart``, so a
+register with no enabled byte is never written. Byte ``j``
+of that register is enabled exactly when its element
+``e = (64*k + j) / E`` satisfies ``vstart <= e < vend``. Enabled bytes carry
+memory data, the other bytes are don't care.
+
+The registers of one operation are written in slot order: ``k`` ascending,
+and for each ``k`` the fields 0 to ``nf - 1``. Operations are written and
+completed in issue order.
+
+An operation with ``vl <= vstart`` requests nothing, writes nothing and
+completes in issue order with ``cmp_vl = vl``. The unit requests only lines
+that hold a byte from ``A + vstart*S`` to ``A + vl*S - 1``.
+
+Configuration packets travel on the issue port in order with the
+operations. A packet with register number ``iss_addr[47:40]`` and value
+``iss_addr[31:0]`` takes effect when every older operation has sent all its
+requests. Packets produce no completion. A kill discards packets that have
+not taken effect, like operations, and so does the exception hold.
+
+.. list-table:: Configuration registers
+   :header-rows: 1
+
+   * - Number
+     - Name
+     - Reset
+     - Function
+   * - 0
+     - LINE_CREDITS
+     - 128
+     - Most line requests in flight, 1 to 128. Bits [7:0] are used, and 0
+       or a value above 128 acts as 128.
+   * - 1
+     - GATE_ENABLE
+     - 1
+     - Bit 0 lets the group clock gates close when the unit is idle. With
+       0 the gates stay open.
+
+Other register numbers are ignored.
+
+Faults
+------
+
+The response status is 00 for OK, 01 for an access fault, 10 for a page
+fault and 11 reserved. The frozen design treats 11 as OK. A line with status
+01 or 10 is a faulting line, and every element with a byte in it faults.
+
+The first faulting segment ``s*`` of an operation is the lowest segment at or
+above ``vstart`` that has a byte in a faulting line. For the lowest faulting
+line at address ``X`` it is ``max(vstart, (X - A) / S)``, with a negative
+difference counted as 0. Because lines return out of order, the unit keeps
+the lowest faulting line seen so far. Where two faulting lines hold bytes of
+segment ``s*``, the lower line's cause is reported.
+
+The outcome depends on ``s*`` and the fault-only-first flag:
+
+.. list-table:: Outcome of a fault
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Completion
+   * - fault-only-first and ``s* > 0``
+     - truncation, ``vend = s*``, younger operations go on
+     - ``cmp_trunc = 1``, ``cmp_vl = s*``
+   * - not fault-only-first, or ``s* = 0``
+     - exception, ``vend = s*``, younger operations are discarded
+     - ``cmp_fault = 1``, ``cmp_page_fault`` from the cause,
+       ``cmp_second_page``, ``cmp_vl = s*`` (the new vstart)
+
+Fault-only-first traps only for element 0, as RISC-V defines it, so a
+fault-only-first operation whose ``vstart`` is above 0 always truncates, also
+when ``s* = vstart`` (then nothing is written and ``cmp_vl = vstart``).
+``cmp_second_page`` is 1 when segment ``s*`` starts below ``X`` and ``X`` is
+the first line of a 4 KiB page, so the fault lies in the second page of a
+segment that crosses a page.
+
+Elements below ``s*`` are written in both outcomes, and no element at or
+above ``s*`` is ever written. A register is only written after every line
+that holds a byte of its segments has been read, so a fault found later can
+never follow a write of its segment.
+
+Younger lines of a faulting operation are squashed one cycle after the
+faulting response, as the Squash section below states. An exception
+discards the younger operations, which do not complete.
+
 Ports
 -----
 
@@ -310,11 +413,13 @@ cycle ``t + 1`` is kept. The core holds ``rf_wr_ready`` low in cycles ``t``
 and ``t + 1`` and ignores ``cmp_valid`` in cycle ``t + 1``. From cycle
 ``t + 2`` the unit shows no write or completion of a discarded operation.
 
-After a completion with ``cmp_fault = 1`` the unit accepts offers but starts
-none of them until ``iss_kill``, and the core must send ``iss_kill``
-because the trap flushes the younger instructions. Operations younger than
-the faulting one that were accepted before it completed are discarded
-without completion.
+From the cycle in which an exception is detected until ``iss_kill``, the
+unit accepts offers but starts none of them. The core must send
+``iss_kill`` after a completion with ``cmp_fault = 1``, because the trap
+flushes the younger instructions. Operations younger than the faulting one
+that were accepted before the kill are discarded without completion. A
+completion shown in cycle ``t + 1`` of a kill, which the core ignores,
+needs no further kill.
 
 Latency
 -------
@@ -323,11 +428,15 @@ The unit's timing contract with the core's load scheduling: the words that
 a line completes are written into the staging buffer at most 8 cycles
 after the later of the line's response cycle and the cycle after the
 previous line of its operation was read, when no older word waits for a
-staging column and the staging buffer has room. At the ports this shows as
-at most 10 cycles from the response cycle of the last line that a register
-needs to the first cycle of its ``rf_wr_valid``, when the lines of its
-operation return in order, no older register waits for the port, and
-``rf_wr_ready`` is high.
+staging column and the staging buffer has room.
+
+At the ports this shows for operations with ``nf`` of 2, 4 or 8 whose
+``vl*E`` is a multiple of 8: the register's ``rf_wr_valid`` rises at most 10
+cycles after the response cycle of the last line that the register needs,
+when the operation's lines return in address order, every older operation
+has been read, no older register waits for the port and ``rf_wr_ready`` is
+high. Lines of ``nf`` = 3, 5, 6 or 7 take up to 3 reader cycles each, and
+those cycles count as contention.
 
 Reset
 -----
@@ -337,7 +446,9 @@ From the cycle after the first edge at which it is low until the unit has
 left reset, ``iss_ready``, ``l1d_req_valid``, ``rf_wr_valid`` and
 ``cmp_valid`` are low and responses are ignored. ``iss_ready`` is high
 again in the third cycle after the first cycle in which ``rst_n`` is high.
-The other outputs are low until an operation accepted after the reset
-produces them. Each reset alone clears every operation, line, slot and
+``l1d_req_valid``, ``rf_wr_valid`` and ``cmp_valid`` stay low until an
+operation accepted after the reset produces them. Payload outputs are don't
+care while their valid is low, and ``scan_out`` is don't care outside
+``shift``. Each reset alone clears every operation, line, slot and
 pipeline stage and returns the configuration registers to their reset
 values.

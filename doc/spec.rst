@@ -13,148 +13,40 @@ The ports, handshakes and the core's obligations are in the Biak-SLU
 interface specification. This document gives the function, the rules that
 verification needs and the microarchitecture that implements them.
 
-Operation
----------
+Function
+--------
 
-An operation carries a base address ``A``, the field count ``nf`` (2 to 8),
-the element width ``E`` (1, 2, 4 or 8 bytes), the registers per field
-``EMUL`` (1, 2 or 4, a fractional EMUL is sent as 1), ``vl`` and ``vstart``
-in segments, the first destination register ``vd``, the fault-only-first
-flag and a tag. A segment is ``S = nf * E`` bytes.
-
-Element ``f`` of segment ``s`` (field ``f``) starts at address
-``A + s*S + f*E``. It is written to register ``vd + f*EMUL + (s*E) / 64`` at
-byte ``(s*E) mod 64``. Only segments with ``vstart <= s < vend`` are
-written, where ``vend`` is ``vl``, or the first faulting segment when a
-fault is reported (see Faults).
-
-For one operation the unit writes register ``vd + f*EMUL + k`` once for
-every field ``f`` and every ``k`` from ``k_lo = (vstart*E) / 64`` to
-``k_hi = (vend*E - 1) / 64``, and never when ``vend <= vstart``. Byte ``j``
-of that register is enabled exactly when its element
-``e = (64*k + j) / E`` satisfies ``vstart <= e < vend``. Enabled bytes carry
-memory data, the other bytes are don't care.
-
-The registers of one operation are written in slot order: ``k`` ascending,
-and for each ``k`` the fields 0 to ``nf - 1``. Operations are written and
-completed in issue order.
-
-An operation covers the bytes from ``A + vstart*S`` to ``A + vl*S - 1``. It
-requests every line that holds one of these bytes, in ascending address
+The function seen at the ports, with element placement, the registers
+written and their byte enables, write order, fault outcomes, kill and
+reset, is defined once in the Biak-SLU interface specification. This
+document covers how the unit implements it. An operation with
+``S = nf * E`` covers the bytes from ``A + vstart*S`` to ``A + vl*S - 1``.
+It requests every line that holds one of these bytes, in ascending address
 order, one request a cycle. That is at most 512 bytes, so 8 lines when line
 aligned and 9 when not. A request is one line, so no request crosses a
-4 KiB page, and the walk needs no separate page split. An operation with
-``vl <= vstart`` requests nothing, writes nothing and completes in issue
-order with ``cmp_vl = vl``.
+4 KiB page, and the walk needs no separate page split.
 
-Configuration packets travel on the issue port in order with the
-operations. A packet with register number ``iss_addr[47:40]`` and value
-``iss_addr[31:0]`` takes effect when every older operation has sent all its
-requests. Packets produce no completion.
+Squash and exceptions
+---------------------
 
-.. list-table:: Configuration registers
-   :header-rows: 1
-
-   * - Number
-     - Name
-     - Reset
-     - Function
-   * - 0
-     - LINE_CREDITS
-     - 128
-     - Most line requests in flight, 1 to 128. Bits [7:0] are used, and 0
-       or a value above 128 acts as 128.
-   * - 1
-     - GATE_ENABLE
-     - 1
-     - Bit 0 lets the group clock gates close when the unit is idle. With
-       0 the gates stay open.
-
-Other register numbers are ignored.
-
-Faults
-------
-
-The response status is 00 for OK, 01 for an access fault, 10 for a page
-fault and 11 reserved. The frozen design treats 11 as OK. A line with status
-01 or 10 is a faulting line, and every element with a byte in it faults.
-
-The first faulting segment ``s*`` of an operation is the lowest segment at or
-above ``vstart`` that has a byte in a faulting line. For the lowest faulting
-line at address ``X`` it is ``max(vstart, (X - A) / S)``, with a negative
-difference counted as 0. Because lines return out of order, the unit keeps
-the lowest faulting line seen so far. Where two faulting lines hold bytes of
-segment ``s*``, the lower line's cause is reported.
-
-The outcome depends on ``s*`` and the fault-only-first flag:
-
-.. list-table:: Outcome of a fault
-   :header-rows: 1
-
-   * - Case
-     - Outcome
-     - Completion
-   * - fault-only-first and ``s* > 0``
-     - truncation, ``vend = s*``, younger operations go on
-     - ``cmp_trunc = 1``, ``cmp_vl = s*``
-   * - not fault-only-first, or ``s* = 0``
-     - exception, ``vend = s*``, younger operations are discarded
-     - ``cmp_fault = 1``, ``cmp_page_fault`` from the cause,
-       ``cmp_second_page``, ``cmp_vl = s*`` (the new vstart)
-
-Fault-only-first traps only for element 0, as RISC-V defines it, so a
-fault-only-first operation whose ``vstart`` is above 0 always truncates, also
-when ``s* = vstart`` (then nothing is written and ``cmp_vl = vstart``).
-``cmp_second_page`` is 1 when segment ``s*`` starts below ``X`` and ``X`` is
-the first line of a 4 KiB page, so the fault lies in the second page of a
-segment that crosses a page.
-
-Elements below ``s*`` are written in both outcomes, and no element at or
-above ``s*`` is ever written. A register is only written after every line
-that holds a byte of its segments has been read, so a fault found later can
-never follow a write of its segment.
-
-Squash. In the cycle after a faulting response is captured, the line table
+In the cycle after a faulting response is captured, the line table
 squashes the faulting entry and every younger entry of the same operation,
-and for an exception every younger entry of any operation. The sequencer
-sends no further request for a squashed operation. An entry that has
-arrived is freed at once; an entry still in flight is freed when its
-response arrives, so an ID is never reused while a response for it can
-still come. An exception also frees the slots of the younger operations and
-drops them from the operation table and the issue queue, in the same cycle.
-They are discarded without completion.
+and for an exception every younger entry of any operation. The squash is a
+standing rule: the operation table keeps a squashed flag and the lowest
+faulting line, and an entry that is allocated for a squashed or discarded
+operation, including one allocated in the squash cycle itself, is squashed
+too. The sequencer allocates nothing for a squashed operation from the
+cycle after the squash. An entry that has arrived is freed at once, and an
+entry still in flight is freed when its response arrives, so an ID is never
+reused while a response for it can still come. The status of a squashed
+entry is ignored, so it never counts as a fault of any operation.
 
-After an exception the unit starts no further operation until ``iss_kill``.
-The core must send ``iss_kill`` after every completion with
-``cmp_fault = 1``, because the trap flushes every younger instruction.
-
-Kill
-----
-
-``iss_kill`` asserted in cycle ``t`` discards every operation accepted in
-cycle ``t`` or earlier that has not completed by cycle ``t``, with its
-lines, slots and pipeline contents. An operation accepted in cycle ``t + 1``
-is kept. Writes and completions shown in cycles ``t`` and ``t + 1`` may
-belong to discarded operations: the core holds ``rf_wr_ready`` low in those
-two cycles and ignores ``cmp_valid`` in cycle ``t + 1``. From cycle
-``t + 2`` no write or completion of a discarded operation is shown. Requests
-already presented on the L1D port stay until accepted, and their lines are
-freed when they return.
-
-Reset
------
-
-``rst_n`` is synchronous and active low, and must be held low for at least
-8 cycles. It resets the whole unit. It is registered twice, and the second
-stage resets the control registers. The first stage forces ``iss_ready``,
-``l1d_req_valid``, ``rf_wr_valid`` and ``cmp_valid`` low, so they are low
-from the cycle after ``rst_n`` is first sampled low until the unit has left
-reset. ``iss_ready`` rises in the third cycle after the first cycle in which
-``rst_n`` is sampled high, and an operation offered from then on is
-accepted. Responses are ignored during reset. The L1D is reset with the
-unit, so no response for a request from before a reset arrives after it.
-Data-path registers and the macros are not reset. The configuration
-registers return to their reset values.
+An exception drops the younger operations from the operation table and the
+issue queue in the same cycle, and they are discarded without completion.
+It also arms a hold, so the issue queue starts no operation until
+``iss_kill``. The hold is armed only when the exception is detected for an
+operation that has not been discarded. A kill clears it and wins when both
+happen in one cycle.
 
 Latency and throughput
 ----------------------
@@ -193,16 +85,15 @@ cycle and the cycle after the previous line of its operation was read, with
 no contention (older words waiting for columns, or a full staging buffer).
 The pipeline gives 5.
 
-The drain adds a read cycle, a de-skew cycle and the output register. At
-the ports, a register whose last needed line returns in cycle 0 is shown on
-``rf_wr_valid`` by cycle 10 when no older register waits for the port, its
-operation's earlier lines have been read, and ``rf_wr_ready`` is high.
+The drain adds a read cycle, a de-skew cycle and the output register. The
+bound at the ports is in the interface specification, section Latency.
 
 The crossbar places ``XBAR_SLICES * 16`` bytes a cycle. With
 ``XBAR_SLICES = 4`` a line of an operation with ``nf`` of 2, 4 or 8 is
-consumed in one cycle, so back-to-back 512-byte operations stream 1 KiB in
-16 cycles. A line that completes more words than the crossbar places, the
-last line of an operation that ends in a partial word, and lines of
+consumed in one cycle, so back-to-back line-aligned 512-byte operations
+stream 1 KiB in 16 cycles. An unaligned 512-byte operation spans 9 lines.
+A line that completes more words than the crossbar places, a line in
+which a field flushes a partial word, and lines of
 ``nf`` = 3, 5, 6 or 7 whose words meet in one column take more cycles.
 Over every element width, EMUL and line offset of full-length operations
 the schedule model (``make schedule-report``) gives 1.48, 1.54, 1.40 and
@@ -290,7 +181,9 @@ line. After a line, field ``f`` has ``Q`` complete elements, one more if the
 remainder reaches ``(f + 1) * E``, and never more than ``vend``. Its
 complete words are that count times ``E / 8``, rounded down, or rounded up
 once the count has reached ``vend``, which flushes the partial last word.
-Words below ``vstart*E / 8`` are never produced. In each cycle the
+Words below ``vstart*E / 8`` are never produced, and a field's count of
+produced words never decreases, so a limit that falls below it at a
+truncation leaves the field with nothing more to produce. In each cycle the
 schedule goes through the fields in order. Field ``f`` takes its next
 ``min(n, 2*XBAR_SLICES - t)`` words of the line, where ``n`` is the count it
 still has in the line and ``t`` the count already taken in the cycle, when
@@ -302,8 +195,11 @@ Staging and columns
 
 The staging buffer holds 64 register slots in 8 columns, one macro each,
 and each column has its own write address in every cycle. Slots are
-allocated to an operation at setup as a ring, in slot order, and drained
-in the same order. Word ``p`` of a register whose slot has skew ``σ`` lies
+allocated from a ring, in slot order, when the reader starts an operation,
+and drained in the same order. The reader waits at an operation's first
+line until its slots are free. Allocating at the reader rather than at
+setup keeps slots from being held through the L1D latency, which would
+limit the line rate once that latency passes about 45 cycles. Word ``p`` of a register whose slot has skew ``σ`` lies
 in column ``(p + σ) mod 8``, at the slot's address. All registers of field
 ``f`` of an operation share ``σ_f``, so a field's words always run through
 consecutive columns.
@@ -318,10 +214,10 @@ columns with no conflict and a line is consumed in one cycle.
 Drain and completion
 ~~~~~~~~~~~~~~~~~~~~
 
-The drain takes the slots in ring order. A slot drains when its operation
-has been read to the end, or when the reader has passed every line that
-holds a byte of the register's segments and those lines' words have been
-written. A slot of a register with no element in ``[vstart, vend)``, that
+The drain takes the slots in ring order. A slot drains when the reader has
+passed every line that holds a byte of the register's segments, or has read
+its operation to the end, and in both cases the words of those lines,
+flush words included, have been written to the staging buffer. A slot of a register with no element in ``[vstart, vend)``, that
 is ``vend <= max(vstart, 64*k/E)``, is freed unwritten once its operation has
 been read to the end. This covers a truncation or an exception at
 ``vstart``, which writes nothing. The drain reads the 8 columns
@@ -335,7 +231,9 @@ Truncation
 ~~~~~~~~~~
 
 The reader meets the lowest faulting line in order, because it never skips
-a line of an operation. There it sets ``vend`` to ``s*``, produces the
+a line of an operation. It takes the operation's end and cause from the
+operation's lowest-fault record rather than from the entry, which the
+squash has already freed. There it sets ``vend`` to ``s*``, produces the
 flush words from the previous line, records the cause and
 ``cmp_second_page``, and moves to the next operation's first entry.
 

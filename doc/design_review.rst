@@ -190,3 +190,117 @@ Second review
        the next cycle is kept, and the core holds rf_wr_ready low and
        ignores cmp_valid in the cycle after the kill.
      - bench kill run
+
+Review of the changed data path
+-------------------------------
+
+The specification replaced the plan's field-major runs and byte carries by
+a window gather of whole words, per-field column skews and an in-order
+drain without word counts. A reviewer with no part in that change worked
+cases through it. The gather formula, the word limits, the tiling of
+``nf`` = 2, 4 and 8, the internal 8-cycle bound, drain order and the reset
+timing held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The first line faults. Entries allocated in the squash cycle and
+       the cycle after are not squashed, are never read and never freed,
+       so allocation stops when it wraps.
+     - serious
+     - Standing squash rule: every entry allocated for a squashed or
+       discarded operation is squashed, also in the squash cycle, and
+       the sequencer stops in the next cycle.
+     - line table model, bench faults run followed by a full ring
+   * - D2
+     - A squashed entry of a discarded operation returns status 10 after
+       its operation-table index was reused, and faults the new operation.
+     - serious
+     - The status of a squashed entry is ignored, and a kill squashes
+       every pending entry.
+     - line ID model, bench kill run with faulting late lines
+   * - D3
+     - A kill in the cycle of the faulting response, or one before the
+       faulting completion is shown, leaves the exception hold armed and
+       the unit waits for a second kill.
+     - serious
+     - The hold is armed at detection for an operation that is not
+       discarded, and a kill clears it and wins in the same cycle.
+     - bench kill run
+   * - D4
+     - nf = 7, eew = 8, vl = 8, lines in order: rf_wr_valid comes 14
+       cycles after the last response, beyond the 10 of the port bound.
+     - serious
+     - The port bound is stated for nf = 2, 4 and 8 with whole words and
+       every older operation read. Extra reader cycles of other shapes
+       count as contention.
+     - bench latency check
+   * - D5
+     - A truncation or exception at vstart writes registers with no byte
+       enabled.
+     - moderate
+     - A slot with no element in [vstart, vend) is freed unwritten.
+     - faults.vec, bench faults run
+   * - D6
+     - A one-line operation is read to the end in cycle 3 and its slot
+       could drain before the staging write in cycle 5.
+     - moderate
+     - Both drain conditions wait until the words, flush words included,
+       are written.
+     - bench random shapes
+   * - D7
+     - The squash frees an arrived faulting entry, so a reader waiting for
+       it to be arrived deadlocks.
+     - moderate
+     - The reader takes the end and cause from the operation's
+       lowest-fault record.
+     - line table model, bench faults run
+   * - D8
+     - Slots held from setup through the L1D latency cap the line rate
+       once the latency passes about 45 cycles.
+     - moderate
+     - Slots are allocated when the reader starts the operation.
+     - bench workload at long latency
+   * - D9
+     - Slot order, byte enables and fault outcomes were only in the
+       specification, so the interface could not be verified alone.
+     - moderate
+     - Those rules moved into the interface specification.
+     - testbench written from the interface specification
+   * - D10
+     - An unaligned 512-byte operation spans 9 lines, so 16 cycles per KiB
+       holds only for line-aligned ones.
+     - minor
+     - The claim and the workload say line-aligned.
+     - goal line_rate
+   * - D11
+     - Kill and exception were not defined for configuration packets.
+     - minor
+     - A kill discards packets that have not taken effect, and the hold
+       holds them like operations.
+     - bench configuration run
+   * - D12
+     - Payload outputs were said to be low after reset, but data-path
+       registers are not reset.
+     - minor
+     - Payloads are don't care while their valid is low.
+     - four-state Icarus run on the control outputs
+   * - D13
+     - At a truncation a field's word limit can fall below the words it
+       already produced.
+     - minor
+     - A field's produced count never decreases.
+     - schedule model, faults.vec
+   * - D14
+     - A middle line in which a field flushes a partial word also takes two
+       cycles.
+     - minor
+     - Reworded. The bound of three reader cycles a line still holds.
+     - schedule model report

@@ -4,6 +4,7 @@ package slu_pkg;
   // CROSSBAR
   localparam int XBAR_SLICES = 4;                  // 16-byte output slices, 2 to 4
   localparam int XBAR_WORDS = 2 * XBAR_SLICES;     // 8-byte words placed per cycle
+  localparam int LANE_BITS = (XBAR_WORDS > 4) ? 3 : 2;
 
   // LINES AND REGISTERS
   localparam int LINE_BYTES = 64;
@@ -21,6 +22,12 @@ package slu_pkg;
   localparam int TAG_BITS = 6;
   localparam int SCAN_CHAINS = 16;
 
+  // DERIVED SIZES
+  localparam int FIELDS = 8;
+  localparam int OP_PTR_BITS = OP_ID_BITS + 1;     // ring pointer with wrap bit
+  localparam int SLOT_PTR_BITS = SB_SLOT_BITS + 1;
+  localparam int WORD_BITS = 6;                    // word index within one field
+
   // RESPONSE STATUS
   localparam logic [1:0] STATUS_OK = 2'b00;
   localparam logic [1:0] STATUS_ACCESS_FAULT = 2'b01;
@@ -30,5 +37,212 @@ package slu_pkg;
   // CONFIGURATION REGISTERS
   localparam logic [7:0] CFG_LINE_CREDITS = 8'h00;
   localparam logic [7:0] CFG_GATE_ENABLE = 8'h01;
+
+  // ISSUED OPERATION
+  typedef struct packed {
+    logic [TAG_BITS-1:0]       tag;
+    logic [ADDR_BITS-1:0]      addr;
+    logic [2:0]                nf_m1;
+    logic [1:0]                eew;
+    logic [1:0]                emul;
+    logic [VL_BITS-1:0]        vl;
+    logic [VL_BITS-1:0]        vstart;
+    logic [4:0]                vd;
+    logic                      fof;
+  } issue_op_t;
+
+  // OPERATION TABLE ENTRY
+  typedef struct packed {
+    logic [TAG_BITS-1:0]       tag;
+    logic [2:0]                nf_m1;
+    logic [1:0]                eew;
+    logic [1:0]                emul;
+    logic [VL_BITS-1:0]        vl;
+    logic [VL_BITS-1:0]        vstart;
+    logic [4:0]                vd;
+    logic                      fof;
+    logic                      empty;          // vl <= vstart
+    logic [3:0]                lines;
+    logic [LINE_ADDR_BITS-1:0] first_line;
+    logic [6:0]                first_offset;   // first line address minus A, mod 128
+    logic [VL_BITS-1:0]        first_count;    // segments complete at the end of the first line
+    logic [5:0]                first_rem;
+    logic [WORD_BITS-1:0]      word_lo;
+    logic [FIELDS-1:0][2:0]    skew;
+    logic [3:0]                slots;
+    logic [1:0]                reg_lo;
+    logic [1:0]                reg_hi;
+    logic                      segment_spans;  // segment 0 reaches the second line
+  } op_desc_t;
+
+  // ONE LINE FOR THE READER
+  typedef struct packed {
+    logic [OP_PTR_BITS-1:0]    op;
+    logic [LB_ID_BITS-1:0]     entry;
+    logic [3:0]                line;
+    logic                      last;
+    logic [FIELDS-1:0][7:0]    wanted;         // columns of the words still to place
+    logic [FIELDS-1:0]         flush_word;     // field has a partial word at truncation
+    logic [FIELDS-1:0][2:0]    column;         // column of the first word of the line
+    logic [FIELDS-1:0][2:0]    word_phase;     // first word index mod 8
+    logic [FIELDS-1:0][6:0]    window_base;    // window index of byte 0 of the first word
+    logic [FIELDS-1:0][5:0]    slot;           // slot of the first word's register
+    logic [VL_BITS-1:0]        count;          // segments complete after the line
+    logic [VL_BITS-1:0]        flush_vend;
+    logic                      second_page;
+    logic [2:0]                nf_m1;
+    logic [1:0]                eew;
+  } line_desc_t;
+
+  // SCHEDULE OF ONE CYCLE
+  typedef struct packed {
+    logic [FIELDS-1:0][7:0]    take;
+    logic                      done;
+  } schedule_t;
+
+  function automatic logic [6:0] segment_bytes(input logic [2:0] nf_m1, input logic [1:0] eew);
+    logic [6:0] fields;
+    fields = 7'(nf_m1) + 7'd1;
+    return fields << eew;
+  endfunction
+
+  // Quotient by the field count, exact for values up to 128.
+  function automatic logic [6:0] divide_fields(input logic [7:0] value, input logic [2:0] nf_m1);
+    logic [9:0] reciprocal;
+    logic [17:0] product;
+    case (nf_m1)
+      3'd1: reciprocal = 10'd512;
+      3'd2: reciprocal = 10'd342;
+      3'd3: reciprocal = 10'd256;
+      3'd4: reciprocal = 10'd205;
+      3'd5: reciprocal = 10'd171;
+      3'd6: reciprocal = 10'd147;
+      default: reciprocal = 10'd128;
+    endcase
+    product = 18'(value) * 18'(reciprocal);
+    return product[16:10];
+  endfunction
+
+  // Complete words of a field with count elements, the last partial word once vend is reached
+  function automatic logic [WORD_BITS-1:0] field_words(input logic [VL_BITS:0] count,
+                                                       input logic [VL_BITS-1:0] vend,
+                                                       input logic [1:0] eew);
+    logic [12:0] scaled;
+    if (count >= {1'b0, vend})
+      scaled = (13'(vend) << eew) + 13'd7;
+    else
+      scaled = 13'(count) << eew;
+    return scaled[8:3];
+  endfunction
+
+  // Run of count columns from start, wrapping at 8
+  function automatic logic [7:0] column_run(input logic [3:0] count, input logic [2:0] start);
+    logic [15:0] run;
+    run = ((16'd1 << count) - 16'd1) << start;
+    return run[7:0] | run[15:8];
+  endfunction
+
+  function automatic logic [7:0] rotate_up(input logic [7:0] mask);
+    return {mask[6:0], mask[7]};
+  endfunction
+
+  // Column schedule for a crossbar as wide as the staging buffer. Fields accepted in order
+  // never share a column, so the word limit only matters for the first field that would
+  // fill exactly the remaining free columns, which then takes them and ends the cycle.
+  function automatic schedule_t schedule_columns(input logic [FIELDS-1:0][7:0] wanted);
+    logic [FIELDS-1:0][FIELDS-1:0] overlap;
+    logic [FIELDS-1:0] accept;
+    logic [FIELDS-1:0] partial;
+    logic [FIELDS-1:0][7:0] used;
+    logic [FIELDS-1:0][7:0] free;
+    logic [FIELDS-1:0][7:0] start;
+    logic blocked;
+    logic cut;
+    schedule_t result;
+
+    // PAIRWISE OVERLAP
+    for (int g = 0; g < FIELDS; g++)
+      for (int f = 0; f < FIELDS; f++)
+        overlap[g][f] = |(wanted[g] & wanted[f]);
+
+    // ACCEPT CHAIN
+    for (int f = 0; f < FIELDS; f++) begin
+      blocked = 1'b0;
+      for (int g = 0; g < f; g++)
+        blocked = blocked | (accept[g] & overlap[g][f]);
+      accept[f] = !blocked;
+    end
+
+    // COLUMNS USED BEFORE EACH FIELD
+    for (int f = 0; f < FIELDS; f++) begin
+      used[f] = '0;
+      for (int g = 0; g < f; g++)
+        used[f] = used[f] | (wanted[g] & {8{accept[g]}});
+      free[f] = ~used[f];
+      start[f] = wanted[f] & ~rotate_up(wanted[f]);
+    end
+
+    // PARTIAL TAKE
+    for (int f = 0; f < FIELDS; f++)
+      partial[f] = !accept[f]
+                 && (|free[f])
+                 && !(|(free[f] & ~wanted[f]))
+                 && !(|(free[f] & ~start[f] & ~rotate_up(free[f])));
+
+    cut = 1'b0;
+    for (int f = 0; f < FIELDS; f++) begin
+      if (cut)
+        result.take[f] = '0;
+      else if (accept[f])
+        result.take[f] = wanted[f];
+      else if (partial[f])
+        result.take[f] = free[f];
+      else
+        result.take[f] = '0;
+      cut = cut | partial[f];
+    end
+    result.done = &accept;
+    return result;
+  endfunction
+
+  // Column schedule with a word limit below the column count, taken field by field
+  function automatic schedule_t schedule_limited(input logic [FIELDS-1:0][7:0] wanted,
+                                                 input int limit);
+    logic [7:0] used;
+    logic [7:0] run;
+    logic [7:0] start;
+    int taken;
+    int count;
+    int room;
+    int first;
+    schedule_t result;
+    used = '0;
+    taken = 0;
+    result.done = 1'b1;
+    for (int f = 0; f < FIELDS; f++) begin
+      count = 0;
+      for (int c = 0; c < 8; c++)
+        count = count + int'(wanted[f][c]);
+      room = limit - taken;
+      if (count > room)
+        count = room;
+      start = wanted[f] & ~rotate_up(wanted[f]);
+      first = 0;
+      for (int c = 0; c < 8; c++)
+        if (start[c])
+          first = c;
+      run = column_run(4'(count), 3'(first));
+      if (count > 0 && !(|(run & used))) begin
+        result.take[f] = run;
+        used = used | run;
+        taken = taken + count;
+      end else begin
+        result.take[f] = '0;
+      end
+      if (|(wanted[f] & ~result.take[f]))
+        result.done = 1'b0;
+    end
+    return result;
+  endfunction
 
 endpackage

@@ -1,0 +1,32 @@
+// Simulation model of the 128 x 64 two-port register file macro.
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [6:0]  raddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [128];
+
+  always_ff @(posedge wclk) begin
+    if (wen_in)
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  // A read in the cycle of a write to the same address returns the old data.
+  always_ff @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= memory[raddr_in];
+  end
+
+  // The unit never reads and writes one address in the same cycle.
+  always_ff @(posedge rclk) begin
+    assert (!(ren_in && wen_in && raddr_in == waddr_in));
+  end
+
+endmodule

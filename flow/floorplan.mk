@@ -1,0 +1,17 @@
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_flops.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/check_layout.tcl
+export SLU_UTILIZATION = 0.47
+export SLU_ASPECT = 1.6
+export SLU_CHANNEL = 10.8
+export SLU_STRIP = 10.8
+export SLU_HALO = 1.08
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,10 @@
+# PLACEMENT
+# A target density under the 60% limit of the data-path column, so the crossbar spreads over the full height.
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Cells added by placement and repair join the supply nets before each database is written.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supply.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/connect_supply.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supply.tcl

@@ -1,0 +1,64 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CHECK_ODB)
+
+# OBJECT QUERIES
+# Each query of the constraints must find something. The wrappers count the empty ones while the file is read.
+set ::empty_queries {}
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename ::$command ::checked_$command
+  proc ::$command {args} [string map [list COMMAND $command] {
+    set found [::checked_COMMAND {*}$args]
+    if {[llength $found] == 0 && "-quiet" ni $args} {
+      lappend ::empty_queries "COMMAND $args"
+    }
+    return $found
+  }]
+}
+# Sign-off reads the file with scan_en held by the mode.
+unset -nocomplain ::env(SLU_SCAN_EN_FREE)
+read_sdc $::env(CHECK_SDC)
+foreach query $::empty_queries {
+  utl::warn FLW 921 "$::env(CHECK_SDC) matches nothing with: $query"
+}
+
+# ENDPOINTS
+# Scan inputs stay open until the chains are stitched after placement. Those are counted apart, every other
+# unconstrained endpoint, unclocked register, loop or bad generated clock fails. In shift mode scan_en holds every
+# ICG test enable at 1, and OpenSTA then passes no clock edge through the gates, so endpoints are judged in
+# functional mode only.
+set findings 0
+set open_count 0
+if {$::env(CHECK_ENDPOINTS)} {
+  set open_scan_inputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set scan_input [$inst findITerm SI]
+    if {$scan_input ne "NULL" && [$scan_input getNet] eq "NULL"} {
+      dict set open_scan_inputs [string map {\\ {}} [$inst getName]]/SI 1
+    }
+  }
+  set report $::env(REPORTS_DIR)/check_setup_[file rootname [file tail $::env(CHECK_SDC)]].txt
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
+  set section ""
+  foreach line [split [exec cat $report] "\n"] {
+    if {[regexp {^Warning: (.*)$} $line -> section]} {
+      continue
+    }
+    set item [string trim $line]
+    if {$item eq ""} {
+      continue
+    }
+    if {[string match "*unconstrained endpoints*" $section] && [dict exists $open_scan_inputs $item]} {
+      incr open_count
+      continue
+    }
+    utl::warn FLW 922 "$section $item"
+    incr findings
+  }
+}
+
+utl::report "Constraints [file tail $::env(CHECK_SDC)]: [llength $::empty_queries] empty queries, $findings timing check findings, $open_count open scan inputs."
+if {[llength $::empty_queries] > 0 || $findings > 0} {
+  utl::error FLW 923 "The constraints of [file tail $::env(CHECK_SDC)] do not hold on [file tail $::env(CHECK_ODB)]."
+}

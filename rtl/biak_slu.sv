@@ -170,7 +170,7 @@ module biak_slu
 
   logic                                      record_push;
   logic [OP_ID_BITS-1:0]                     record_op;
-  logic [3:0]                                record_sequence;
+  logic [4:0]                                record_sequence;
   logic                                      record_room;
   logic                                      write_accept;
 

@@ -11,7 +11,7 @@ module slu_complete
   // FROM THE DRAIN
   input  logic                       record_push,
   input  logic [OP_ID_BITS-1:0]      record_op,
-  input  logic [3:0]                 record_sequence,
+  input  logic [4:0]                 record_sequence,
   output logic                       record_room,
   input  logic                       write_accept,
 
@@ -35,20 +35,23 @@ module slu_complete
 );
 
   // RECORDS
-  // Each record holds the count of writes issued up to the operation's last one.
+  // Each record holds the count of writes issued up to the operation's last one. Records
+  // leave one a cycle, so the accepted count can pass a waiting record's count.
   logic [OP_ID_BITS-1:0]             record_ops [4];
-  logic [3:0]                        record_sequences [4];
+  logic [4:0]                        record_sequences [4];
   logic [1:0]                        read_ptr;
   logic [1:0]                        write_ptr;
   logic [2:0]                        record_count;
-  logic [3:0]                        accepted;
+  logic [4:0]                        accepted;
+  logic [4:0]                        distance;
   logic                              fire;
   logic [OP_ID_BITS-1:0]             fire_op;
   logic                              valid_q;
 
   assign record_room = record_count != 3'd4;
   assign fire_op = record_ops[read_ptr];
-  assign fire = record_count != 3'd0 && record_sequences[read_ptr] == accepted && !kill;
+  assign distance = accepted - record_sequences[read_ptr];
+  assign fire = record_count != 3'd0 && !distance[4] && !kill;
   assign op_release = fire;
 
   always_ff @(posedge clk) begin
@@ -64,7 +67,7 @@ module slu_complete
         read_ptr <= read_ptr + 2'd1;
       record_count <= record_count + 3'(record_push) - 3'(fire);
       if (write_accept)
-        accepted <= accepted + 4'd1;
+        accepted <= accepted + 5'd1;
     end
   end
 

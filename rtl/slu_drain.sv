@@ -27,7 +27,7 @@ module slu_drain
   // COMPLETION RECORDS
   output logic                                record_push,
   output logic [OP_ID_BITS-1:0]               record_op,
-  output logic [3:0]                          record_sequence,
+  output logic [4:0]                          record_sequence,
   input  logic                                record_room,
   output logic                                write_accept,
 
@@ -54,7 +54,7 @@ module slu_drain
   logic [4:0]                                 drain_vd;
   logic [1:0]                                 drain_reg_hi;
   logic [FIELDS-1:0][2:0]                     drain_skew;
-  logic [3:0]                                 issued;
+  logic [4:0]                                 issued;
 
   // DECISION
   logic                                       finished;
@@ -107,7 +107,7 @@ module slu_drain
 
   assign record_push = op_end;
   assign record_op = drain_op;
-  assign record_sequence = issued + 4'(do_write);
+  assign record_sequence = issued + 5'(do_write);
 
   // SLOT WALK
   always_ff @(posedge clk) begin
@@ -121,7 +121,7 @@ module slu_drain
       if (load)
         drain_ptr <= drain_ptr + OP_PTR_BITS'(1);
       if (do_write)
-        issued <= issued + 4'd1;
+        issued <= issued + 5'd1;
     end
   end
 

@@ -233,7 +233,7 @@ module slu_reader
     if (reset || kill) begin
       gen_valid <= 1'b0;
       gen_ptr <= '0;
-    end else if (redirect) begin
+    end else if (redirect && gen_valid && gen_op == head.op) begin
       gen_valid <= 1'b0;
       gen_ptr <= head.op + OP_PTR_BITS'(1);
     end else if (exception && generator_past) begin

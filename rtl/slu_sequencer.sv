@@ -249,6 +249,7 @@ module slu_sequencer
   logic                        walk_free;
   logic                        next_present;
   op_desc_t                    next_desc;
+  logic [OP_ID_BITS-1:0]       exception_age;
   logic [OP_PTR_BITS-1:0]      exception_tail;
   logic                        walk_load;
 
@@ -263,7 +264,8 @@ module slu_sequencer
   assign walk_free = !walk_valid || walk_finish || walk_stop;
 
   // Younger operations are dropped by moving the tail back behind the excepting one.
-  assign exception_tail = op_head + OP_PTR_BITS'(squash_op - op_head[OP_ID_BITS-1:0]) + OP_PTR_BITS'(1);
+  assign exception_age = squash_op - op_head[OP_ID_BITS-1:0];
+  assign exception_tail = op_head + OP_PTR_BITS'(exception_age) + OP_PTR_BITS'(1);
 
   assign exception_now = squash_valid && squash_exception;
   assign walk_load = walk_free && next_present && !next_desc.empty && !exception_now;

@@ -41,6 +41,13 @@ entry still in flight is freed when its response arrives, so an ID is never
 reused while a response for it can still come. The status of a squashed
 entry is ignored, so it never counts as a fault of any operation.
 
+A kill acts in the cycle after ``iss_kill`` is sampled. It squashes every
+pending entry and frees every arrived entry. A response written to the line
+buffer in that cycle frees its entry, and an entry allocated in that cycle
+for a killed operation is squashed as it is allocated. The protocol models
+found both of these same-cycle cases leaking an entry when the rule was
+missing.
+
 An exception drops the younger operations from the operation table and the
 issue queue in the same cycle, and they are discarded without completion.
 It also arms a hold, so the issue queue starts no operation until

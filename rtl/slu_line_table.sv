@@ -59,6 +59,8 @@ module slu_line_table
   logic                               response_valid;
   logic [LB_ID_BITS-1:0]              response_id;
   logic [1:0]                         response_status;
+  logic [OP_ID_BITS-1:0]              response_op;
+  logic                               response_trap;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -67,10 +69,14 @@ module slu_line_table
       response_valid <= l1d_rsp_valid && !reset_first;
   end
 
+  // The entry's operation and trap bit are looked up on capture, which takes them out of
+  // the squash cycle. They cannot change while the entry is pending.
   always_ff @(posedge clk) begin
     if (l1d_rsp_valid) begin
       response_id <= l1d_rsp_id;
       response_status <= l1d_rsp_status;
+      response_op <= owner[l1d_rsp_id];
+      response_trap <= trap[l1d_rsp_id];
     end
   end
 
@@ -90,8 +96,8 @@ module slu_line_table
   logic [LB_ENTRIES-1:0]              squash_hit;
 
   assign faulting = response_status == STATUS_ACCESS_FAULT || response_status == STATUS_PAGE_FAULT;
-  assign hit_op = owner[response_id];
-  assign hit_trap = trap[response_id];
+  assign hit_op = response_op;
+  assign hit_trap = response_trap;
   assign hit = response_valid && faulting && !squashed[response_id] && !kill;
   assign hit_line = 4'(response_id - op_first_id[hit_op]);
 

@@ -95,6 +95,8 @@ module slu_reader
   logic                                     head_fresh;      // loaded in the previous cycle
   logic                                     flushing;
   logic                                     fault_hit;
+  logic                                     next_valid;
+  line_desc_t                               next_line;
 
   // LINE DESCRIPTOR
   line_desc_t                               desc;
@@ -144,54 +146,52 @@ module slu_reader
   // SCHEDULE
   logic                                     arrived;
   logic                                     flush_start;
-  logic                                     mode_flush;
   logic                                     step;
-  logic [FIELDS-1:0][7:0]                   wanted_in;
   schedule_t                                schedule;
   logic [FIELDS-1:0][7:0]                   take;
   logic                                     line_done;
   logic                                     consume;
-  logic                                     head_load;
   logic                                     redirect;
+  logic [FIELDS-1:0][7:0]                   flush_wanted;
 
   assign query_id = head.entry;
   assign arrived = query_arrived;
 
   // The fault lookup is registered, so it is trusted only once the line has been held a cycle.
+  // A truncation first loads its flush words into the wanted masks and schedules them from
+  // the next cycle, which keeps the fault lookup out of the schedule.
   assign flush_start = head_valid && !flushing && !head_fresh && fault_hit && !arrived;
-  assign mode_flush = flushing || flush_start;
-  assign step = head_valid && (mode_flush || arrived);
+  assign step = head_valid && (flushing || arrived);
 
   always_comb begin
-    for (int f = 0; f < FIELDS; f++) begin
-      if (flush_start)
-        wanted_in[f] = head.flush_word[f] ? (8'd1 << head.column[f]) : 8'd0;
-      else
-        wanted_in[f] = head.wanted[f];
-    end
+    for (int f = 0; f < FIELDS; f++)
+      flush_wanted[f] = head.flush_word[f] ? (8'd1 << head.column[f]) : 8'd0;
     if (XBAR_WORDS == SB_COLUMNS)
-      schedule = schedule_columns(wanted_in);
+      schedule = schedule_columns(head.wanted);
     else
-      schedule = schedule_limited(wanted_in, XBAR_WORDS);
-    take = step ? schedule.take : '0;
+      schedule = schedule_limited(head.wanted, XBAR_WORDS);
+    take = schedule.take;
   end
 
   assign line_done = step && schedule.done;
-  assign redirect = line_done && mode_flush;
+  assign redirect = line_done && flushing;
   assign consume = !head_valid || line_done;
-  assign head_load = consume && gen_valid && !redirect;
 
   assign read_enable = head_valid && arrived && !flushing;
   assign read_address = head.entry;
-  assign release_valid = line_done && !mode_flush;
+  assign release_valid = line_done && !flushing;
   assign release_id = head.entry;
 
   // GENERATOR CONTROL
+  // The generator hands a line over whenever the second queue entry is free, so its state
+  // never waits for the schedule of the head line.
   op_desc_t                                 load_desc;
   logic                                     load_present;
+  logic                                     gen_push;
   logic                                     gen_free;
   logic                                     gen_load;
   logic                                     gen_skip;
+  logic                                     gen_stays;       // generator remains on the head operation
   logic [6:0]                               load_step_count;
   logic [12:0]                              load_step_used;
   logic [6:0]                               load_size;
@@ -202,15 +202,19 @@ module slu_reader
   logic [OP_ID_BITS-1:0]                    exception_age;
   logic [OP_PTR_BITS-1:0]                   exception_tail;
   logic                                     generator_past;
+  logic                                     next_younger;
   logic [OP_ENTRIES-1:0]                    slot_assigned;
   logic [SLOT_PTR_BITS-1:0]                 slot_end [OP_ENTRIES];
 
+  assign exception = squash_valid && squash_exception;
   assign load_desc = op_table[gen_ptr[OP_ID_BITS-1:0]];
   assign load_present = gen_ptr != op_tail && (op_started[gen_ptr[OP_ID_BITS-1:0]] || load_desc.empty);
   assign slots_open = SLOT_PTR_BITS'(SB_SLOTS) - (slot_tail - slot_free) >= SLOT_PTR_BITS'(load_desc.slots);
-  assign gen_free = !gen_valid || (head_load && desc.last);
-  assign gen_load = gen_free && load_present && !load_desc.empty && slots_open && !redirect && !exception;
-  assign gen_skip = gen_free && load_present && load_desc.empty && !redirect && !exception;
+  assign gen_push = gen_valid && !next_valid && !exception;
+  assign gen_free = !gen_valid || (gen_push && desc.last);
+  assign gen_load = gen_free && load_present && !load_desc.empty && slots_open && !exception;
+  assign gen_skip = gen_free && load_present && load_desc.empty && !exception;
+  assign gen_stays = gen_valid && gen_op == head.op && !(gen_push && desc.last);
   assign load_size = segment_bytes(load_desc.nf_m1, load_desc.eew);
   assign load_step_count = divide_fields(8'd64 >> load_desc.eew, load_desc.nf_m1);
   assign load_step_used = 13'(load_step_count) * 13'(load_size);
@@ -220,10 +224,10 @@ module slu_reader
   // EXCEPTION
   // Younger operations lose their slots, and a generator that has moved past the
   // excepting operation goes back to the new end of the table.
-  assign exception = squash_valid && squash_exception;
   assign exception_age = squash_op - op_head[OP_ID_BITS-1:0];
   assign exception_tail = op_head + OP_PTR_BITS'(exception_age) + OP_PTR_BITS'(1);
   assign generator_past = OP_PTR_BITS'(gen_ptr - op_head) > OP_PTR_BITS'(exception_age) + OP_PTR_BITS'(1);
+  assign next_younger = OP_PTR_BITS'(next_line.op - op_head) > OP_PTR_BITS'(exception_age);
   assign slot_rewind = exception && slot_assigned[squash_op];
   assign slot_rewind_tail = slot_end[squash_op];
   assign slot_alloc = gen_load;
@@ -233,9 +237,8 @@ module slu_reader
     if (reset || kill) begin
       gen_valid <= 1'b0;
       gen_ptr <= '0;
-    end else if (redirect && gen_valid && gen_op == head.op) begin
+    end else if (redirect && gen_stays) begin
       gen_valid <= 1'b0;
-      gen_ptr <= head.op + OP_PTR_BITS'(1);
     end else if (exception && generator_past) begin
       gen_valid <= 1'b0;
       gen_ptr <= exception_tail;
@@ -285,7 +288,7 @@ module slu_reader
       gen_skew <= load_desc.skew;
       gen_slot_base <= slot_tail[SB_SLOT_BITS-1:0];
       gen_reg_lo <= load_desc.reg_lo;
-    end else if (head_load) begin
+    end else if (gen_push) begin
       gen_line <= gen_line + 4'd1;
       gen_prev_count <= gen_count;
       gen_prev_rem <= gen_rem;
@@ -297,14 +300,38 @@ module slu_reader
     end
   end
 
-  // HEAD LINE
+  // LINE QUEUE
+  // The head line is read and scheduled, the next line waits behind it. A line that the
+  // generator hands over goes straight to the head when the head is free.
+  logic                                     keep_next;
+  logic                                     keep_push;
+  logic                                     head_take;
+
+  always_comb begin
+    keep_next = next_valid;
+    keep_push = gen_push;
+    if (redirect) begin
+      keep_next = next_valid && next_line.op != head.op;
+      keep_push = gen_push && desc.op != head.op;
+    end
+    if (exception && next_younger)
+      keep_next = 1'b0;
+  end
+
+  assign head_take = consume && (keep_next || keep_push);
+
   always_ff @(posedge clk) begin
     if (reset || kill) begin
       head_valid <= 1'b0;
+      next_valid <= 1'b0;
       flushing <= 1'b0;
     end else begin
       if (consume)
-        head_valid <= head_load;
+        head_valid <= keep_next || keep_push;
+      if (consume)
+        next_valid <= keep_next && keep_push;
+      else
+        next_valid <= keep_next || keep_push;
       if (consume)
         flushing <= 1'b0;
       else if (flush_start)
@@ -313,14 +340,21 @@ module slu_reader
   end
 
   always_ff @(posedge clk) begin
-    head_fresh <= head_load;
+    head_fresh <= head_take;
     fault_hit <= fault_valid[head.op[OP_ID_BITS-1:0]] && fault_line[head.op[OP_ID_BITS-1:0]] == head.line;
-    if (head_load) begin
-      head <= desc;
+    if (consume) begin
+      if (keep_next)
+        head <= next_line;
+      else
+        head <= desc;
+    end else if (flush_start) begin
+      head.wanted <= flush_wanted;
     end else if (step) begin
       for (int f = 0; f < FIELDS; f++)
-        head.wanted[f] <= wanted_in[f] & ~take[f];
+        head.wanted[f] <= head.wanted[f] & ~take[f];
     end
+    if (consume ? (keep_next && keep_push) : keep_push)
+      next_line <= desc;
   end
 
   // COLUMN SELECTS
@@ -355,12 +389,12 @@ module slu_reader
       column_base[c] = '0;
       column_slot[c] = '0;
       for (int f = 0; f < FIELDS; f++) begin
-        column_valid[c] = column_valid[c] | take[f][c];
+        column_valid[c] = column_valid[c] | (take[f][c] && step);
         column_base[c] = column_base[c] | (field_base[f][c] & {7{take[f][c]}});
         column_slot[c] = column_slot[c] | (field_slot[f][c] & {SB_SLOT_BITS{take[f][c]}});
       end
       // A truncation reads the previous line from the held read data, so its window half is swapped.
-      if (mode_flush)
+      if (flushing)
         column_base[c][6] = !column_base[c][6];
     end
   end
@@ -384,7 +418,7 @@ module slu_reader
       rank = 0;
       column_lane = '0;
       for (int f = 0; f < FIELDS; f++) begin
-        first_column = wanted_in[f] & ~rotate_up(wanted_in[f]);
+        first_column = head.wanted[f] & ~rotate_up(head.wanted[f]);
         start = 0;
         for (int c = 0; c < 8; c++)
           if (first_column[c])
@@ -412,7 +446,7 @@ module slu_reader
       step_window_load <= 1'b0;
     end else begin
       step_column_valid <= column_valid;
-      step_window_load <= line_done && !mode_flush;
+      step_window_load <= line_done && !flushing;
     end
   end
 
@@ -442,9 +476,9 @@ module slu_reader
   always_comb begin
     publish_now.valid = line_done;
     publish_now.op = head.op[OP_ID_BITS-1:0];
-    publish_now.count = mode_flush ? head.flush_vend : head.count;
-    publish_now.finished = mode_flush || head.last;
-    publish_now.truncated = mode_flush;
+    publish_now.count = flushing ? head.flush_vend : head.count;
+    publish_now.finished = flushing || head.last;
+    publish_now.truncated = flushing;
     publish_now.exception = fault_exception[head.op[OP_ID_BITS-1:0]];
     publish_now.page = fault_page[head.op[OP_ID_BITS-1:0]];
     publish_now.second = head.second_page;

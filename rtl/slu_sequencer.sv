@@ -82,6 +82,8 @@ module slu_sequencer
   setup_one_t                  s1;
   logic                        s2_valid;
   setup_two_t                  s2;
+  logic                        s2q_valid;
+  setup_two_t                  s2q;
   logic                        s3_valid;
   setup_three_t                s3;
 
@@ -130,12 +132,20 @@ module slu_sequencer
     two.first_line = s1.op.addr[ADDR_BITS-1:6] + LINE_ADDR_BITS'(first_index);
     two.first_offset = {first_index[0], 6'd0} - {1'b0, s1.op.addr[5:0]};
     two.head_bytes = 7'd64 - {1'b0, start_byte[5:0]};
-    head_scaled = {1'b0, two.head_bytes} >> s1.op.eew;
-    two.head_count = divide_fields(head_scaled, s1.op.nf_m1);
+    two.head_count = '0;
     fields = 4'(s1.op.nf_m1) + 4'd1;
     registers = 3'(s1.reg_hi) - 3'(s1.reg_lo) + 3'd1;
     two.slots = s1.empty ? 4'd0 : 4'(fields * registers);
     two.segment_spans = (7'(s1.op.addr[5:0]) + s1.size) > 7'd64;
+  end
+
+  // STAGE 2: SEGMENTS IN THE FIRST LINE
+  setup_two_t                  quotient;
+
+  always_comb begin
+    quotient = s2;
+    head_scaled = {1'b0, s2.head_bytes} >> s2.one.op.eew;
+    quotient.head_count = divide_fields(head_scaled, s2.one.op.nf_m1);
   end
 
   // STAGE 2 TO 3
@@ -143,10 +153,10 @@ module slu_sequencer
   logic [12:0]                 head_used;
 
   always_comb begin
-    three.two = s2;
-    head_used = 13'(s2.head_count) * 13'(s2.one.size);
-    three.first_count = s2.one.op.vstart + VL_BITS'(s2.head_count);
-    three.first_rem = 6'(13'(s2.head_bytes) - head_used);
+    three.two = s2q;
+    head_used = 13'(s2q.head_count) * 13'(s2q.one.size);
+    three.first_count = s2q.one.op.vstart + VL_BITS'(s2q.head_count);
+    three.first_rem = 6'(13'(s2q.head_bytes) - head_used);
   end
 
   // STAGE 3: SKEWS AND TABLE ENTRY
@@ -199,6 +209,7 @@ module slu_sequencer
       s0_valid <= 1'b0;
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
+      s2q_valid <= 1'b0;
       s3_valid <= 1'b0;
     end else begin
       if (setup_ready)
@@ -206,7 +217,8 @@ module slu_sequencer
       if (advance) begin
         s1_valid <= s0_valid;
         s2_valid <= s1_valid;
-        s3_valid <= s2_valid;
+        s2q_valid <= s2_valid;
+        s3_valid <= s2q_valid;
       end
     end
   end
@@ -217,6 +229,7 @@ module slu_sequencer
     if (advance) begin
       s1 <= one;
       s2 <= two;
+      s2q <= quotient;
       s3 <= three;
     end
   end
@@ -375,8 +388,8 @@ module slu_sequencer
   assign l1d_req_valid = out_valid && !reset_first && !reset_second;
 
   // STATUS
-  assign walk_idle = !s0_valid && !s1_valid && !s2_valid && !s3_valid && !walk_valid && walk_ptr == op_tail;
-  assign busy = s0_valid || s1_valid || s2_valid || s3_valid || walk_valid || op_tail != op_head
+  assign walk_idle = !s0_valid && !s1_valid && !s2_valid && !s2q_valid && !s3_valid && !walk_valid && walk_ptr == op_tail;
+  assign busy = s0_valid || s1_valid || s2_valid || s2q_valid || s3_valid || walk_valid || op_tail != op_head
              || out_valid || skid_valid;
 
 endmodule

@@ -1,0 +1,260 @@
+Biak-SLU RTL notes
+==================
+
+The RTL is one module per file under ``rtl/``, with the shared sizes, types
+and the small pure functions (segment size, division by the field count,
+word counts, the column schedule) in ``slu_pkg``. These notes list what a
+reader of the code needs beyond the Biak-SLU specification: where each
+pipeline register sits, how the units talk to each other, and the tables
+with their widths.
+
+Units and clocks
+----------------
+
+The issue unit and the reset pipeline run on ``clk``. Everything else runs
+on one of the three group clocks, whose gates share one enable register in
+the issue unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+   * - ``u_reset``
+     - ``slu_reset_pipe``
+     - ``clk``
+   * - ``u_issue``
+     - ``slu_issue``
+     - ``clk``
+   * - ``u_sequencer``, ``u_line_table``
+     - ``slu_sequencer``, ``slu_line_table``
+     - control group (``u_gate_control``)
+   * - ``u_line_buffer``, ``u_reader``, ``u_xbar``
+     - ``slu_line_buffer``, ``slu_reader``, ``slu_xbar``
+     - read group (``u_gate_read``)
+   * - ``u_staging``, ``u_drain``, ``u_complete``
+     - ``slu_staging``, ``slu_drain``, ``slu_complete``
+     - stage group (``u_gate_stage``)
+
+The enable register is set by either reset stage, by the wake flag (the
+issue queue holds an entry), by the busy terms of the sequencer (setup
+stages, operation table, walk, request port) and of the line table
+(response register, lines in flight), and by GATE_ENABLE at 0. Every unit
+behind a gate holds work only while an operation is in the table, so these
+terms cover the reader, the drain and the completion port. The enable is
+one cycle behind the state it is computed from, which is enough because
+every gated unit that changes state in a cycle was already busy in the
+cycle before. An operation leaves the issue queue only in a cycle in which
+the enable register is set, so the sequencer's first setup stage is clocked
+when it loads.
+
+A kill that arrives while the gates are closed reaches none of the gated
+registers. Nothing is lost, because with the gates closed every table is
+already empty and the ring pointers agree.
+
+Pipeline registers
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Module
+   * - RSP
+     - response valid, ID and status; response data (enable ``l1d_rsp_valid``)
+     - ``slu_line_table``, ``slu_line_buffer``
+   * - LBW
+     - line-table entry state, per-operation fault record, squash event
+     - ``slu_line_table``
+   * - RDA
+     - step register: per column valid, slot and window base, byte offsets,
+       window load
+     - ``slu_reader``
+   * - DIL
+     - gathered words, per column valid and slot; the window (previous line)
+     - ``slu_deinterleave``
+   * - SCH
+     - per column write enable, slot and data
+     - ``slu_pack``
+   * - SBW
+     - staging macros; the reader's publish register lands in the same edge
+     - ``slu_staging``, ``slu_reader``
+
+The reader publishes a line's segment count and the operation's read-done
+flag through three delay registers, so that they change at the edge that
+writes the line's words into the staging buffer. The drain reads a slot at
+the earliest in the next cycle, which keeps a staging read and write of one
+address out of the same cycle.
+
+The drain has a read cycle (slot address and read enable to all eight
+columns), a de-skew cycle that rotates the eight words by the slot's skew
+and registers them into the output register, and the output register with
+one skid entry. The macros hold their read data while no read is issued,
+so the de-skew stage waits in place and needs no register of its own. A
+read is issued only when the de-skew stage is empty or can move into the
+output stage, judged from registered occupancy alone, so ``rf_wr_ready``
+only enables the output and skid registers.
+
+Setup and line walk
+-------------------
+
+Setup takes four stages after the issue queue:
+
+#. ``S``, the empty flag, ``vstart*S``, ``vl*S``, ``k_lo``, ``k_hi`` and the
+   first word ``vstart*E/8``.
+#. First and last line, line count, first line address, the first line's
+   offset from ``A`` (mod 128), the bytes of the first line at and above
+   the start and their segment count, the slot count and the flag that
+   segment 0 reaches the second line.
+#. The first line's segment count ``Q`` and remainder ``r``.
+#. The skews, then the table entry is written.
+
+Division by ``S`` is a division of the byte count shifted down by ``E`` by
+the field count, done as a multiplication by a 10-bit reciprocal that is
+exact for dividends up to 128.
+
+The walk allocates one line per cycle. It loads the next operation from
+the table in the cycle that allocates the current operation's last line,
+so back-to-back operations request without a gap. An operation with
+``vl <= vstart`` costs the walk one cycle and requests nothing. The request
+port is an output register and one skid entry, and the walk allocates only
+while the skid entry is empty.
+
+Each allocation records the entry's operation and a trap bit, which is 1
+when a fault of that line raises an exception: the operation is not
+fault-only-first, or ``vstart`` is 0 and the line holds a byte of segment 0
+(line 0, or line 1 when segment 0 reaches it).
+
+Line table and squash
+---------------------
+
+An entry is free, pending or arrived, with a squash bit, a trap bit and
+its operation. A faulting response whose entry is not squashed squashes
+every entry from its own ID up to the allocation pointer (circular) that
+belongs to the same operation, or every such entry when its trap bit is
+set. Because everything above a squashed entry is squashed too, an
+unsquashed faulting line is always the lowest faulting line of its
+operation seen so far, so the fault record is written without a compare.
+An entry allocated in the squash cycle is squashed at allocation when the
+squash covers its operation. From the next cycle the walk sees the fault
+record (truncation) or the registered squash event (exception, younger
+operation) and allocates nothing more for that operation.
+
+The registered squash event of an exception moves the operation table's
+tail behind the excepting operation, clears the setup stages and the issue
+queue, sets the hold in the issue unit, rewinds the slot ring to the end of
+the excepting operation's slots (when the reader has already given it
+slots) and sends the line generator back when it has moved past the
+excepting operation.
+
+Reader
+------
+
+The reader is split into a line generator and the head line. The generator
+holds ``Q`` and ``r`` for the end of its line and steps them by
+``divmod(64, S)``, computes each field's word limit, and produces the
+line's descriptor: per field the run of columns still wanted, the word
+index and column of its first word, its window base and slot, and the flush
+word that a truncation at this line would produce. The head register holds
+the descriptor of the line being read. When the head finishes its line in
+a cycle, it loads the generator's descriptor at the same edge, so a line
+of ``nf`` 2, 4 or 8 takes one cycle and the next operation's first line
+follows the previous operation's last line directly.
+
+The generator gives an operation its slots when it loads it, and waits
+there until enough slots are free.
+
+In each cycle the head runs the column schedule on its wanted masks. With
+``XBAR_SLICES = 4`` the schedule works on masks only: pairwise overlaps
+between the fields, a chain of accept bits in field order, and one partial
+take for the first rejected field whose free columns are exactly the start
+of its run (the word limit can only matter there, because accepted fields
+never share a column). ``schedule_limited`` in the package is the plain
+field-by-field form for a narrower crossbar.
+
+A line whose entry has not arrived waits. When the operation's fault record
+names the head line, the head runs its flush words instead, with the window
+half swapped: the previous line is taken from the read data that the line
+buffer still holds, because no read has been issued since.
+
+Crossbar
+--------
+
+At ``XBAR_SLICES = 4`` each of the eight lanes is one staging column, so
+``slu_pack`` only registers. With fewer slices the lanes are numbered in
+field order and ``slu_pack`` selects a lane for each column.
+
+Output byte ``b`` of a lane selects window byte ``base + off_b`` (mod 128).
+The bases come registered from the reader and the add is done in DIL,
+alongside the macro's read access. The last needed byte of every word lies
+in the current line and a word spans at most 57 bytes, so byte ``b`` never
+needs a window byte below ``8*(b+1)``, and the selection is built only over
+the upper ``128 - 8*(b+1)`` bytes.
+
+Tables
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Entries
+     - Width (bits)
+     - Module
+   * - issue queue
+     - 2
+     - 86 and a packet flag
+     - ``slu_issue``
+   * - setup stages
+     - 4
+     - about 100 to 150
+     - ``slu_sequencer``
+   * - operation table (``op_desc_t``)
+     - 16
+     - 145, and a 7-bit first ID and a started flag
+     - ``slu_sequencer``
+   * - line-table entries
+     - 128
+     - pending, arrived, squash, trap, operation (4)
+     - ``slu_line_table``
+   * - fault record
+     - 16
+     - valid, line (4), page fault, exception
+     - ``slu_line_table``
+   * - slot assignment
+     - 16
+     - assigned flag, slot end (7)
+     - ``slu_reader``
+   * - results
+     - 16
+     - read done, vend (9), fault, page fault, second page, truncation
+     - ``slu_reader``
+   * - line descriptor (``line_desc_t``)
+     - 1 (head)
+     - 265
+     - ``slu_reader``
+   * - completion records
+     - 4
+     - operation (4), write count (5)
+     - ``slu_complete``
+
+The operation table, first IDs and fault record are read by several units
+through their own 16:1 selections. Ring pointers for operations carry a
+wrap bit (5 bits), the slot ring pointers 7 bits, so that full and empty
+differ.
+
+Reset and kill
+--------------
+
+``reset_second`` resets the control registers synchronously. Handshake
+outputs are the registered valid gated by both reset stages. Payload
+outputs are not reset. A kill clears the issue queue (packets included),
+the setup stages, the operation table pointers, the walk, the line
+generator and head, the publish registers, the crossbar valids, the slot
+ring, the drain, the output registers and the completion records at the
+edge that ends cycle ``t + 1``. In the line table it squashes every pending
+entry and frees every arrived one. Requests already in the request port
+stay there and are presented after the kill, and their lines are freed
+when they return.

@@ -4,6 +4,7 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_flops.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/scripts/clock_root.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/check_layout.tcl
 export SLU_UTILIZATION = 0.47

@@ -6,5 +6,5 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # Cells added by placement and repair join the supply nets before each database is written.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supply.tcl
-export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/connect_supply.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supply.tcl

@@ -1,23 +1,21 @@
 source [file join [file dirname [info script]] geometry.tcl]
 lassign $::slu::die die_lx die_ly die_ux die_uy
 
-# Places names in the given order from start, one step apart, on the die edge. Steps are whole tracks.
-proc place_run {names layer start step direction} {
+# Places names in the given order on one die edge, from start and one step apart along the edge, each on its
+# nearest track. A negative step runs south or west.
+proc place_run {names layer edge start step} {
   lassign $::slu::die die_lx die_ly die_ux die_uy
-  set position $start
+  set index 0
   foreach name $names {
-    switch $direction {
-      east {
-        place_pin -pin_name $name -layer $layer -location [list $position $die_ly] -pin_size {0.024 0.144} -force_to_die_boundary
-      }
-      north - south {
-        place_pin -pin_name $name -layer $layer -location [list $die_lx $position] -pin_size {0.144 0.024} -force_to_die_boundary
-      }
-      top {
-        place_pin -pin_name $name -layer $layer -location [list $position $die_uy] -pin_size {0.024 0.144} -force_to_die_boundary
-      }
+    set along [track [expr {$start + $index * $step}]]
+    switch $edge {
+      south { set location [list $along $die_ly] }
+      north { set location [list $along $die_uy] }
+      west { set location [list $die_lx $along] }
     }
-    set position [expr {$direction eq "south" ? $position - $step : $position + $step}]
+    set size [expr {$edge eq "west" ? {0.144 0.024} : {0.024 0.144}}]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    incr index
   }
 }
 
@@ -33,31 +31,31 @@ proc bits {name width {low 0}} {
 proc track {value} {
   return [expr {0.012 + round(($value - 0.012) / 0.048) * 0.048}]
 }
-proc whole_tracks {length} {
-  return [expr {max(1, int($length / 0.048)) * 0.048}]
+proc pitch {length} {
+  return [expr {max(0.096, $length)}]
 }
 
 # SOUTH EDGE
 # Request port and response control at the west end, then the response bytes west to east.
 set control [concat l1d_req_valid l1d_req_ready [bits l1d_req_id 7] [bits l1d_req_addr 42 6] \
   l1d_rsp_valid [bits l1d_rsp_status 2] [bits l1d_rsp_id 7]]
-set start [track [expr {$die_lx + 3.0}]]
-place_run $control M5 $start 0.192 east
+set start [expr {$die_lx + 3.0}]
+place_run $control M5 south $start 0.192
 set data_start [expr {$start + [llength $control] * 0.192 + 0.96}]
-set step [whole_tracks [expr {($die_ux - 3.0 - $data_start) / 512}]]
-place_run [bits l1d_rsp_data 512] M5 [track $data_start] $step east
+set step [pitch [expr {($die_ux - 3.0 - $data_start) / 512}]]
+place_run [bits l1d_rsp_data 512] M5 south $data_start $step
 
 # NORTH EDGE
 # Write control at the west end, then each data byte followed by its byte enable, in register-file bit order.
 set control [concat rf_wr_valid rf_wr_ready [bits rf_wr_index 5]]
-place_run $control M5 $start 0.192 top
+place_run $control M5 north $start 0.192
 set data {}
 for {set byte 0} {$byte < 64} {incr byte} {
   lappend data {*}[bits rf_wr_data 8 [expr {8 * $byte}]] "rf_wr_be\[$byte\]"
 }
 set data_start [expr {$start + [llength $control] * 0.192 + 0.96}]
-set step [whole_tracks [expr {($die_ux - 3.0 - $data_start) / [llength $data]}]]
-place_run $data M5 [track $data_start] $step top
+set step [pitch [expr {($die_ux - 3.0 - $data_start) / [llength $data]}]]
+place_run $data M5 north $data_start $step
 
 # WEST EDGE
 # The clock sits at the middle of the edge. Reset and issue run south of it toward the sequencer and line table,
@@ -70,11 +68,11 @@ set above [concat scan_en [bits scan_in 16] [bits scan_out 16] cmp_valid [bits c
   cmp_second_page cmp_trunc [bits cmp_vl 9]]
 set low_limit [expr {$::slu::south_top + $::env(SLU_HALO) + 1.0}]
 set high_limit [expr {$::slu::north_bottom - $::env(SLU_HALO) - 1.0}]
-set step_below [expr {min(0.48, [whole_tracks [expr {($middle - $low_limit) / [llength $below]}]])}]
-set step_above [expr {min(0.48, [whole_tracks [expr {($high_limit - $middle) / [llength $above]}]])}]
+set step_below [expr {min(0.48, [pitch [expr {($middle - $low_limit) / [llength $below]}]])}]
+set step_above [expr {min(0.48, [pitch [expr {($high_limit - $middle) / [llength $above]}]])}]
 place_pin -pin_name clk -layer M4 -location [list $die_lx $middle] -pin_size {0.144 0.024} -force_to_die_boundary
-place_run $below M4 [expr {$middle - $step_below}] $step_below south
-place_run $above M4 [expr {$middle + $step_above}] $step_above north
+place_run $below M4 west [expr {$middle - $step_below}] [expr {-$step_below}]
+place_run $above M4 west [expr {$middle + $step_above}] $step_above
 
 # Every port must have been placed above.
 foreach bterm [$block getBTerms] {

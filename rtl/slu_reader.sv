@@ -88,6 +88,9 @@ module slu_reader
   logic [FIELDS-1:0][2:0]                   gen_skew;
   logic [SB_SLOT_BITS-1:0]                  gen_slot_base;
   logic [1:0]                               gen_reg_lo;
+  logic [WORD_BITS-1:0]                     gen_words_low;   // words of a field with Q elements
+  logic [WORD_BITS-1:0]                     gen_words_high;  // words of a field with Q + 1 elements
+  logic [WORD_BITS-1:0]                     gen_words_flush; // words once the previous line's Q is vend
 
   // READ STATE
   logic                                     head_valid;
@@ -111,9 +114,9 @@ module slu_reader
   assign fields = 4'(gen_nf_m1) + 4'd1;
 
   always_comb begin
-    words_low = field_words({1'b0, gen_count}, gen_vl, gen_eew);
-    words_high = field_words({1'b0, gen_count} + 10'd1, gen_vl, gen_eew);
-    words_flush = field_words({1'b0, gen_prev_count}, gen_prev_count, gen_eew);
+    words_low = gen_words_low;
+    words_high = gen_words_high;
+    words_flush = gen_words_flush;
     desc.op = gen_op;
     desc.entry = gen_first_id + LB_ID_BITS'(gen_line);
     desc.line = gen_line;
@@ -197,6 +200,11 @@ module slu_reader
   logic [6:0]                               load_size;
   logic [6:0]                               rem_sum;
   logic                                     rem_wrap;
+  logic [VL_BITS-1:0]                       count_next;
+  logic [VL_BITS:0]                         count_step;
+  logic [WORD_BITS-1:0]                     words_step_zero;
+  logic [WORD_BITS-1:0]                     words_step_one;
+  logic [WORD_BITS-1:0]                     words_step_two;
   logic                                     slots_open;
   logic                                     exception;
   logic [OP_ID_BITS-1:0]                    exception_age;
@@ -220,6 +228,13 @@ module slu_reader
   assign load_step_used = 13'(load_step_count) * 13'(load_size);
   assign rem_sum = {1'b0, gen_rem} + {1'b0, gen_step_rem};
   assign rem_wrap = rem_sum >= gen_size;
+  assign count_step = {1'b0, gen_count} + 10'(gen_step_count);
+  assign count_next = VL_BITS'(count_step) + VL_BITS'(rem_wrap);
+
+  // Word limits of the next line for both outcomes of the remainder step.
+  assign words_step_zero = field_words(count_step, gen_vl, gen_eew);
+  assign words_step_one = field_words(count_step + 10'd1, gen_vl, gen_eew);
+  assign words_step_two = field_words(count_step + 10'd2, gen_vl, gen_eew);
 
   // EXCEPTION
   // Younger operations lose their slots, and a generator that has moved past the
@@ -274,6 +289,8 @@ module slu_reader
       gen_first_id <= op_first_id[gen_ptr[OP_ID_BITS-1:0]];
       gen_count <= load_desc.first_count;
       gen_rem <= load_desc.first_rem;
+      gen_words_low <= field_words({1'b0, load_desc.first_count}, load_desc.vl, load_desc.eew);
+      gen_words_high <= field_words({1'b0, load_desc.first_count} + 10'd1, load_desc.vl, load_desc.eew);
       for (int f = 0; f < FIELDS; f++)
         gen_words[f] <= load_desc.word_lo;
       gen_offset <= load_desc.first_offset;
@@ -292,7 +309,10 @@ module slu_reader
       gen_line <= gen_line + 4'd1;
       gen_prev_count <= gen_count;
       gen_prev_rem <= gen_rem;
-      gen_count <= gen_count + VL_BITS'(gen_step_count) + VL_BITS'(rem_wrap);
+      gen_count <= count_next;
+      gen_words_low <= rem_wrap ? words_step_one : words_step_zero;
+      gen_words_high <= rem_wrap ? words_step_two : words_step_one;
+      gen_words_flush <= field_words({1'b0, gen_count}, gen_count, gen_eew);
       gen_rem <= rem_wrap ? 6'(rem_sum - gen_size) : 6'(rem_sum);
       gen_words <= line_words;
       gen_offset <= gen_offset + 7'd64;

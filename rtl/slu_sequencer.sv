@@ -63,6 +63,7 @@ module slu_sequencer
     setup_one_t                one;
     logic [3:0]                lines;
     logic [LINE_ADDR_BITS-1:0] first_line;
+    logic [3:0]                first_index;  // first line minus the line of A
     logic [6:0]                first_offset;
     logic [6:0]                head_bytes;   // bytes of the first line at and above the start
     logic [6:0]                head_count;   // whole segments in head_bytes
@@ -129,7 +130,8 @@ module slu_sequencer
     first_index = start_byte[10:6];
     last_index = end_byte[10:6];
     two.lines = 4'(last_index - first_index) + 4'd1;
-    two.first_line = s1.op.addr[ADDR_BITS-1:6] + LINE_ADDR_BITS'(first_index);
+    two.first_line = s1.op.addr[ADDR_BITS-1:6];
+    two.first_index = first_index[3:0];
     two.first_offset = {first_index[0], 6'd0} - {1'b0, s1.op.addr[5:0]};
     two.head_bytes = 7'd64 - {1'b0, start_byte[5:0]};
     two.head_count = '0;
@@ -144,6 +146,7 @@ module slu_sequencer
 
   always_comb begin
     quotient = s2;
+    quotient.first_line = s2.first_line + LINE_ADDR_BITS'(s2.first_index);
     head_scaled = {1'b0, s2.head_bytes} >> s2.one.op.eew;
     quotient.head_count = divide_fields(head_scaled, s2.one.op.nf_m1);
   end

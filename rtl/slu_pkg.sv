@@ -123,6 +123,41 @@ package slu_pkg;
     return product[16:10];
   endfunction
 
+  // Whole segments in a line and the bytes left over, as {quotient, remainder}
+  function automatic logic [12:0] line_step(input logic [2:0] nf_m1, input logic [1:0] eew);
+    case ({nf_m1, eew})
+      5'b00100: return {7'd32, 6'd0};
+      5'b00101: return {7'd16, 6'd0};
+      5'b00110: return {7'd8, 6'd0};
+      5'b00111: return {7'd4, 6'd0};
+      5'b01000: return {7'd21, 6'd1};
+      5'b01001: return {7'd10, 6'd4};
+      5'b01010: return {7'd5, 6'd4};
+      5'b01011: return {7'd2, 6'd16};
+      5'b01100: return {7'd16, 6'd0};
+      5'b01101: return {7'd8, 6'd0};
+      5'b01110: return {7'd4, 6'd0};
+      5'b01111: return {7'd2, 6'd0};
+      5'b10000: return {7'd12, 6'd4};
+      5'b10001: return {7'd6, 6'd4};
+      5'b10010: return {7'd3, 6'd4};
+      5'b10011: return {7'd1, 6'd24};
+      5'b10100: return {7'd10, 6'd4};
+      5'b10101: return {7'd5, 6'd4};
+      5'b10110: return {7'd2, 6'd16};
+      5'b10111: return {7'd1, 6'd16};
+      5'b11000: return {7'd9, 6'd1};
+      5'b11001: return {7'd4, 6'd8};
+      5'b11010: return {7'd2, 6'd8};
+      5'b11011: return {7'd1, 6'd8};
+      5'b11100: return {7'd8, 6'd0};
+      5'b11101: return {7'd4, 6'd0};
+      5'b11110: return {7'd2, 6'd0};
+      5'b11111: return {7'd1, 6'd0};
+      default: return {7'd32, 6'd0};
+    endcase
+  endfunction
+
   // Complete words of a field with count elements, the last partial word once vend is reached
   function automatic logic [WORD_BITS-1:0] field_words(input logic [VL_BITS:0] count,
                                                        input logic [VL_BITS-1:0] vend,

@@ -195,8 +195,7 @@ module slu_reader
   logic                                     gen_load;
   logic                                     gen_skip;
   logic                                     gen_stays;       // generator remains on the head operation
-  logic [6:0]                               load_step_count;
-  logic [12:0]                              load_step_used;
+  logic [12:0]                              load_step;
   logic [6:0]                               load_size;
   logic [6:0]                               rem_sum;
   logic                                     rem_wrap;
@@ -224,8 +223,7 @@ module slu_reader
   assign gen_skip = gen_free && load_present && load_desc.empty && !exception;
   assign gen_stays = gen_valid && gen_op == head.op && !(gen_push && desc.last);
   assign load_size = segment_bytes(load_desc.nf_m1, load_desc.eew);
-  assign load_step_count = divide_fields(8'd64 >> load_desc.eew, load_desc.nf_m1);
-  assign load_step_used = 13'(load_step_count) * 13'(load_size);
+  assign load_step = line_step(load_desc.nf_m1, load_desc.eew);
   assign rem_sum = {1'b0, gen_rem} + {1'b0, gen_step_rem};
   assign rem_wrap = rem_sum >= gen_size;
   assign count_step = {1'b0, gen_count} + 10'(gen_step_count);
@@ -298,8 +296,8 @@ module slu_reader
       gen_nf_m1 <= load_desc.nf_m1;
       gen_eew <= load_desc.eew;
       gen_size <= load_size;
-      gen_step_count <= load_step_count;
-      gen_step_rem <= 6'(13'd64 - load_step_used);
+      gen_step_count <= load_step[12:6];
+      gen_step_rem <= load_step[5:0];
       gen_vl <= load_desc.vl;
       gen_vstart <= load_desc.vstart;
       gen_skew <= load_desc.skew;

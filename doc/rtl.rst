@@ -100,14 +100,14 @@ only enables the output and skid registers.
 Setup and line walk
 -------------------
 
-Setup takes four stages after the issue queue:
+Setup takes five stages after the issue queue:
 
 #. ``S``, the empty flag, ``vstart*S``, ``vl*S``, ``k_lo``, ``k_hi`` and the
    first word ``vstart*E/8``.
-#. First and last line, line count, first line address, the first line's
-   offset from ``A`` (mod 128), the bytes of the first line at and above
-   the start and their segment count, the slot count and the flag that
-   segment 0 reaches the second line.
+#. First and last line, line count, the first line's offset from ``A``
+   (mod 128), the bytes of the first line at and above the start, the slot
+   count and the flag that segment 0 reaches the second line.
+#. The segment count of those bytes and the first line address.
 #. The first line's segment count ``Q`` and remainder ``r``.
 #. The skews, then the table entry is written.
 
@@ -142,6 +142,10 @@ squash covers its operation. From the next cycle the walk sees the fault
 record (truncation) or the registered squash event (exception, younger
 operation) and allocates nothing more for that operation.
 
+The responding entry's operation and trap bit are looked up when the
+response is captured, so the squash cycle starts from registers. They
+cannot change while the entry is pending.
+
 The registered squash event of an exception moves the operation table's
 tail behind the excepting operation, clears the setup stages and the issue
 queue, sets the hold in the issue unit, rewinds the slot ring to the end of
@@ -157,11 +161,17 @@ holds ``Q`` and ``r`` for the end of its line and steps them by
 ``divmod(64, S)``, computes each field's word limit, and produces the
 line's descriptor: per field the run of columns still wanted, the word
 index and column of its first word, its window base and slot, and the flush
-word that a truncation at this line would produce. The head register holds
-the descriptor of the line being read. When the head finishes its line in
-a cycle, it loads the generator's descriptor at the same edge, so a line
-of ``nf`` 2, 4 or 8 takes one cycle and the next operation's first line
-follows the previous operation's last line directly.
+word that a truncation at this line would produce. The next line's word
+limits are kept in registers, computed for both outcomes of the remainder
+step, and the per-line step ``divmod(64, S)`` comes from a table on ``nf``
+and ``E``.
+
+Descriptors wait in a two-entry queue: the head line, which is read and
+scheduled, and the next line. The generator hands over a line whenever the
+next entry is free, so its state never waits for the head's schedule. A
+line handed over while the head finishes goes straight into the head, so a
+line of ``nf`` 2, 4 or 8 takes one cycle and the next operation's first
+line follows the previous operation's last line directly.
 
 The generator gives an operation its slots when it loads it, and waits
 there until enough slots are free.
@@ -175,9 +185,12 @@ never share a column). ``schedule_limited`` in the package is the plain
 field-by-field form for a narrower crossbar.
 
 A line whose entry has not arrived waits. When the operation's fault record
-names the head line, the head runs its flush words instead, with the window
-half swapped: the previous line is taken from the read data that the line
-buffer still holds, because no read has been issued since.
+names the head line, the head loads its flush words into the wanted masks
+and schedules them from the next cycle, with the window half swapped. A
+truncation drops the queued lines of the same operation and sends the
+generator on to the next operation, unless it is there already.
+The window half is swapped because the previous line is taken from the read
+data that the line buffer still holds, as no read has been issued since.
 
 Crossbar
 --------
@@ -232,7 +245,7 @@ Tables
      - read done, vend (9), fault, page fault, second page, truncation
      - ``slu_reader``
    * - line descriptor (``line_desc_t``)
-     - 1 (head)
+     - 2 (head and next line)
      - 265
      - ``slu_reader``
    * - completion records

@@ -412,6 +412,9 @@ or earlier that has not completed by cycle ``t``. An operation accepted in
 cycle ``t + 1`` is kept. The core holds ``rf_wr_ready`` low in cycles ``t``
 and ``t + 1`` and ignores ``cmp_valid`` in cycle ``t + 1``. From cycle
 ``t + 2`` the unit shows no write or completion of a discarded operation.
+Requests allocated before the kill acts may still be presented after it.
+Each is answered like any other request, and its line is freed when it
+returns.
 
 From the cycle in which an exception is detected until ``iss_kill``, the
 unit accepts offers but starts none of them. The core must send

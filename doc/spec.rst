@@ -55,6 +55,17 @@ It also arms a hold, so the issue queue starts no operation until
 operation that has not been discarded. A kill clears it and wins when both
 happen in one cycle.
 
+Reset
+-----
+
+``rst_n`` is registered twice in the reset pipeline. The second stage
+resets the control registers synchronously, and the first or second stage
+forces the four handshake outputs low and makes the response register
+ignore the port. Both stages are in every group clock-gate enable, so the
+gated logic sees the reset. Data-path registers and the macros are not
+reset. The minimum of 8 cycles covers the two pipeline stages and leaves
+margin for the gate enables to open and the tables to clear.
+
 Latency and throughput
 ----------------------
 

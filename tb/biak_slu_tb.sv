@@ -1,0 +1,981 @@
+`include "tb/slu_tb_pkg.sv"
+`include "tb/slu_tb_l1d.sv"
+`include "tb/slu_tb_core.sv"
+
+module biak_slu_tb;
+  import slu_pkg::*;
+  import slu_tb_pkg::*;
+
+  logic                      clk = 1'b0;
+  logic                      rst_n = 1'b0;
+  logic                      scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0]    scan_in = '0;
+  logic [SCAN_CHAINS-1:0]    scan_out;
+
+  logic                      iss_valid;
+  logic                      iss_ready;
+  logic                      iss_cfg;
+  logic [TAG_BITS-1:0]       iss_tag;
+  logic [ADDR_BITS-1:0]      iss_addr;
+  logic [2:0]                iss_nf;
+  logic [1:0]                iss_eew;
+  logic [1:0]                iss_emul;
+  logic [VL_BITS-1:0]        iss_vl;
+  logic [VL_BITS-1:0]        iss_vstart;
+  logic [4:0]                iss_vd;
+  logic                      iss_fof;
+  logic                      iss_kill;
+
+  logic                      cmp_valid;
+  logic [TAG_BITS-1:0]       cmp_tag;
+  logic                      cmp_fault;
+  logic                      cmp_page_fault;
+  logic                      cmp_second_page;
+  logic                      cmp_trunc;
+  logic [VL_BITS-1:0]        cmp_vl;
+
+  logic                      l1d_req_valid;
+  logic                      l1d_req_ready;
+  logic [ADDR_BITS-1:6]      l1d_req_addr;
+  logic [LB_ID_BITS-1:0]     l1d_req_id;
+  logic                      l1d_rsp_valid;
+  logic [LB_ID_BITS-1:0]     l1d_rsp_id;
+  logic [1:0]                l1d_rsp_status;
+  logic [LINE_BITS-1:0]      l1d_rsp_data;
+
+  logic                      rf_wr_valid;
+  logic                      rf_wr_ready;
+  logic [4:0]                rf_wr_index;
+  logic [LINE_BITS-1:0]      rf_wr_data;
+  logic [LINE_BYTES-1:0]     rf_wr_be;
+
+  // DESIGN
+  biak_slu dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .iss_valid       (iss_valid),
+    .iss_ready       (iss_ready),
+    .iss_cfg         (iss_cfg),
+    .iss_tag         (iss_tag),
+    .iss_addr        (iss_addr),
+    .iss_nf          (iss_nf),
+    .iss_eew         (iss_eew),
+    .iss_emul        (iss_emul),
+    .iss_vl          (iss_vl),
+    .iss_vstart      (iss_vstart),
+    .iss_vd          (iss_vd),
+    .iss_fof         (iss_fof),
+    .iss_kill        (iss_kill),
+    .cmp_valid       (cmp_valid),
+    .cmp_tag         (cmp_tag),
+    .cmp_fault       (cmp_fault),
+    .cmp_page_fault  (cmp_page_fault),
+    .cmp_second_page (cmp_second_page),
+    .cmp_trunc       (cmp_trunc),
+    .cmp_vl          (cmp_vl),
+    .l1d_req_valid   (l1d_req_valid),
+    .l1d_req_ready   (l1d_req_ready),
+    .l1d_req_addr    (l1d_req_addr),
+    .l1d_req_id      (l1d_req_id),
+    .l1d_rsp_valid   (l1d_rsp_valid),
+    .l1d_rsp_id      (l1d_rsp_id),
+    .l1d_rsp_status  (l1d_rsp_status),
+    .l1d_rsp_data    (l1d_rsp_data),
+    .rf_wr_valid     (rf_wr_valid),
+    .rf_wr_ready     (rf_wr_ready),
+    .rf_wr_index     (rf_wr_index),
+    .rf_wr_data      (rf_wr_data),
+    .rf_wr_be        (rf_wr_be)
+  );
+
+  // CORE AND L1D MODELS
+  slu_tb_core core (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .iss_valid       (iss_valid),
+    .iss_ready       (iss_ready),
+    .iss_cfg         (iss_cfg),
+    .iss_tag         (iss_tag),
+    .iss_addr        (iss_addr),
+    .iss_nf          (iss_nf),
+    .iss_eew         (iss_eew),
+    .iss_emul        (iss_emul),
+    .iss_vl          (iss_vl),
+    .iss_vstart      (iss_vstart),
+    .iss_vd          (iss_vd),
+    .iss_fof         (iss_fof),
+    .iss_kill        (iss_kill),
+    .cmp_valid       (cmp_valid),
+    .cmp_tag         (cmp_tag),
+    .cmp_fault       (cmp_fault),
+    .cmp_page_fault  (cmp_page_fault),
+    .cmp_second_page (cmp_second_page),
+    .cmp_trunc       (cmp_trunc),
+    .cmp_vl          (cmp_vl),
+    .rf_wr_valid     (rf_wr_valid),
+    .rf_wr_ready     (rf_wr_ready),
+    .rf_wr_index     (rf_wr_index),
+    .rf_wr_data      (rf_wr_data),
+    .rf_wr_be        (rf_wr_be)
+  );
+
+  slu_tb_l1d l1d (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .req_valid  (l1d_req_valid),
+    .req_ready  (l1d_req_ready),
+    .req_addr   (l1d_req_addr),
+    .req_id     (l1d_req_id),
+    .rsp_valid  (l1d_rsp_valid),
+    .rsp_id     (l1d_rsp_id),
+    .rsp_status (l1d_rsp_status),
+    .rsp_data   (l1d_rsp_data)
+  );
+
+  // CLOCK AND RESET
+  real period_ns = 1.176;
+  int max_cycles = 100000;
+  string test = "workload";
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Every process reads the same count on a rising edge.
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge clk)
+    if (reset_countdown > 0) begin
+      rst_n <= 1'b0;
+      reset_countdown--;
+    end else begin
+      rst_n <= 1'b1;
+    end
+
+  // RESET CHECKS
+  // The handshake outputs are low from the cycle after rst_n is first
+  // sampled low, iss_ready returns in the third cycle after the first cycle
+  // with rst_n high, and the other outputs wait for a new operation.
+  bit rst_n_before = 1'b1;
+  int reset_low_cycle = -1;
+  int reset_high_cycle = -1;
+  int resets_seen = 0;
+
+  always @(posedge clk) begin
+    automatic int now = cycle;
+    if (!rst_n && rst_n_before) begin
+      reset_low_cycle = now;
+      reset_high_cycle = -1;
+      resets_seen++;
+    end
+    if (rst_n && !rst_n_before)
+      reset_high_cycle = now;
+    if (reset_low_cycle >= 0 && now > reset_low_cycle && (reset_high_cycle < 0 || now <= reset_high_cycle + 2))
+      if (iss_ready || l1d_req_valid || rf_wr_valid || cmp_valid)
+        fail($sformatf("in reset: iss_ready %b l1d_req_valid %b rf_wr_valid %b cmp_valid %b (reset from cycle %0d)",
+                       iss_ready, l1d_req_valid, rf_wr_valid, cmp_valid, reset_low_cycle));
+    if (reset_high_cycle >= 0 && now == reset_high_cycle + 3 && !iss_ready)
+      fail($sformatf("iss_ready low in the third cycle after reset (rst_n high from cycle %0d)", reset_high_cycle));
+    if (reset_high_cycle >= 0 && now >= reset_high_cycle + 3 && ops_since_reset == 0)
+      if (l1d_req_valid || rf_wr_valid || cmp_valid)
+        fail($sformatf("output raised after reset before any operation: l1d_req_valid %b rf_wr_valid %b cmp_valid %b",
+                       l1d_req_valid, rf_wr_valid, cmp_valid));
+    rst_n_before = rst_n;
+  end
+
+  // WATCHDOG AND VERDICT
+  bit finishing = 0;
+  int first_error_cycle = -1;
+
+  always @(posedge clk) begin
+    if (errors > 0 && first_error_cycle < 0)
+      first_error_cycle = cycle;
+    if (!finishing && (errors >= 5 || (first_error_cycle >= 0 && cycle > first_error_cycle + 20))) begin
+      finishing = 1;
+      report_state();
+      $display("BENCH FAIL %0d errors in test %s", errors, test);
+      $finish;
+    end
+    if (!finishing && cycle > max_cycles) begin
+      finishing = 1;
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test, max_cycles));
+      report_state();
+      $display("BENCH FAIL watchdog in test %s", test);
+      $finish;
+    end
+  end
+
+  function automatic void report_state();
+    $display("state: cycle %0d, %0d operations accepted, %0d offers left, %0d writes and %0d completions expected, %0d lines outstanding",
+             cycle, ops.size(), offers.size(), exp_writes.size(), exp_cmps.size(), l1d_outstanding);
+    if (exp_writes.size() > 0)
+      $display("next write expected: %s of %s", show_write(exp_writes[0].index, exp_writes[0].be, exp_writes[0].data),
+               ops[exp_writes[0].seq].describe());
+    if (offers.size() > 0)
+      $display("next offer: %s", offers[0].describe());
+    if (exp_cmps.size() > 0)
+      $display("next completion expected: %s of %s", show_cmp(exp_cmps[0]), ops[exp_cmps[0].seq].describe());
+  endfunction
+
+  // STIMULUS HELPERS
+  int tag_next = 0;
+  bit used_page[longint];
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_idle(int quiet = 30);
+    int still = 0;
+    while (still < quiet) begin
+      @(negedge clk);
+      if (offers.size() == 0 && !core_busy && l1d_outstanding == 0 && l1d_pending == 0)
+        still++;
+      else
+        still = 0;
+    end
+  endtask
+
+  task automatic pulse_reset(int length);
+    hold_offers = 1;
+    reset_countdown = length;
+    @(negedge clk);
+    while (reset_countdown > 0)
+      @(negedge clk);
+  endtask
+
+  function automatic longint fresh_page();
+    longint page;
+    do
+      page = ((longint'($urandom) << 4) ^ longint'($urandom_range(15))) & 64'hf_ffff_ffff;
+    while (page == 0 || used_page.exists(page) || used_page.exists(page + 1));
+    used_page[page] = 1;
+    used_page[page + 1] = 1;
+    return page;
+  endfunction
+
+  // A base aligned to the element width, in a fresh pair of pages. Some are
+  // placed near the end of the first page so that the operation crosses it.
+  function automatic longint fresh_base(int width, int line_offset = -1);
+    longint page = fresh_page();
+    int offset;
+    if ($urandom_range(99) < 20)
+      offset = PAGE_BYTES - $urandom_range(600, 1);
+    else
+      offset = $urandom_range(PAGE_BYTES - 1);
+    if (line_offset >= 0)
+      offset = (offset & ~63) + line_offset;
+    return (page << 12) + (offset & ~(width - 1));
+  endfunction
+
+  function automatic int pick_vd(int nf, int emul);
+    int regs = 1 << emul;
+    return regs * $urandom_range((32 - nf * regs) / regs);
+  endfunction
+
+  function automatic slu_op new_op(longint addr, int nf, int eew, int emul, int vl, int vstart = 0,
+                                   int vd = -1, bit fof = 0);
+    slu_op op = make_op(tag_next, addr, nf, eew, emul, vl, vstart, vd < 0 ? pick_vd(nf, emul) : vd, fof);
+    tag_next = (tag_next + 1) % 64;
+    return op;
+  endfunction
+
+  function automatic int vlmax(int eew, int emul);
+    return (64 << emul) >> eew;
+  endfunction
+
+  function automatic slu_op random_op(bit fof = 0);
+    int nf = $urandom_range(8, 2);
+    int eew = $urandom_range(3);
+    int emul;
+    int vl;
+    int vstart = 0;
+    int top;
+    do
+      emul = $urandom_range(2);
+    while ((nf << emul) > 8);
+    top = vlmax(eew, emul);
+    case ($urandom_range(9))
+      0, 1, 2, 3: vl = top;
+      4, 5, 6:    vl = $urandom_range(top, 1);
+      7:          vl = $urandom_range(top < 9 ? top : 9, 1);
+      8:          vl = $urandom_range(top, 0);
+      default:    vl = 0;
+    endcase
+    case ($urandom_range(9))
+      0, 1:    vstart = $urandom_range(vl);
+      2:       vstart = vl;
+      3:       vstart = $urandom_range(511, vl);
+      default: vstart = 0;
+    endcase
+    return new_op(fresh_base(1 << eew), nf, eew, emul, vl, vstart, -1, fof);
+  endfunction
+
+  // The same shape again with a short vl, as at the end of a strip-mined loop.
+  function automatic slu_op tail_of(slu_op full);
+    int vl = $urandom_range(full.vl < 12 ? full.vl : 12, 1);
+    return new_op(fresh_base(full.width), full.nf, full.eew, full.emul, vl, 0, full.vd, full.fof);
+  endfunction
+
+  // Give one line of the operation a faulting or reserved status, and
+  // follow an exception with younger operations and the kill mark.
+  function automatic void random_fault(slu_op op);
+    if (op.line_count == 0)
+      return;
+    set_status(op, $urandom_range(op.line_count - 1), 2'($urandom_range(3, 1)));
+    if ($urandom_range(3) == 0 && op.line_count > 1)
+      set_status(op, $urandom_range(op.line_count - 1), 2'($urandom_range(2, 1)));
+  endfunction
+
+  function automatic void offer_checked(slu_op op);
+    offer(op);
+    resolve(op);
+    if (op.exception) begin
+      for (int i = $urandom_range(2); i > 0; i--)
+        offer(random_op());
+      offer_kill_mark();
+    end
+  endfunction
+
+  task automatic random_traffic(int count, int fault_pct = 0, int tail_pct = 15, int cfg_pct = 0);
+    for (int i = 0; i < count; i++) begin
+      slu_op op = random_op($urandom_range(1));
+      if ($urandom_range(99) < cfg_pct) begin
+        if ($urandom_range(1))
+          offer_cfg(CFG_LINE_CREDITS, $urandom_range(1) ? longint'($urandom_range(9, 1)) : longint'($urandom));
+        else
+          offer_cfg(CFG_GATE_ENABLE, $urandom_range(1));
+      end
+      if ($urandom_range(99) < fault_pct)
+        random_fault(op);
+      offer_checked(op);
+      if ($urandom_range(99) < tail_pct && op.vl > 0 && op.exception == 0) begin
+        slu_op tail = tail_of(op);
+        if ($urandom_range(99) < fault_pct)
+          random_fault(tail);
+        offer_checked(tail);
+      end
+      while (offers.size() > 8)
+        @(negedge clk);
+    end
+  endtask
+
+  task automatic settings(int lat_min, int lat_max, bit in_order, int l1d_ready, int rf_ready, int gap = 0,
+                          int first_last = 0);
+    l1d_lat_min = lat_min;
+    l1d_lat_max = lat_max;
+    l1d_in_order = in_order;
+    l1d_ready_pct = l1d_ready;
+    rf_ready_pct = rf_ready;
+    issue_gap_pct = gap;
+    l1d_first_last_pct = first_last;
+  endtask
+
+  task automatic run_one(slu_op op);
+    offer_checked(op);
+    wait_idle(4);
+  endtask
+
+  // Offer one 9-line operation against a slow L1D and compare the most
+  // lines in flight with the credits that should apply.
+  task automatic probe_credits(int expected, string what);
+    slu_op op = new_op(fresh_base(1, 8), 8, 0, 0, 64);
+    int was_min = l1d_lat_min;
+    int was_max = l1d_lat_max;
+    bit was_order = l1d_in_order;
+    settings(40, 40, 1, 100, 100);
+    wait_idle(4);
+    max_outstanding = 0;
+    run_one(op);
+    if (max_outstanding != (expected < 9 ? expected : 9))
+      fail($sformatf("%s: %0d lines in flight at most, expected %0d", what, max_outstanding,
+                     expected < 9 ? expected : 9));
+    l1d_lat_min = was_min;
+    l1d_lat_max = was_max;
+    l1d_in_order = was_order;
+  endtask
+
+  // TESTS
+  // Back-to-back line-aligned 512-byte operations of nf 2, 4 and 8 with a
+  // response every cycle, first at a short and then at a long latency.
+  task automatic stream(int count, int latency);
+    int shapes[3][2] = '{'{2, 2}, '{4, 1}, '{8, 0}};
+    settings(latency, latency, 1, 100, 100);
+    first_write_cycle = -1;
+    bytes_written = 0;
+    for (int i = 0; i < count; i++) begin
+      int pick = $urandom_range(2);
+      int eew = $urandom_range(3);
+      int emul = shapes[pick][1];
+      offer(new_op(fresh_base(1 << eew, 0), shapes[pick][0], eew, emul, vlmax(eew, emul), 0, 0));
+      while (offers.size() > 8)
+        @(negedge clk);
+    end
+    wait_idle();
+  endtask
+
+  function automatic real kib_cycles();
+    return real'(last_write_cycle - first_write_cycle + 1) * 1024.0 / real'(bytes_written);
+  endfunction
+
+  task automatic test_workload();
+    real short_rate;
+    real long_rate;
+    latency_check = 1;
+    stream(420, 6);
+    short_rate = kib_cycles();
+    $display("FIGURE kib_cycles %0.3f", short_rate);
+    $display("FIGURE slices %0d", XBAR_SLICES);
+    $display("workload: %0d writes, worst latency %0d cycles over %0d writes", writes_done, latency_worst,
+             latency_checked);
+
+    // slots taken at setup would cap the rate beyond about 45 cycles of latency
+    stream(160, 64);
+    long_rate = kib_cycles();
+    $display("FIGURE kib_cycles_long %0.3f", long_rate);
+    if (long_rate > short_rate * 1.02)
+      fail($sformatf("%0.3f cycles per KiB at 64 cycles of latency, %0.3f at 6", long_rate, short_rate));
+  endtask
+
+  task automatic test_shapes();
+    // every nf and eew, aligned and offset
+    settings(3, 3, 1, 100, 100);
+    for (int nf = 2; nf <= 8; nf++)
+      for (int eew = 0; eew < 4; eew++) begin
+        offer(new_op(fresh_base(1 << eew, 0), nf, eew, 0, vlmax(eew, 0)));
+        offer(new_op(fresh_base(1 << eew, $urandom_range(63) & ~((1 << eew) - 1)), nf, eew, 0, vlmax(eew, 0)));
+      end
+
+    // EMUL 2 and 4, fractional, vstart, empty and tails
+    for (int eew = 0; eew < 4; eew++) begin
+      offer(new_op(fresh_base(1 << eew), 2, eew, 2, vlmax(eew, 2)));
+      offer(new_op(fresh_base(1 << eew), 4, eew, 1, vlmax(eew, 1)));
+      offer(new_op(fresh_base(1 << eew), 3, eew, 1, vlmax(eew, 1) - 1));
+      offer(new_op(fresh_base(1 << eew), 5, eew, 0, (vlmax(eew, 0) + 3) / 4));
+    end
+    offer(new_op(fresh_base(1, 0), 3, 0, 0, 10));
+    offer(new_op(fresh_base(1, 0), 3, 0, 1, 10));
+    offer(new_op(fresh_base(1, 0), 3, 0, 0, 64, 20));
+    offer(new_op(fresh_base(2), 2, 1, 1, 64, 33));
+    offer(new_op(fresh_base(1), 8, 0, 0, 64, 63));
+    offer(new_op(fresh_base(1), 3, 0, 0, 0));
+    offer(new_op(fresh_base(4), 4, 2, 1, 12, 12));
+    offer(new_op(fresh_base(2), 2, 1, 0, 5, 9));
+    offer(new_op(fresh_base(1), 7, 0, 0, 64));
+    offer(new_op(fresh_base(1), 7, 0, 0, 9));
+    offer(new_op(fresh_base(8, 56), 8, 3, 0, 1));
+    offer(new_op((fresh_page() << 12) + PAGE_BYTES - 8, 8, 3, 0, 8));
+    wait_idle();
+
+    // out of order, line 0 often last, both ports stalling, packets
+    settings(1, 40, 0, 85, 70, 20, 25);
+    random_traffic(70, 0, 20, 10);
+    wait_idle();
+    offer_cfg(CFG_LINE_CREDITS, 128);
+    offer_cfg(CFG_GATE_ENABLE, 1);
+
+    // back to back with a short fixed latency
+    settings(1, 1, 1, 100, 100);
+    random_traffic(40, 0, 25);
+    wait_idle();
+  endtask
+
+  task automatic test_faults();
+    slu_op op;
+    slu_op younger;
+    longint page;
+    settings(5, 5, 1, 100, 100);
+
+    // L4: line 1 faults at segment 32, both causes, in and out of order
+    for (int status = 1; status <= 2; status++)
+      for (int late = 0; late < 2; late++) begin
+        op = new_op(fresh_base(1, 0), 2, 0, 0, 64);
+        set_status(op, 1, 2'(status));
+        op.extra_delay[0] = late ? 30 : 0;
+        settings(5, 5, late == 0, 100, 100);
+        run_one(op);
+      end
+    settings(5, 5, 1, 100, 100);
+
+    // fault-only-first: truncation with a younger operation, trap at element 0
+    op = new_op(fresh_base(4), 3, 2, 0, 16, 0, -1, 1);
+    set_status(op, 1, STATUS_PAGE_FAULT);
+    offer_checked(op);
+    offer_checked(new_op(fresh_base(1), 2, 0, 0, 64));
+    op = new_op(fresh_base(2, 0), 2, 1, 0, 32, 0, -1, 1);
+    set_status(op, 0, STATUS_ACCESS_FAULT);
+    offer_checked(op);
+    wait_idle(4);
+
+    // vstart > 0 with the fault at vstart: fault-only-first truncates, otherwise traps
+    op = new_op(fresh_base(1, 0), 4, 0, 0, 64, 3, -1, 1);
+    set_status(op, 0, STATUS_PAGE_FAULT);
+    offer_checked(op);
+    op = new_op(fresh_base(8), 2, 3, 1, 16, 9, -1, 1);
+    set_status(op, op.line_count - 1, STATUS_ACCESS_FAULT);
+    offer_checked(op);
+    op = new_op(fresh_base(1, 0), 4, 0, 0, 64, 3);
+    set_status(op, 0, STATUS_ACCESS_FAULT);
+    offer_checked(op);
+    wait_idle(4);
+
+    // L3: younger operations arrive while the faulting line is late
+    for (int size = 0; size < 2; size++) begin
+      op = size ? new_op(fresh_base(1, 0), 2, 0, 2, 256) : new_op(fresh_base(1, 0), 2, 0, 0, 64);
+      set_status(op, op.line_count - 1, STATUS_ACCESS_FAULT);
+      op.extra_delay[op.line_count - 1] = 60;
+      settings(3, 3, 0, 100, 100);
+      offer(op);
+      offer(new_op(fresh_base(1), 4, 0, 1, 128));
+      offer(new_op(fresh_base(2), 2, 1, 0, 32));
+      offer_kill_mark();
+      offer(new_op(fresh_base(1), 3, 0, 0, 20));
+      wait_idle(4);
+    end
+
+    // L7: a segment crossing a page faults on both sides, lower line's cause wins
+    for (int order = 0; order < 2; order++)
+      for (int swap = 0; swap < 2; swap++) begin
+        page = fresh_page();
+        op = new_op((page << 12) + PAGE_BYTES - 32, 8, 3, 0, 8, 0, -1, order == 1 && swap == 1);
+        set_status(op, 0, swap ? STATUS_PAGE_FAULT : STATUS_ACCESS_FAULT);
+        set_status(op, 1, swap ? STATUS_ACCESS_FAULT : STATUS_PAGE_FAULT);
+        op.extra_delay[order] = 40;
+        settings(4, 4, 0, 100, 100);
+        run_one(op);
+      end
+
+    // fault only in the second page of a crossing segment, with and without vstart
+    page = fresh_page();
+    op = new_op((page << 12) + PAGE_BYTES - 32, 8, 3, 0, 8);
+    set_status(op, 1, STATUS_PAGE_FAULT);
+    run_one(op);
+    page = fresh_page();
+    op = new_op((page << 12) + PAGE_BYTES - 140, 6, 2, 0, 16, 5);
+    line_status[(((page << 12) + PAGE_BYTES) >> 6)] = STATUS_PAGE_FAULT;
+    run_one(op);
+    page = fresh_page();
+    op = new_op((page << 12) + PAGE_BYTES - 140, 6, 2, 0, 16, 5);
+    line_status[(((page << 12) + PAGE_BYTES) >> 6) - 1] = STATUS_ACCESS_FAULT;
+    line_status[(((page << 12) + PAGE_BYTES) >> 6)] = STATUS_PAGE_FAULT;
+    run_one(op);
+
+    // an older line of a faulted operation still outstanding: page fault returns after access fault
+    page = fresh_page();
+    op = new_op((page << 12) + PAGE_BYTES - 8, 8, 3, 0, 8);
+    set_status(op, 0, STATUS_PAGE_FAULT);
+    set_status(op, 1, STATUS_ACCESS_FAULT);
+    op.extra_delay[0] = 50;
+    settings(2, 2, 0, 100, 100);
+    run_one(op);
+
+    // L2: nf = 2, EMUL = 4, vl = 256, line 2 faults
+    for (int fof = 0; fof < 2; fof++) begin
+      op = new_op(fresh_base(1, 0), 2, 0, 2, 256, 0, 0, fof);
+      set_status(op, 2, STATUS_ACCESS_FAULT);
+      settings(3, 20, 0, 100, 100);
+      offer_checked(op);
+      offer_checked(new_op(fresh_base(1), 2, 0, 2, 256));
+      wait_idle(4);
+    end
+
+    // L6: base ...001, nf = 2, vl = 64, fault-only-first, the faulting line 2 returns last
+    page = fresh_page();
+    op = new_op((page << 12) + 1, 2, 0, 0, 64, 0, -1, 1);
+    set_status(op, 2, STATUS_ACCESS_FAULT);
+    op.extra_delay[2] = 30;
+    settings(2, 2, 0, 100, 100);
+    run_one(op);
+
+    // a later fault returning first does not decide the outcome
+    op = new_op(fresh_base(1, 0), 3, 0, 1, 128, 0, -1, 1);
+    set_status(op, 4, STATUS_PAGE_FAULT);
+    set_status(op, 2, STATUS_ACCESS_FAULT);
+    op.extra_delay[2] = 25;
+    settings(2, 2, 0, 100, 100);
+    run_one(op);
+
+    // status 11 is treated as OK
+    op = new_op(fresh_base(2), 5, 1, 0, 32);
+    for (int i = 0; i < op.line_count; i++)
+      set_status(op, i, STATUS_RESERVED);
+    run_one(op);
+
+    // squash timing: fast responses, a younger operation queued behind the fault
+    for (int fof = 0; fof < 2; fof++) begin
+      op = new_op(fresh_base(1, 8), 8, 0, 0, 64, 0, -1, fof);
+      set_status(op, 1, STATUS_ACCESS_FAULT);
+      younger = new_op(fresh_base(1, 0), 8, 0, 0, 64);
+      settings(1, 1, 1, 100, 100);
+      offer_checked(op);
+      if (!op.exception)
+        offer_checked(younger);
+      wait_idle(4);
+    end
+
+    // R1: an operation and a packet offered after the exception is detected
+    // are held, then discarded by the kill
+    op = new_op(fresh_base(1, 0), 4, 0, 1, 128);
+    set_status(op, 3, STATUS_PAGE_FAULT);
+    op.extra_delay[0] = 40;
+    settings(4, 4, 0, 100, 100);
+    offer(op);
+    while (op.rsp_cycle[3] < 0 || cycle <= op.rsp_cycle[3])
+      @(negedge clk);
+    offer(new_op(fresh_base(2), 2, 1, 0, 32));
+    offer_cfg(CFG_LINE_CREDITS, 1);
+    offer_kill_mark();
+    wait_idle(4);
+    probe_credits(128, "LINE_CREDITS packet offered under an exception hold");
+
+    // R3: truncation of nf = 2, eew = 8, EMUL = 4 at offset 56 with the staging buffer full
+    settings(3, 3, 0, 100, 100);
+    rf_stall = 1;
+    for (int i = 0; i < 9; i++)
+      offer(new_op(fresh_base(2, 0), 2, 1, 2, 128));
+    op = new_op(fresh_base(8, 56), 2, 3, 2, 32, 0, -1, 1);
+    set_status(op, 2, STATUS_ACCESS_FAULT);
+    offer_checked(op);
+    offer(new_op(fresh_base(8, 56), 2, 3, 2, 32));
+    offer(new_op(fresh_base(1), 3, 0, 1, 100));
+    cycles(150);
+    rf_stall = 0;
+    wait_idle(4);
+
+    // random faults, out of order, with stalls
+    settings(1, 30, 0, 90, 75, 15, 20);
+    random_traffic(80, 35, 15);
+    wait_idle();
+    settings(2, 2, 1, 100, 100);
+    random_traffic(30, 40, 10);
+    wait_idle();
+  endtask
+
+  task automatic test_kill();
+    slu_op op;
+    // nine lines in flight at 100 cycles, then sixteen operations that reuse the IDs
+    settings(100, 100, 1, 100, 100);
+    op = new_op(fresh_base(1, 8), 8, 0, 0, 64);
+    offer(op);
+    while (op.next_request < op.line_count)
+      @(negedge clk);
+    if (l1d_outstanding != 9)
+      fail($sformatf("%0d lines outstanding before the kill, expected 9", l1d_outstanding));
+    kill_request = 1;
+    cycles(2);
+    for (int i = 0; i < 16; i++)
+      offer(new_op(fresh_base(8, 8), 8, 3, 0, 8));
+    wait_idle();
+
+    // kills at random points of random traffic
+    settings(1, 25, 0, 90, 80, 10, 20);
+    for (int round = 0; round < 12; round++) begin
+      random_traffic(6, 10, 20);
+      cycles($urandom_range(60, 2));
+      kill_request = 1;
+      cycles(3);
+    end
+    wait_idle();
+
+    // kill while the register-file port is stalled
+    settings(2, 6, 0, 100, 100);
+    rf_stall = 1;
+    for (int i = 0; i < 4; i++)
+      offer(new_op(fresh_base(2), 4, 1, 1, 64));
+    while (!rf_wr_valid)
+      @(negedge clk);
+    cycles(12);
+    kill_request = 1;
+    cycles(2);
+    rf_stall = 0;
+    random_traffic(4);
+    wait_idle();
+
+    // kill while a request waits for l1d_req_ready
+    settings(3, 3, 1, 100, 100);
+    offer(new_op(fresh_base(1), 4, 0, 1, 128));
+    cycles(4);
+    l1d_ready_pct = 0;
+    cycles(6);
+    kill_request = 1;
+    cycles(5);
+    l1d_ready_pct = 100;
+    random_traffic(4);
+    wait_idle();
+
+    // L2 with a kill after the faulting response
+    op = new_op(fresh_base(1, 0), 2, 0, 2, 256, 0, 0, 1);
+    set_status(op, 2, STATUS_ACCESS_FAULT);
+    op.extra_delay[0] = 40;
+    settings(5, 5, 0, 100, 100);
+    offer(op);
+    while (op.rsp_cycle[2] < 0)
+      @(negedge clk);
+    cycles(3);
+    kill_request = 1;
+    cycles(2);
+    random_traffic(4);
+    wait_idle();
+
+    // D2: a faulting line of a killed operation returns while later operations run
+    op = new_op(fresh_base(1, 0), 4, 0, 1, 128);
+    set_status(op, 3, STATUS_PAGE_FAULT);
+    op.extra_delay[3] = 80;
+    settings(4, 4, 0, 100, 100);
+    offer(op);
+    while (op.rsp_cycle[7] < 0)
+      @(negedge clk);
+    kill_request = 1;
+    cycles(2);
+    settings(1, 6, 0, 100, 100);
+    random_traffic(12);
+    wait_idle();
+
+    // D3: a kill in the cycle of the faulting response, or after it but before
+    // the exception completes, needs no second kill
+    for (int gap = 0; gap <= 2; gap += 2) begin
+      op = new_op(fresh_base(1, 0), 4, 0, 1, 128);
+      set_status(op, 2, STATUS_ACCESS_FAULT);
+      op.extra_delay[0] = 30;
+      settings(5, 5, 0, 100, 100);
+      offer(op);
+      while (op.rsp_due[2] < 0)
+        @(negedge clk);
+      while (cycle < op.rsp_due[2] + gap - 1)
+        @(negedge clk);
+      kill_request = 1;
+      cycles(2);
+      if (op.rsp_cycle[2] != op.rsp_due[2])
+        fail($sformatf("faulting line returned in cycle %0d, planned for %0d", op.rsp_cycle[2], op.rsp_due[2]));
+      random_traffic(6);
+      wait_idle();
+    end
+
+    // D11: a packet behind an operation that has not sent all its requests dies with the kill
+    begin
+      int packets_before = packets_accepted;
+      settings(5, 5, 1, 0, 100);
+      offer(new_op(fresh_base(1, 8), 8, 0, 0, 64));
+      offer_cfg(CFG_LINE_CREDITS, 2);
+      while (packets_accepted == packets_before)
+        @(negedge clk);
+      cycles(4);
+      kill_request = 1;
+      cycles(3);
+      l1d_ready_pct = 100;
+      wait_idle(4);
+      probe_credits(128, "LINE_CREDITS packet discarded by a kill");
+    end
+
+    // kill with the issue queue full behind a long operation
+    settings(30, 30, 1, 100, 100);
+    for (int i = 0; i < 4; i++)
+      offer(new_op(fresh_base(1), 2, 0, 2, 256));
+    cycles(8);
+    kill_request = 1;
+    cycles(1);
+    random_traffic(3);
+    wait_idle();
+  endtask
+
+  task automatic test_reset();
+    slu_op op;
+    settings(1, 20, 0, 90, 80, 10, 15);
+    offer_cfg(CFG_LINE_CREDITS, 2);
+    offer_cfg(CFG_GATE_ENABLE, 0);
+    random_traffic(6);
+    for (int round = 0; round < 10; round++) begin
+      int start;
+      random_traffic(4, round % 3 == 0 ? 20 : 0, 20);
+      cycles($urandom_range(80, 3));
+      pulse_reset(8);
+
+      // the offer in the first cycle after reset is taken when iss_ready rises
+      op = new_op(fresh_base(2), 3, 1, 0, 32);
+      offers.delete();
+      offer(op);
+      start = cycle + 1;
+      hold_offers = 0;
+      while (op.accept_cycle < 0 && cycle < start + 10)
+        @(negedge clk);
+      if (op.accept_cycle != start + 3)
+        fail($sformatf("operation offered in cycle %0d after reset accepted in cycle %0d, expected %0d", start,
+                       op.accept_cycle, start + 3));
+    end
+    wait_idle();
+
+    // configuration registers return to their reset values
+    offer_cfg(CFG_LINE_CREDITS, 1);
+    probe_credits(1, "LINE_CREDITS 1");
+    pulse_reset(8);
+    hold_offers = 0;
+    probe_credits(128, "LINE_CREDITS after reset");
+
+    // reset with nothing in flight, then traffic
+    pulse_reset(8);
+    hold_offers = 0;
+    settings(1, 12, 0, 100, 100);
+    random_traffic(10);
+    wait_idle();
+  endtask
+
+  task automatic test_config();
+    slu_op op;
+    probe_credits(128, "LINE_CREDITS at reset");
+    offer_cfg(CFG_LINE_CREDITS, 1);
+    probe_credits(1, "LINE_CREDITS 1");
+    offer_cfg(CFG_LINE_CREDITS, 3);
+    probe_credits(3, "LINE_CREDITS 3");
+    offer_cfg(CFG_LINE_CREDITS, 'h102);
+    probe_credits(2, "LINE_CREDITS 0x102");
+    offer_cfg(8'h02, 1);
+    offer_cfg(8'hff, 1);
+    probe_credits(2, "LINE_CREDITS after packets to other registers");
+    offer_cfg(CFG_LINE_CREDITS, 0);
+    probe_credits(128, "LINE_CREDITS 0");
+    offer_cfg(CFG_LINE_CREDITS, 5);
+    offer_cfg(CFG_LINE_CREDITS, 200);
+    probe_credits(128, "LINE_CREDITS 200");
+
+    // a packet behind an operation applies after that operation's requests
+    settings(40, 40, 1, 100, 100);
+    max_outstanding = 0;
+    op = new_op(fresh_base(1, 8), 8, 0, 0, 64);
+    offer(op);
+    offer_cfg(CFG_LINE_CREDITS, 1);
+    offer(new_op(fresh_base(1, 8), 8, 0, 0, 64));
+    wait_idle(4);
+    if (max_outstanding != 9)
+      fail($sformatf("operation ahead of a LINE_CREDITS packet reached %0d lines in flight, expected 9", max_outstanding));
+
+    // gates held open, then closing between bursts
+    offer_cfg(CFG_LINE_CREDITS, 4);
+    offer_cfg(CFG_GATE_ENABLE, 0);
+    settings(1, 20, 0, 90, 80, 10, 15);
+    random_traffic(15);
+    wait_idle();
+    offer_cfg(CFG_GATE_ENABLE, 'hffff_fffe);
+    random_traffic(10);
+    wait_idle();
+    offer_cfg(CFG_GATE_ENABLE, 1);
+    offer_cfg(CFG_LINE_CREDITS, 128);
+    for (int burst = 0; burst < 6; burst++) begin
+      random_traffic(3);
+      wait_idle($urandom_range(60, 5));
+    end
+    random_traffic(30, 10, 15, 25);
+    wait_idle();
+  endtask
+
+  // The port bound holds for nf of 2, 4 and 8 with vl*E a multiple of 8,
+  // lines returned in address order, one operation at a time and
+  // rf_wr_ready high. Line 0 returning last is counted as if the lines had
+  // returned in order from its return on.
+  task automatic test_latency();
+    slu_op op;
+    latency_check = 1;
+    for (int i = 0; i < 80; i++) begin
+      int nf = 2 << $urandom_range(2);
+      int eew = $urandom_range(3);
+      int emul;
+      int vl;
+      int vstart = 0;
+      do
+        emul = $urandom_range(2);
+      while ((nf << emul) > 8);
+      do
+        vl = $urandom_range(vlmax(eew, emul), 1);
+      while ((vl << eew) % 8 != 0);
+      if ($urandom_range(3) == 0)
+        vstart = $urandom_range(vl - 1);
+      op = new_op(fresh_base(1 << eew), nf, eew, emul, vl, vstart);
+      settings(6, 6, 1, 100, 100);
+      l1d_gap = $urandom_range(3, 1);
+      run_one(op);
+    end
+
+    // O3: line 0 returns last
+    l1d_gap = 1;
+    for (int i = 0; i < 16; i++) begin
+      int nf = 2 << $urandom_range(2);
+      int eew = $urandom_range(3);
+      int emul = nf == 2 ? 2 : nf == 4 ? 1 : 0;
+      op = new_op(fresh_base(1 << eew, 0), nf, eew, emul, vlmax(eew, emul));
+      op.extra_delay[0] = 25;
+      settings(6, 6, 0, 100, 100);
+      run_one(op);
+    end
+    $display("latency: %0d writes checked, worst %0d cycles from the counted return to rf_wr_valid",
+             latency_checked, latency_worst);
+  endtask
+
+  task automatic test_vectors();
+    string list;
+    string path;
+    int start = 0;
+    if (!$value$plusargs("vec=%s", list)) begin
+      fail("test vectors needs +vec=FILE[,FILE]");
+      return;
+    end
+    settings(1, 30, 0, 90, 80, 10, 20);
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        path = list.substr(start, i - 1);
+        start = i + 1;
+        if (!load_vectors(path))
+          return;
+        $display("vectors: %s, %0d items, %0d writes, %0d completions", path, offers.size(), file_writes.size(),
+                 file_cmps.size());
+        wait_idle();
+        if (file_writes.size() > 0 || file_cmps.size() > 0)
+          fail($sformatf("%s: %0d listed writes and %0d completions never seen", path, file_writes.size(),
+                         file_cmps.size()));
+        offer_cfg(CFG_LINE_CREDITS, 128);
+        offer_cfg(CFG_GATE_ENABLE, 1);
+        wait_idle(4);
+      end
+  endtask
+
+  // PROGRAM
+  initial begin
+    int seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    data_seed = {32'($urandom), 32'($urandom)};
+    hold_offers = 1;
+    reset_countdown = 10;
+    @(negedge clk);
+    while (reset_countdown > 0)
+      @(negedge clk);
+    hold_offers = 0;
+    cycles(4);
+
+    case (test)
+      "workload": test_workload();
+      "shapes":   test_shapes();
+      "faults":   test_faults();
+      "kill":     test_kill();
+      "reset":    test_reset();
+      "config":   test_config();
+      "latency":  test_latency();
+      "vectors":  test_vectors();
+      default:    fail($sformatf("unknown test %s", test));
+    endcase
+
+    wait_idle();
+    if (errors == 0) begin
+      $display("test %s: %0d operations, %0d writes, %0d completions, %0d resets in %0d cycles", test, ops.size(),
+               writes_done, cmps_done, resets_seen, cycle);
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule

@@ -1,7 +1,3 @@
-`include "tb/slu_tb_pkg.sv"
-`include "tb/slu_tb_l1d.sv"
-`include "tb/slu_tb_core.sv"
-
 module biak_slu_tb;
   import slu_pkg::*;
   import slu_tb_pkg::*;

@@ -1,0 +1,235 @@
+Verification
+============
+
+The top-level testbench, ``biak_slu_tb``, drives ``biak_slu`` at its ports
+only and checks it against the Biak-SLU interface specification. It was
+written from that specification and does not look inside the design. It
+has three parts:
+
+- ``slu_tb_core`` plays the core. It offers operations and configuration
+  packets on the issue port, sends ``iss_kill``, sinks register-file writes
+  with optional backpressure and checks completions.
+- ``slu_tb_l1d`` plays the L1D. It takes requests with an optional stall on
+  ``l1d_req_ready`` and answers each one after a fixed or random latency,
+  in order or out of order, with per-line extra delays for directed cases.
+- ``slu_tb_pkg`` holds the memory image, the stream of items to offer, the
+  scoreboard and the bench's own reference model.
+
+The reference model is written in SystemVerilog from the interface
+specification, sections Operation and Faults. When an operation is
+accepted, the model works out its lowest faulting line, its outcome, every
+register write with its byte enables and data, and its completion. Runs on
+random traffic compare the design with this model alone. The vector runs
+read the files in ``tests/cases``, which the Python reference model writes,
+and compare every write and completion with both the file and the bench's
+own model, so the two models also check each other.
+
+Memory data is a hash of the byte address and the run's seed, and each
+operation gets a fresh pair of 4 KiB pages somewhere in the 48-bit space,
+placed near the end of the first page in one case out of five so that
+page crossings are common. Payload inputs carry random values whenever
+their valid is low.
+
+Checks
+------
+
+Every run applies these checks in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Port
+     - Check
+   * - register file
+     - Each write matches the next expected one in index, byte enables and
+       the enabled bytes. Writes come in slot order and in issue order, and
+       none belongs to a discarded operation. A write is not shown before
+       every line holding a byte of its segments has returned (under
+       ``vl``, up to the lowest faulting line). The payload holds while
+       ``rf_wr_valid`` is high and ``rf_wr_ready`` low.
+   * - completion
+     - Each completion matches the next expected one in all fields, comes
+       after the operation's last write was taken, and none belongs to a
+       discarded operation.
+   * - L1D request
+     - Each new request is the next line of one operation, in ascending
+       address order. Its ID is not outstanding. The lines in flight never
+       exceed the LINE_CREDITS value that applies to the operation. The
+       request holds until it is taken, also across a kill.
+   * - squash
+     - From ``c + 4`` after a faulting response in cycle ``c``, with
+       ``l1d_req_ready`` high since ``c``, no new request belongs to the
+       squashed operation, or after an exception to any younger operation.
+       Operations accepted during an exception hold send no request.
+   * - reset
+     - ``iss_ready``, ``l1d_req_valid``, ``rf_wr_valid`` and ``cmp_valid``
+       are low from the cycle after ``rst_n`` is first sampled low to the
+       second cycle after it is first sampled high. ``iss_ready`` is high in
+       the third, and the other three stay low until an operation is
+       accepted.
+   * - progress
+     - A watchdog stops the run after a fixed cycle count, and an
+       operation left without any write or completion for 4,000 cycles
+       fails it.
+
+A kill in cycle ``t`` removes every operation that has not completed by
+``t``, including one accepted in ``t``. The core model holds
+``rf_wr_ready`` low in ``t`` and ``t + 1``, ignores ``cmp_valid`` in
+``t + 1``, and does not compare writes shown in those two cycles. From
+``t + 2`` any write or completion of a removed operation fails, because the
+scoreboard no longer expects it. Every completion with ``cmp_fault = 1``
+is followed by a kill after zero to two idle cycles, and the items that
+the stream placed between the trapping operation and its kill mark are
+offered only until that completion appears.
+
+A LINE_CREDITS packet applies to the operations accepted after it. It is
+counted as in effect once every older operation has presented all its
+requests or has been squashed. A kill drops packets that are not yet in
+effect, and a packet accepted during an exception hold never takes effect.
+
+The port latency bound is checked in the workload and latency runs, where
+its conditions hold by construction: ``nf`` of 2, 4 or 8, ``vl*E`` a
+multiple of 8 and ``rf_wr_ready`` high. Lines are counted as returned in
+order, so a line that returns before the one ahead of it counts from the
+cycle after that one's counted return. A register's ``rf_wr_valid`` must
+rise by the counted return of its last needed line plus 10, or in the cycle
+after the older register was taken if that is later.
+
+Runs
+----
+
+The runs are the bench's plusargs in ``design.json``. ``make rtl-sim``
+builds the bench with Verilator and runs each of them, and the sign-off
+``bench`` check runs the same list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Run
+     - Content
+     - Rule or review finding
+   * - ``+test=workload``
+     - 420 back-to-back line-aligned 512-byte operations of ``nf`` 2, 4
+       and 8, a response every cycle 6 cycles after the request,
+       ``rf_wr_ready`` high, then 160 more at 64 cycles of latency. Prints
+       ``kib_cycles``, ``slices`` and ``kib_cycles_long``, and fails if the
+       long-latency rate is more than 2% slower. It is also the activity
+       for power.
+     - throughput, O4, D8, D10, latency bound
+   * - ``+test=shapes``
+     - Every ``nf`` and ``eew`` aligned and at a line offset, EMUL 2 and 4,
+       short ``vl`` as sent for fractional EMUL, ``vstart > 0``,
+       ``vl = 0``, ``vl = vstart``, ``vl < vstart``, loop tails after full
+       operations (``nf`` = 7, ``vl`` = 9 among them), then random shapes
+       with random out-of-order latency, line 0 often last, both ports
+       stalling and LINE_CREDITS and GATE_ENABLE packets, then back to back
+       at a latency of 1.
+     - O1, D6, Operation
+   * - ``+test=faults``
+     - Directed: statuses 01 and 10 in and out of order, fault-only-first
+       truncation with a younger operation, a trap at element 0, a fault at
+       ``vstart > 0`` with and without fault-only-first, younger operations
+       arrived while the faulting line is late (one of them behind a
+       partly staged 8-line operation), a segment crossing a page faulting
+       on both sides in both orders and with both causes, a fault only in
+       the second page, the ``nf`` = 8, ``eew`` = 8, ...FF8 case with the
+       access fault first, ``nf`` = 2, EMUL = 4, ``vl`` = 256 with line 2
+       faulting, base ...001 with the last line faulting and returning
+       last, two faults with the higher one first, status 11 on every line,
+       squash timing at a latency of 1, an operation and a packet offered
+       during an exception hold, and a truncation with the staging buffer
+       full. Then random faults on a third of the operations.
+     - Faults, Squash, L2, L3, L4, L6, L7, R1, R2, R3, R4, D1, D5, D7, D13
+   * - ``+test=kill``
+     - Nine lines in flight at 100 cycles of latency, a kill, then 16
+       nine-line operations that must reuse the IDs. Kills at random points
+       of random traffic, with the register-file port stalled, with a
+       request waiting for ``l1d_req_ready``, after the faulting response
+       of the L2 case, in the cycle of a faulting response and two cycles
+       after it (no second kill follows), with a faulting line of the killed
+       operation returning 80 cycles later, and with a LINE_CREDITS packet
+       behind an operation that has not sent its requests.
+     - Kill and exceptions, L1, L2, R5, D2, D3, D11
+   * - ``+test=reset``
+     - Ten resets of exactly 8 cycles at random points of traffic with
+       faults and stalls, each followed by an operation offered in the
+       first cycle with ``rst_n`` high, which must be accepted in the third
+       cycle after it and complete. LINE_CREDITS returns to 128 after a
+       reset. With ``+verilator+rand+reset+2`` every register of the design
+       starts from a random value.
+     - Reset, L5
+   * - ``+test=config``
+     - LINE_CREDITS at reset and after the values 1, 3, 0x102, 0 and 200,
+       packets to register numbers 2 and 0xFF, a packet behind an operation
+       that has not finished its requests, GATE_ENABLE at 0, at
+       0xFFFFFFFE and at 1 with idle gaps between bursts.
+     - configuration registers, D11
+   * - ``+test=latency``
+     - 80 operations of ``nf`` 2, 4 and 8 with whole words, one at a time,
+       responses in order one to three cycles apart, then 16 full
+       operations with line 0 returning 25 cycles late.
+     - Latency, O2, O3, D4
+   * - ``+test=vectors``
+     - The vector files, with random latency, out-of-order returns and
+       stalls on both ports. Several files in one run are separated by
+       commas and run one after another.
+     - every rule the model covers
+
+The random tests take ``+seed=N``. The clock period comes from
+``+period_ns``, which the sign-off tool adds, and is 1.176 ns otherwise.
+
+Four-state check
+----------------
+
+``make xcheck`` runs a short bench of its own, ``slu_xcheck_tb``, in
+Icarus. It resets the unit for 10 cycles and runs two operations, a
+trapping one, a kill and one more, with every input defined. From the cycle
+after ``rst_n`` is first sampled low the four handshake outputs must never
+be X or Z, and neither may ``scan_out`` from the third cycle after reset.
+The same bench without a reset must fail, which shows that the check sees
+unknown values.
+
+Icarus 13 cannot elaborate the functions in ``slu_pkg``. It rejects an
+assignment to an element of a packed array with a loop variable as the
+index inside a function (``schedule_columns``, "Array index expressions
+must be constant here") and then stops on an internal assertion. The
+target therefore has Yosys read the RTL with ``read_slang``, run ``proc``,
+remove the assertions of the macro models and write plain Verilog, which
+Icarus simulates. The four-state behaviour is that of the processes Yosys
+writes, not of the source text, so an X that the source would hide inside
+an ``if`` shows up as the multiplexer that ``proc`` builds.
+
+Results
+-------
+
+On the RTL at the time of writing, all ten runs pass in ``make rtl-sim``
+and in the sign-off ``bench`` check, each within a second of simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``kib_cycles`` (6-cycle latency)
+     - 16.019
+   * - ``kib_cycles_long`` (64-cycle latency)
+     - 16.075
+   * - ``slices``
+     - 4
+   * - four-state check
+     - 11 writes, 4 completions, no unknown control output; 1,540
+       unknown values without reset
+
+What is not checked
+-------------------
+
+- GATE_ENABLE has no effect at the ports, so the bench only checks that
+  traffic stays correct with either value. Its effect is on power.
+- The 8-cycle bound from a line's return to the staging write is internal.
+  The bench checks the port bound that follows from it.
+- When a packet takes effect depends on the sequencer. The bench only
+  places packets where the outcome does not depend on the exact cycle.
+- Masked forms and the issue rules of the interface are the core's
+  obligations and are never violated by the bench.

@@ -1,0 +1,60 @@
+# RTL simulation: every testbench run, and the four-state check after reset
+
+.PHONY: rtl-sim xcheck
+
+DESIGN_JSON := design.json
+SIM_DIR := $(BUILD)/rtl-sim
+SIM_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+SIM_BENCH := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+SIM_PERIOD := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
+SIM_MODELS := tb/cells/ICGx2_ASAP7_75t_R.sv $(sort $(wildcard rtl/sim/*.sv))
+
+# BENCH BUILD
+$(SIM_DIR)/obj/bench: $(SIM_RTL) $(SIM_MODELS) $(wildcard tb/*.sv) $(DESIGN_JSON)
+	mkdir -p $(SIM_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -j $(NUM_CORES) \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique \
+	  --Mdir $(SIM_DIR)/obj --top-module biak_slu_tb -o bench \
+	  $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
+	  || { grep '%Error' $(SIM_DIR)/build.log | head -20; exit 1; }
+
+# RUNS
+# The runs are the bench's plusargs in design.json, each with the clock
+# period added last. A run passes only when its last line is BENCH PASS.
+rtl-sim: $(SIM_DIR)/obj/bench
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	  $(DESIGN_JSON) > $(SIM_DIR)/runs.txt
+	@status=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' =/,' '_.._'); \
+	  timeout 120 $(SIM_DIR)/obj/bench $$args +period_ns=$(SIM_PERIOD) < /dev/null > $(SIM_DIR)/$$name.log 2>&1; \
+	  code=$$?; \
+	  last=$$(grep -v '^- \|^FIGURE ' $(SIM_DIR)/$$name.log | grep -v '^$$' | tail -1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $(SIM_DIR)/$$name.log; then \
+	    echo "PASS $$args $$(grep '^FIGURE' $(SIM_DIR)/$$name.log | tr '\n' ' ')"; \
+	  else \
+	    echo "FAIL $$args (exit $$code): $$(grep -m 3 'ERROR\|BENCH FAIL\|%Error' $(SIM_DIR)/$$name.log | tr '\n' ' ')"; \
+	    status=1; \
+	  fi; \
+	done < $(SIM_DIR)/runs.txt; \
+	exit $$status
+
+# FOUR-STATE CHECK
+# Icarus cannot elaborate the functions of slu_pkg, so Yosys writes the
+# design out as plain Verilog first, without the macro models' assertions.
+# The run without reset must fail, which shows that unknown values are seen.
+XCHECK_DIR := $(BUILD)/xcheck
+
+xcheck: $(SIM_RTL) $(SIM_MODELS) tb/slu_xcheck_tb.sv
+	mkdir -p $(XCHECK_DIR)
+	yosys -q -l $(XCHECK_DIR)/yosys.log \
+	  -p "read_slang $(SIM_MODELS) $(SIM_RTL) --top biak_slu; proc; chformal -remove; bwmuxmap; demuxmap; write_verilog -noattr $(XCHECK_DIR)/biak_slu.v"
+	iverilog -g2012 -o $(XCHECK_DIR)/xcheck.vvp -s slu_xcheck_tb $(XCHECK_DIR)/biak_slu.v tb/slu_xcheck_tb.sv
+	timeout 300 vvp -n $(XCHECK_DIR)/xcheck.vvp > $(XCHECK_DIR)/xcheck.log 2>&1 \
+	  || { tail -12 $(XCHECK_DIR)/xcheck.log; exit 1; }
+	grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log || { tail -12 $(XCHECK_DIR)/xcheck.log; exit 1; }
+	grep '^xcheck:' $(XCHECK_DIR)/xcheck.log
+	! timeout 300 vvp -n $(XCHECK_DIR)/xcheck.vvp +no_reset > $(XCHECK_DIR)/no_reset.log 2>&1
+	grep -q 'xcheck: [1-9][0-9]* unknown control outputs' $(XCHECK_DIR)/no_reset.log
+	grep '^xcheck:' $(XCHECK_DIR)/no_reset.log | sed 's/^/without reset, as it must fail: /'

@@ -1,6 +1,6 @@
 # CI
 
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci signoff-ci
 

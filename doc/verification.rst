@@ -124,23 +124,28 @@ builds the bench with Verilator and runs each of them, and the sign-off
        ``vl = 0``, ``vl = vstart``, ``vl < vstart``, loop tails after full
        operations (``nf`` = 7, ``vl`` = 9 among them), then random shapes
        with random out-of-order latency, line 0 often last, both ports
-       stalling and LINE_CREDITS and GATE_ENABLE packets, then back to back
-       at a latency of 1.
+       stalling and LINE_CREDITS and GATE_ENABLE packets. Then every ``nf``
+       and ``eew`` with ``vstart > 0`` and a random ``vl``, long
+       register-file stalls with sporadic traffic, and back to back at a
+       latency of 1.
      - O1, D6, Operation
    * - ``+test=faults``
      - Directed: statuses 01 and 10 in and out of order, fault-only-first
        truncation with a younger operation, a trap at element 0, a fault at
        ``vstart > 0`` with and without fault-only-first, younger operations
-       arrived while the faulting line is late (one of them behind a
-       partly staged 8-line operation), a segment crossing a page faulting
-       on both sides in both orders and with both causes, a fault only in
+       arrived while the faulting line is late (once behind an 8-line
+       operation whose other lines are already staged), a segment crossing
+       a page faulting on both sides in both orders and with both causes,
+       a fault only in
        the second page, the ``nf`` = 8, ``eew`` = 8, ...FF8 case with the
        access fault first, ``nf`` = 2, EMUL = 4, ``vl`` = 256 with line 2
        faulting, base ...001 with the last line faulting and returning
        last, two faults with the higher one first, status 11 on every line,
-       squash timing at a latency of 1, an operation and a packet offered
-       during an exception hold, and a truncation with the staging buffer
-       full. Then random faults on a third of the operations.
+       squash timing at a latency of 1 with a younger operation walking
+       when the faulting line returns, every ``nf`` and ``eew`` with one
+       faulting line, an operation and a packet offered during an
+       exception hold, and a truncation with the staging buffer full. Then
+       random faults on a third of the operations.
      - Faults, Squash, L2, L3, L4, L6, L7, R1, R2, R3, R4, D1, D5, D7, D13
    * - ``+test=kill``
      - Nine lines in flight at 100 cycles of latency, a kill, then 16
@@ -149,7 +154,8 @@ builds the bench with Verilator and runs each of them, and the sign-off
        request waiting for ``l1d_req_ready``, after the faulting response
        of the L2 case, in the cycle of a faulting response and two cycles
        after it (no second kill follows), with a faulting line of the killed
-       operation returning 80 cycles later, and with a LINE_CREDITS packet
+       operation returning 300 cycles later while 20 nine-line operations
+       take the ring round past its ID, and with a LINE_CREDITS packet
        behind an operation that has not sent its requests.
      - Kill and exceptions, L1, L2, R5, D2, D3, D11
    * - ``+test=reset``
@@ -169,8 +175,14 @@ builds the bench with Verilator and runs each of them, and the sign-off
    * - ``+test=latency``
      - 80 operations of ``nf`` 2, 4 and 8 with whole words, one at a time,
        responses in order one to three cycles apart, then 16 full
-       operations with line 0 returning 25 cycles late.
-     - Latency, O2, O3, D4
+       operations with line 0 returning 25 cycles late. Then, for ``nf``
+       of 3, 5, 6 and 7, full-length operations of every ``eew``, EMUL and
+       line offset back to back at a response a cycle. The span from the
+       first to the last write over the lines read is printed as
+       ``line_cycles_nf3`` and so on, and must not exceed the
+       specification's 1.48, 1.54, 1.40 and 1.28 cycles a line by more
+       than 0.03.
+     - Latency and throughput, O2, O3, D4
    * - ``+test=vectors``
      - The vector files, with random latency, out-of-order returns and
        stalls on both ports. Several files in one run are separated by
@@ -218,12 +230,20 @@ and in the sign-off ``bench`` check, each within a second of simulation.
      - 16.075
    * - ``slices``
      - 4
+   * - ``line_cycles_nf3``, ``nf5``, ``nf6``, ``nf7``
+     - 1.476, 1.532, 1.397, 1.279
+   * - mutants (sign-off ``mutants`` check)
+     - 26 of 30 over all modules, 16 of 20 in control logic
    * - four-state check
      - 11 writes, 4 completions, no unknown control output; 1,540
        unknown values without reset
 
 What is not checked
 -------------------
+
+- Payload outputs are don't care while their valid is low, so a mutant
+  that only changes ``cmp_trunc`` between completions survives, and so do
+  mutants that only keep the clock gates open.
 
 - GATE_ENABLE has no effect at the ports, so the bench only checks that
   traffic stays correct with either value. Its effect is on power.

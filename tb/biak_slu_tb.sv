@@ -471,10 +471,38 @@ module biak_slu_tb;
 
     // out of order, line 0 often last, both ports stalling, packets
     settings(1, 40, 0, 85, 70, 20, 25);
-    random_traffic(70, 0, 20, 10);
+    random_traffic(200, 0, 20, 10);
     wait_idle();
     offer_cfg(CFG_LINE_CREDITS, 128);
     offer_cfg(CFG_GATE_ENABLE, 1);
+
+    // every nf and eew with vstart above 0 and a random vl
+    settings(2, 12, 0, 100, 100);
+    for (int nf = 2; nf <= 8; nf++)
+      for (int eew = 0; eew < 4; eew++) begin
+        int emul;
+        int vl;
+        do
+          emul = $urandom_range(2);
+        while ((nf << emul) > 8);
+        vl = $urandom_range(vlmax(eew, emul), 1);
+        offer(new_op(fresh_base(1 << eew), nf, eew, emul, vl, $urandom_range(vl, 1)));
+      end
+    wait_idle();
+
+    // long register-file stalls with sporadic traffic
+    settings(2, 10, 0, 100, 100);
+    for (int round = 0; round < 4; round++) begin
+      rf_stall = 1;
+      for (int i = 0; i < 6; i++) begin
+        offer(random_op());
+        cycles($urandom_range(20, 2));
+      end
+      cycles(60);
+      rf_stall = 0;
+      cycles($urandom_range(30, 5));
+    end
+    wait_idle();
 
     // back to back with a short fixed latency
     settings(1, 1, 1, 100, 100);
@@ -603,17 +631,60 @@ module biak_slu_tb;
       set_status(op, i, STATUS_RESERVED);
     run_one(op);
 
-    // squash timing: fast responses, a younger operation queued behind the fault
-    for (int fof = 0; fof < 2; fof++) begin
-      op = new_op(fresh_base(1, 8), 8, 0, 0, 64, 0, -1, fof);
-      set_status(op, 1, STATUS_ACCESS_FAULT);
-      younger = new_op(fresh_base(1, 0), 8, 0, 0, 64);
-      settings(1, 1, 1, 100, 100);
-      offer_checked(op);
-      if (!op.exception)
-        offer_checked(younger);
-      wait_idle(4);
-    end
+    // squash timing at a latency of 1: the faulting operation's own walk, and
+    // a younger operation that is walking when the faulting line returns
+    for (int fof = 0; fof < 2; fof++)
+      for (int late = 0; late < 2; late++) begin
+        op = new_op(fresh_base(1, 8), 8, 0, 0, late ? 16 : 64, 0, -1, fof);
+        set_status(op, 1, STATUS_ACCESS_FAULT);
+        op.extra_delay[1] = late ? 6 : 0;
+        settings(1, 1, 0, 100, 100);
+        offer(op);
+        offer(new_op(fresh_base(1, 8), 8, 0, 0, 64));
+        resolve(op);
+        if (op.exception)
+          offer_kill_mark();
+        wait_idle(4);
+      end
+
+    // every faulting line position of full operations of every nf and eew at a random offset
+    settings(1, 8, 0, 100, 100);
+    for (int nf = 2; nf <= 8; nf++)
+      for (int eew = 0; eew < 4; eew++) begin
+        int emul;
+        int lines;
+        do
+          emul = $urandom_range(2);
+        while ((nf << emul) > 8);
+        lines = new_op(fresh_base(1 << eew), nf, eew, emul, vlmax(eew, emul)).line_count;
+        for (int index = 0; index < lines; index++) begin
+          op = new_op(fresh_base(1 << eew, $urandom_range(63) & ~((1 << eew) - 1)), nf, eew, emul, vlmax(eew, emul),
+                      0, -1, $urandom_range(1));
+          if (index < op.line_count)
+            set_status(op, index, 2'($urandom_range(2, 1)));
+          offer_checked(op);
+          while (offers.size() > 8)
+            @(negedge clk);
+        end
+      end
+    wait_idle(4);
+
+    // every nf and eew with one faulting line, some with vstart above 0
+    settings(2, 12, 0, 100, 90);
+    for (int nf = 2; nf <= 8; nf++)
+      for (int eew = 0; eew < 4; eew++) begin
+        int emul;
+        int top;
+        do
+          emul = $urandom_range(2);
+        while ((nf << emul) > 8);
+        top = vlmax(eew, emul);
+        op = new_op(fresh_base(1 << eew), nf, eew, emul, top, $urandom_range(2) == 0 ? $urandom_range(top - 1) : 0,
+                    -1, $urandom_range(1));
+        set_status(op, $urandom_range(op.line_count - 1), 2'($urandom_range(2, 1)));
+        offer_checked(op);
+      end
+    wait_idle(4);
 
     // R1: an operation and a packet offered after the exception is detected
     // are held, then discarded by the kill
@@ -719,10 +790,11 @@ module biak_slu_tb;
     random_traffic(4);
     wait_idle();
 
-    // D2: a faulting line of a killed operation returns while later operations run
+    // D2: a faulting line of a killed operation returns 300 cycles late,
+    // after the request IDs have gone round the ring, so its ID must wait
     op = new_op(fresh_base(1, 0), 4, 0, 1, 128);
     set_status(op, 3, STATUS_PAGE_FAULT);
-    op.extra_delay[3] = 80;
+    op.extra_delay[3] = 300;
     settings(4, 4, 0, 100, 100);
     offer(op);
     while (op.rsp_cycle[7] < 0)
@@ -730,7 +802,8 @@ module biak_slu_tb;
     kill_request = 1;
     cycles(2);
     settings(1, 6, 0, 100, 100);
-    random_traffic(12);
+    for (int i = 0; i < 20; i++)
+      offer(new_op(fresh_base(4, 4), 4, 2, 1, 32));
     wait_idle();
 
     // D3: a kill in the cycle of the faulting response, or after it but before
@@ -909,6 +982,38 @@ module biak_slu_tb;
     end
     $display("latency: %0d writes checked, worst %0d cycles from the counted return to rf_wr_valid",
              latency_checked, latency_worst);
+
+    // reader rates of nf 3, 5, 6 and 7 over every eew, EMUL and line offset
+    latency_check = 0;
+    stream_rate(3, 1.48);
+    stream_rate(5, 1.54);
+    stream_rate(6, 1.40);
+    stream_rate(7, 1.28);
+  endtask
+
+  // Full-length operations back to back with a response every cycle, so
+  // the reader sets the pace. The span from the first to the last write
+  // over the lines read is compared with the specification's rate.
+  task automatic stream_rate(int nf, real stated);
+    int lines = 0;
+    real rate;
+    settings(4, 4, 1, 100, 100);
+    first_write_cycle = -1;
+    for (int eew = 0; eew < 4; eew++)
+      for (int emul = 0; (nf << emul) <= 8; emul++)
+        for (int offset = 0; offset < LINE_BYTES; offset += 1 << eew) begin
+          slu_op op = new_op(fresh_base(1 << eew, offset), nf, eew, emul, vlmax(eew, emul));
+          lines += op.line_count;
+          offer(op);
+          while (offers.size() > 8)
+            @(negedge clk);
+        end
+    wait_idle();
+    rate = real'(last_write_cycle - first_write_cycle + 1) / real'(lines);
+    $display("FIGURE line_cycles_nf%0d %0.3f", nf, rate);
+    if (rate > stated + 0.03)
+      fail($sformatf("nf %0d: %0.3f cycles a line over %0d lines, the specification gives %0.2f", nf, rate, lines,
+                     stated));
   endtask
 
   task automatic test_vectors();

@@ -285,7 +285,7 @@ module slu_tb_core
         if (last_transfer + 1 > limit)
           limit = last_transfer + 1;
         latency_checked++;
-        if (wr_first_cycle - ready_cycle > latency_worst)
+        if (last_transfer + 1 <= ready_cycle + 10 && wr_first_cycle - ready_cycle > latency_worst)
           latency_worst = wr_first_cycle - ready_cycle;
         if (wr_first_cycle > limit)
           fail($sformatf("write of v%0d of %s shown in cycle %0d, its last line counts from cycle %0d (limit %0d)",

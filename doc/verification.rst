@@ -163,8 +163,9 @@ builds the bench with Verilator and runs each of them, and the sign-off
        faults and stalls, each followed by an operation offered in the
        first cycle with ``rst_n`` high, which must be accepted in the third
        cycle after it and complete. LINE_CREDITS returns to 128 after a
-       reset. With ``+verilator+rand+reset+2`` every register of the design
-       starts from a random value.
+       reset. Given ``+verilator+rand+reset+2``, as in the sign-off
+       gate-level runs, every register of the design starts from a random
+       value, and the run passes from such starts.
      - Reset, L5
    * - ``+test=config``
      - LINE_CREDITS at reset and after the values 1, 3, 0x102, 0 and 200,

@@ -51,7 +51,7 @@
       "+test=shapes +seed=2",
       "+test=faults +seed=1",
       "+test=kill +seed=1",
-      "+test=reset +seed=1",
+      "+test=reset +seed=1 +verilator+rand+reset+2",
       "+test=config +seed=1",
       "+test=latency +seed=1",
       "+test=vectors +vec=tests/cases/basic.vec,tests/cases/config.vec",

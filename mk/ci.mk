@@ -1,6 +1,6 @@
 # CI
 
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci signoff-ci
 

@@ -13,7 +13,7 @@ FLOW_COMMON := flow/config.mk $(wildcard design.json)
 FLOW_RTL := $(wildcard rtl/*.sv)
 FLOW_GEOMETRY := flow/floorplan.mk flow/scripts/geometry.tcl
 
-.PHONY: flow-checks check-floorplan check-floorplan-cases ci-place
+.PHONY: flow-checks flow-check-cases check-floorplan check-floorplan-cases ci-place place-report
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -48,6 +48,10 @@ $(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/scr
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_4_place_resized.odb
 	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 
+# Timing, thresholds and a global-route estimate of congestion on the placed database.
+place-report: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+
 # FLOW CHECKS
 # Constraints in both modes, macro placement and supply pins, on the database named by CHECK_ODB.
 # CHECK_LEGAL asks every cell, not only the fixed ones, to reach the grid.
@@ -64,6 +68,14 @@ flow-checks:
 FLOW_SETTINGS := flow/config.mk flow/synth.mk flow/floorplan.mk flow/place.mk
 CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py
 
+# Each constraint case under tests/cases/flow must fail the constraint check with the finding that it plants.
+CHECK_CONSTRAINTS = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_constraints.tcl CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_ENDPOINTS=1
+flow-check-cases:
+	! $(CHECK_CONSTRAINTS) RUN_LOG_NAME_STEM=case_unmatched_query CHECK_SDC=$(CURDIR)/tests/cases/flow/unmatched_query.sdc
+	grep -q "FLW-0921.*cmp_status" $(FLOW_LOGS)/case_unmatched_query.log
+	! $(CHECK_CONSTRAINTS) RUN_LOG_NAME_STEM=case_missing_output_delay CHECK_SDC=$(CURDIR)/tests/cases/flow/missing_output_delay.sdc
+	grep -q "FLW-0924.*cmp_valid" $(FLOW_LOGS)/case_missing_output_delay.log
+
 check-floorplan:
 	$(CHECK_FLOORPLAN) $(CHECK_ODB) --synth $(FLOW_RESULTS)/1_synth.odb
 
@@ -71,16 +83,16 @@ check-floorplan:
 FLOW_CASES := $(BUILD)/flow/cases
 check-floorplan-cases:
 	mkdir -p $(FLOW_CASES)
-	! $(CHECK_FLOORPLAN) $(CHECK_ODB) --settings $(FLOW_SETTINGS) tests/cases/floorplan/top_layer_m8.mk \
+	! $(CHECK_FLOORPLAN) $(CHECK_ODB) --synth $(FLOW_RESULTS)/1_synth.odb --settings $(FLOW_SETTINGS) tests/cases/floorplan/top_layer_m8.mk \
 	  > $(FLOW_CASES)/top_layer_m8.txt 2>&1
 	grep -q "^FAIL  routing layers" $(FLOW_CASES)/top_layer_m8.txt
 	CHECK_ODB=$(CHECK_ODB) CASE_ODB=$(FLOW_CASES)/clock_on_north.odb \
 	  openroad -no_init -exit tests/cases/floorplan/clock_on_north.tcl > $(FLOW_CASES)/clock_on_north.log 2>&1
-	! $(CHECK_FLOORPLAN) $(FLOW_CASES)/clock_on_north.odb > $(FLOW_CASES)/clock_on_north.txt 2>&1
+	! $(CHECK_FLOORPLAN) $(FLOW_CASES)/clock_on_north.odb --synth $(FLOW_RESULTS)/1_synth.odb > $(FLOW_CASES)/clock_on_north.txt 2>&1
 	grep -q "^FAIL  west pins" $(FLOW_CASES)/clock_on_north.txt
 
 # CI
 ci-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(MAKE) flow-checks CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_LEGAL=0
 	signoff run signoff/biak_slu.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
-	$(MAKE) check-floorplan check-floorplan-cases CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-floorplan check-floorplan-cases flow-check-cases CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb

@@ -56,6 +56,25 @@ if {$::env(CHECK_ENDPOINTS)} {
     utl::warn FLW 922 "$section $item"
     incr findings
   }
+
+  # OpenSTA does not count a port without a delay as an unconstrained endpoint, so every port that drives or is
+  # driven by logic must show a finite slack. Scan inputs that drive nothing yet and outputs tied to a constant
+  # are left out.
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] eq "clk"} {
+      continue
+    }
+    set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+    if {[llength $cells] == 0 || [lsearch -glob $cells TIE*] >= 0} {
+      continue
+    }
+    set port [get_ports [$bterm getName]]
+    if {[get_property $port slack_max] eq "INF" || [get_property $port slack_min] eq "INF"} {
+      utl::warn FLW 924 "Port [$bterm getName] has no timed path."
+      incr findings
+    }
+  }
 }
 
 utl::report "Constraints [file tail $::env(CHECK_SDC)]: [llength $::empty_queries] empty queries, $findings timing check findings, $open_count open scan inputs."

@@ -1,0 +1,106 @@
+# Physical flow from the placed database to GDS, and the whole sign-off
+
+FLOW_RESULTS ?= $(BUILD)/flow/results/asap7/biak_slu/base
+BACKEND_SCRIPTS := flow/scripts/scan_chains.tcl flow/scripts/clock_prepare.tcl flow/scripts/clock_finish.tcl
+
+.PHONY: cts cts-repair grt route final gds power-sources signoff-run check-scan check-scan-cases \
+  check-clock check-clock-cases check-idle-power check-idle-power-cases check-final-floorplan
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
+
+# SCAN AND CLOCK TREE
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.mk $(BACKEND_SCRIPTS)
+	$(ORFS) do-4_1_cts do-4_cts
+
+# Repair after the tree again, from the database that the tree step keeps before its repair.
+cts-repair:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_repair.tcl RUN_LOG_NAME_STEM=4_1_cts_repair
+	$(ORFS) do-4_cts
+
+# ROUTING
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/route.mk
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb flow/finish.mk flow/scripts/final_prepare.tcl
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+# The bump feed points follow the grid, so they are written again from every final layout.
+power-sources: $(FLOW_RESULTS)/6_final.odb
+	openroad -python -exit scripts/power_sources.py $< signoff/biak_slu.power.toml
+
+# SIGN-OFF
+# The whole run takes hours, so its output goes to a log beside its folder. The own checks run after it
+# whatever its verdict, and the target fails if any of them or the run failed.
+SIGNOFF_OUT := $(BUILD)/signoff/full
+
+signoff: gds power-sources
+	mkdir -p $(BUILD)/signoff
+	status=0; \
+	signoff run signoff/biak_slu.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	tail -n 1 $(SIGNOFF_OUT).log; \
+	for check in check-slvt check-scan check-clock check-idle-power check-final-floorplan \
+	    selftest-slvt check-scan-cases check-clock-cases check-idle-power-cases; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+signoff-run:
+	signoff run signoff/biak_slu.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)
+
+# SCAN SHIFT
+SCAN_WORK := $(BUILD)/scan_shift
+SCAN_CHAINS := $(FLOW_RESULTS)/scan_chains.txt
+
+check-scan:
+	python3 scripts/scan_shift_sim.py $(FLOW_RESULTS)/6_final.v $(SCAN_CHAINS) --work $(SCAN_WORK)
+
+# A chain cut in a run-time copy of the netlist must fail.
+check-scan-cases:
+	! python3 scripts/scan_shift_sim.py $(FLOW_RESULTS)/6_final.v $(SCAN_CHAINS) --work $(SCAN_WORK)_cut \
+	  --cut $$(cat tests/cases/scan/cut_chain.txt) > $(SCAN_WORK)_cut.txt 2>&1
+	grep -q "^FAIL  chain" $(SCAN_WORK)_cut.txt
+
+# CLOCK TREE
+CLOCK_RUN = CLOCK_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) openroad -no_init -exit scripts/clock_report.tcl
+
+check-clock:
+	CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_SDC=flow/constraints/func.sdc CLOCK_MODE=func $(CLOCK_RUN)
+	CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_SDC=flow/constraints/shift.sdc CLOCK_MODE=shift $(CLOCK_RUN)
+
+# A port register moved late on the tree in a run-time copy must fail.
+CLOCK_CASES := $(BUILD)/clock_cases
+check-clock-cases:
+	mkdir -p $(CLOCK_CASES)
+	CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CASE_ODB=$(CLOCK_CASES)/late_port_register.odb \
+	  openroad -no_init -exit tests/cases/clock/late_port_register.tcl > $(CLOCK_CASES)/late_port_register.log 2>&1
+	! CLOCK_ODB=$(CLOCK_CASES)/late_port_register.odb CLOCK_SDC=flow/constraints/func.sdc CLOCK_MODE=func \
+	  $(CLOCK_RUN) > $(CLOCK_CASES)/late_port_register.txt 2>&1
+	grep -q "^FAIL  func" $(CLOCK_CASES)/late_port_register.txt
+
+# IDLE POWER
+IDLE_WORK := $(BUILD)/idle_power
+
+check-idle-power:
+	python3 scripts/idle_power.py $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef \
+	  $(SIGNOFF_OUT)/report.json --work $(IDLE_WORK)
+
+# A full load far below the idle power must fail. The idle simulation of the real layout is reused.
+check-idle-power-cases:
+	! python3 scripts/idle_power.py $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef \
+	  tests/cases/power/small_full_load.json --work $(IDLE_WORK) --reuse > $(IDLE_WORK)_case.txt 2>&1
+	grep -q "^idle: FAIL" $(IDLE_WORK)_case.txt
+
+# FLOORPLAN ON THE FINAL LAYOUT
+check-final-floorplan:
+	$(CHECK_FLOORPLAN) $(FLOW_RESULTS)/6_final.odb --synth $(FLOW_RESULTS)/1_synth.odb

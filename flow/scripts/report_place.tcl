@@ -24,6 +24,7 @@ dict for {flavour count} $counts {
 }
 
 # CONGESTION
-# Global routing here is only an estimate for the placed database, which is not written back.
+# One global routing pass without congestion iterations, as an estimate. The iterations took over an hour on the
+# congested database, and the result is not written back.
 source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 0 -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt -verbose

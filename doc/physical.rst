@@ -1,0 +1,369 @@
+Biak-SLU physical design
+========================
+
+The block is placed flat in ASAP7 with OpenROAD-flow-scripts. Our own
+scripts size the outline, place the pins, the macro groups and the clock
+gates, build the power grid and check the result. This note gives the
+derived sizes and the reasons for them. It covers the flow up to detailed
+placement.
+
+Outline
+-------
+
+The outline is sized from the synthesized netlist when the floorplan
+starts. We count every standard cell at its synthesized size, except that
+each flop counts at the size of the scan flop that replaces it, and add the
+16 macros. The core is that area over 47% utilization, 1.6 times as wide as
+high. Its width is rounded to 0.432 um, where the site, M3 and M5 pitches
+meet, and its height to whole rows. The die adds a 2.16 um margin on every
+side for the pin escapes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Item
+     - Value
+   * - Standard cells, flops at scan size
+     - 12,140 um2
+   * - Macros (8 x 280.9 um2 + 8 x 234.1 um2)
+     - 4,120 um2
+   * - Core at 47%
+     - 235.44 x 146.88 um
+   * - Die
+     - 239.76 x 151.20 um
+
+The figures are those of the placement run in the run records. The script
+recomputes them at every floorplan, so they follow the RTL.
+
+Macro groups
+------------
+
+The line buffer and the staging buffer are split into four corner groups
+of four macros each:
+
+- banks 0 to 3 of the line buffer in the south-west corner and banks 4 to
+  7 in the south-east corner, above the south strip,
+- columns 0 to 3 of the staging buffer in the north-west corner and
+  columns 4 to 7 in the north-east corner, below the north strip.
+
+Every macro has its pins on one edge, on M4. Each group is a row of four
+macros with a channel in front of every pin edge. The west macros are
+mirrored (MY), so that all pin edges face the centre of the die, and the
+index rises from west to east, which keeps the bytes of a line in order
+across the die. The outer macros stand flush with the west and east core
+edges, so no short row is left between a macro and the edge.
+
+A group stacked two by two would be 67.2 um high for the line buffer and
+56 um for the staging buffer. With the two strips that leaves about 2 um of
+the 146.9 um core between the groups, where the control units and the 144
+west pins must go. A row of four fits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Dimension
+     - Value
+     - Derivation
+   * - Channel, macro to macro
+     - 10.8 um
+     - at least 10 um, on the 0.432 um grid
+   * - Group width
+     - 66.2 um
+     - 4 x 8.36 + 3 x 10.8, rounded to the grid
+   * - South strip
+     - 10.8 um
+     - response register and request port
+   * - North strip
+     - 10.9 um
+     - write port register, the rest of the height after rounding
+   * - Control band
+     - 63.6 um
+     - between the line buffer row (33.6 um) and the staging row (28 um)
+   * - Data-path column
+     - 103.1 um
+     - core width less two groups, full height
+
+The column holds the reader, the crossbar, the packer and schedule, and the
+drain, from south to north. The control units sit in the band west of the
+column, near the issue pins and the clock root. The placement density
+target is 0.55, so that the column stays under its 60% limit. The
+floorplan check measures the column in bins of about 15 um.
+
+Macro origins are placed on a 0.432 um grid in x and a 2.16 um grid in y,
+where the rows and the M4 tracks meet, so every macro pin is on an M4
+track.
+
+Keep-outs and taps
+------------------
+
+Rows are cut 1.08 um clear of every macro, and that halo is the keep-out.
+The kit's tap cell also serves as the end cap, so every row segment gets a
+tap at each end and then one at least every 25 um. The rows in the
+channels are 8.5 to 8.9 um long and get their two end taps like any other
+row.
+
+Pins
+----
+
+Pins are placed by our script, in order, each on its nearest track.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Edge
+     - Layer
+     - Order
+   * - South
+     - M5
+     - From the west end: ``l1d_req_valid``, ``l1d_req_ready``,
+       ``l1d_req_id``, ``l1d_req_addr``, ``l1d_rsp_valid``,
+       ``l1d_rsp_status``, ``l1d_rsp_id`` at a 0.192 um pitch, then
+       ``l1d_rsp_data[0]`` to ``[511]`` spread over the rest of the edge.
+   * - North
+     - M5
+     - From the west end: ``rf_wr_valid``, ``rf_wr_ready``,
+       ``rf_wr_index``, then for each byte its eight ``rf_wr_data`` bits
+       followed by its ``rf_wr_be`` bit.
+   * - West
+     - M4
+     - ``clk`` at the middle of the edge. South of it ``rst_n`` and the
+       issue port, with ``iss_addr`` last. North of it ``scan_en``,
+       ``scan_in``, ``scan_out`` and the completion port.
+
+Buses run from bit 0 upward in the direction given. West pins keep clear
+of the macro groups, whose M1 to M4 are blocked.
+
+Power grid
+----------
+
+The grid is built by pdngen from our script. Signals use M2 to M7, and M8
+and M9 carry power only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 14 14 38
+
+   * - Layer
+     - Where
+     - Width
+     - Pitch
+     - Purpose
+   * - M1, M2
+     - rows
+     - 0.018 um
+     - 0.54 um
+     - cell rails
+   * - M5
+     - core
+     - 0.12 um
+     - 5.4 um
+     - rails to the straps above
+   * - M5
+     - over macros
+     - 0.12 um
+     - 1.08 um
+     - vias onto the macro supply pins (M4)
+   * - M6
+     - core / macros
+     - 0.288 um
+     - 5.4 / 2.7 um
+     - between M5 and M7
+   * - M7
+     - core
+     - 0.544 um
+     - 10.8 um
+     - sparse, M7 also routes signals
+   * - M7
+     - over macros
+     - 0.544 um
+     - 2.56 um
+     - dense over the macro groups
+   * - M8, M9
+     - everywhere
+     - 1.6 um
+     - 8.0 um
+     - mesh under the bumps
+
+Pitches are the distance between two straps of the same net. The cut
+pitches are 0.078 um between M6 and M7 and 0.114 um between M8 and M9,
+because pdngen's default arrays break the cut spacing there.
+
+The pitches come from the densest case, a line-buffer group. Four macros
+at 1.6 mW draw 6.4 mW over 66.2 x 33.6 um, which is 2.9 W/mm2, and over a
+single macro the density is 5.7 W/mm2. The static drop must stay within 3%
+of 0.7 V, 21 mV on each rail. Sheet resistances are 0.40 ohm per square on
+M7 to M9, 0.38 on M6 and 0.46 on M5, and a cut of V4 or V5 is 11.8 ohm.
+We budget the drop of one rail by level, with 3 W/mm2 (4.3 uA/um2) over
+the standard cells and 5.7 W/mm2 over a macro:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Level
+     - Model
+     - Drop
+   * - M8 and M9 mesh
+     - 10.7 mA per 50 um bump cell spread from a 16 um pad, effective
+       sheet 0.40 x 8.0 / 1.6 = 2.0 ohm
+     - 2.7 mV
+   * - M7 over a macro
+     - strap fed every 8 um by M8, 2.56 um wide band
+     - 0.1 mV
+   * - M7 and M6 over cells
+     - M7 fed every 8 um, M6 fed every 10.8 um by M7
+     - 0.7 mV
+   * - Vias M5 to M6
+     - two cuts for 5.4 x 5.4 um of cells
+     - 0.7 mV
+   * - Vias M2 to M5, rails
+     - one stack for 5.4 x 0.54 um, rails between straps
+     - 0.8 mV
+   * - Total over cells / over a macro
+     -
+     - 4.9 / 3.0 mV
+
+The estimate is 0.7% of the supply, so the grid has about four times
+margin for the current crowding that the level model leaves out. The M8 and
+M9 pitch of 8 um also puts at least two straps of each net under every
+16 um bump pad, wherever the pads fall.
+
+Clock structure
+---------------
+
+The clock pin is at the middle of the west edge. The three group clock
+gates (``u_gate_control``, ``u_gate_read``, ``u_gate_stage``) are fixed in
+the rows beside it before placement, so the clock reaches them first and
+their registered enables see an early clock. Synthesis infers a further
+ICG for every enable that is shared by at least 8 flops. Its test enable is
+tied low by Yosys and moved to ``scan_en`` with the scan flops, so every
+gate opens in shift mode.
+
+The constraints set no limit on clock slew, so no clock slew script is
+needed. The clock tree, the macro clock pins and the scan chains are built
+after placement.
+
+Constraints
+-----------
+
+``flow/constraints/func.sdc`` and ``flow/constraints/shift.sdc`` are in ps
+and fF. Every port delay counts from the mean clock arrival at the
+registers (``at_mean_arrival clk``), which is the clock itself before the
+tree. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output
+loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Ports
+     - Direction
+     - func
+     - shift
+   * - ``clk``
+     - period
+     - 1176 ps
+     - 10000 ps
+   * - ``l1d_rsp_*``
+     - input
+     - 530 ps
+     - 5000 ps
+   * - ``iss_*``
+     - input
+     - 590 ps
+     - 5000 ps
+   * - ``rf_wr_*``
+     - output
+     - 470 ps
+     - 5000 ps
+   * - ``l1d_req_*``
+     - output
+     - 530 ps
+     - 5000 ps
+   * - ``l1d_req_ready``, ``rf_wr_ready``, ``rst_n``, ``scan_en``,
+       ``scan_in``
+     - input
+     - 590 ps
+     - 5000 ps
+   * - ``iss_ready``, ``cmp_*``, ``scan_out``
+     - output
+     - 590 ps
+     - 5000 ps
+
+The two ready inputs match the request and write port names, but those
+limits bind outputs only, so they get the default 590 ps. Minimum delays
+are 0. Uncertainty is 35 ps for setup and 8 ps for hold. Cells and nets
+are derated by 5% early and late, and the register files by 10%, because
+their Liberty is typical only.
+
+The only exception is the case analysis on ``scan_en``: 0 in ``func`` and
+1 in ``shift``. The flow reads ``func.sdc`` with ``SLU_SCAN_EN_FREE`` set,
+which leaves ``scan_en`` switching, so that shift paths are repaired for
+hold together with the functional ones.
+
+Flow
+----
+
+``make synth``, ``make floorplan`` and ``make place`` run the stages under
+``build/flow``. Each stage writes its database, and make restarts only
+from the first stage whose inputs changed. Settings are kept by stage in
+``flow/synth.mk``, ``flow/floorplan.mk`` and ``flow/place.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Own steps
+   * - Synthesis
+     - Generic synthesis, ``clockgate`` with ``ICGx1_ASAP7_75t_R``, flop
+       and logic mapping to RVT cells only, at the slow corner, with no
+       adder map and one ABC pass. ``DFFHQx4`` is excluded, because it
+       has no scan twin.
+   * - Floorplan
+     - Outline from the netlist, pins, repair at both corners, then every
+       flop replaced by the ``SDFH`` flop of its drive and threshold. Both
+       have QN only, so the data keeps its polarity. SE goes to
+       ``scan_en``, SI stays open until the chains are stitched.
+   * - Macros, taps, grid
+     - Corner groups, row cuts and taps, group clock gates, power grid,
+       then the flow check of macro placement and supply pins.
+   * - Placement
+     - Timing- and routability-driven global placement, buffering, one
+       setup repair with placement parasitics, detailed placement. Added
+       cells join the supply nets before each database is written.
+
+Repair may use LVT and SLVT. Runs use 8 threads.
+
+Checks
+------
+
+``make ci-place`` runs synthesis through global placement, then our flow
+checks, the early sign-off run and the floorplan check. The flow checks
+fail on:
+
+- a query in either SDC that matches nothing,
+- an unconstrained endpoint, an unclocked register, a loop or a bad
+  generated clock in functional mode, other than the open scan inputs,
+- a macro that is unplaced, outside the core, off the manufacturing grid,
+  overlapping another macro or covering a row,
+- a supply pin that is not on a supply net, or a grid that does not reach
+  every fixed instance (every instance once placement is legal).
+
+Endpoints are not judged in shift mode, because OpenSTA passes no clock
+edge through an ICG whose test enable is held at 1.
+
+``scripts/check_floorplan.py`` holds the placed database and the settings
+to this note: utilization and aspect ratio, macro groups, orientation,
+channels and keep-outs, the column density, pin edges, layers and order,
+the routing layers and the scan flops. ``make check-floorplan-cases`` shows
+that it fails on the inputs in ``tests/cases/floorplan``: a settings file
+that routes signals on M8, and a database with the clock pin moved to the
+north edge.
+
+Spare cells for the ECO are not placed yet. The ECO touches the status
+decode in the line table, and its cells can be added beside the line table
+then.

@@ -68,7 +68,7 @@ west pins must go. A row of four fits:
      - Derivation
    * - Channel, macro to macro
      - 10.8 um
-     - at least 10 um, on the 0.432 um grid
+     - 10.6 um at the least once origins are rounded to the grid
    * - Group width
      - 66.2 um
      - 4 x 8.36 + 3 x 10.8, rounded to the grid

@@ -1,4 +1,4 @@
-# FLOORPLAN
+# FLOORPLAN HOOKS
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_flops.tcl
@@ -7,6 +7,10 @@ export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)/scripts/clock_root.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/check_layout.tcl
+
+# PLAN SIZES
+# Derived in the physical design notes. The channel stays over 10 um after the macro origins are rounded to
+# the 0.432 um grid (10.6 um at the least), and the halo is four rows.
 export SLU_UTILIZATION = 0.47
 export SLU_ASPECT = 1.6
 export SLU_CHANNEL = 10.8
@@ -14,5 +18,6 @@ export SLU_STRIP = 10.8
 export SLU_HALO = 1.08
 
 # ROUTING LAYERS
+# M8 and M9 carry power only.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

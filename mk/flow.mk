@@ -77,7 +77,7 @@ flow-check-cases:
 	grep -q "FLW-0924.*cmp_valid" $(FLOW_LOGS)/case_missing_output_delay.log
 
 check-floorplan:
-	$(CHECK_FLOORPLAN) $(CHECK_ODB) --synth $(FLOW_RESULTS)/1_synth.odb
+	$(CHECK_FLOORPLAN) $(CHECK_ODB) --synth $(FLOW_RESULTS)/1_synth.odb $(if $(filter 1,$(CHECK_LEGAL)),--legal)
 
 # Each case under tests/cases/floorplan must fail the floorplan check on the item that it breaks.
 FLOW_CASES := $(BUILD)/flow/cases
@@ -95,4 +95,4 @@ check-floorplan-cases:
 ci-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(MAKE) flow-checks CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_LEGAL=0
 	signoff run signoff/biak_slu.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
-	$(MAKE) check-floorplan check-floorplan-cases flow-check-cases CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-floorplan check-floorplan-cases flow-check-cases CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_LEGAL=0

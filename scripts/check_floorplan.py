@@ -161,17 +161,22 @@ def check_macros(report, block, dbu):
     return boxes, (west_edge, east_edge)
 
 
-def check_keepouts(report, block, boxes, halo, dbu):
+def check_keepouts(report, block, boxes, halo, legal, dbu):
+    rows = [box_um(row.getBBox(), dbu) for row in block.getRows()]
+    grown = {name: (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for name, box in boxes.items()}
+    crossing = [name for name, box in grown.items() if any(overlap(row, box) > 1e-3 for row in rows)]
+    report.item("keep-out rows", not crossing, f"no row within {halo} um of a macro"
+                + (f": {', '.join(crossing)}" if crossing else ""))
+    if not legal:
+        return
+    # Once placement is legal, no cell may stand in a keep-out either.
     intruders = []
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():
             continue
         box = box_um(inst.getBBox(), dbu)
-        for name, macro in boxes.items():
-            grown = (macro[0] - halo, macro[1] - halo, macro[2] + halo, macro[3] + halo)
-            if overlap(box, grown) > 1e-3:
-                intruders.append(f"{inst.getName()} at {name}")
-    report.item("keep-outs", not intruders, f"no cell within {halo} um of a macro"
+        intruders += [f"{inst.getName()} at {name}" for name, area in grown.items() if overlap(box, area) > 1e-3]
+    report.item("keep-out cells", not intruders, f"no cell within {halo} um of a macro"
                 + (f": {len(intruders)}, first {intruders[0]}" if intruders else ""))
 
 
@@ -265,6 +270,7 @@ def main():
     parser.add_argument("odb")
     parser.add_argument("--synth", help="synthesized database, for the starting utilization")
     parser.add_argument("--settings", nargs="+", default=[str(ROOT / name) for name in SETTINGS])
+    parser.add_argument("--legal", action="store_true", help="placement is legal, so cells are checked too")
     args = parser.parse_args()
 
     report = Report()
@@ -276,7 +282,7 @@ def main():
     found = check_macros(report, block, dbu)
     if found:
         boxes, column = found
-        check_keepouts(report, block, boxes, float(settings.get("SLU_HALO", "0")), dbu)
+        check_keepouts(report, block, boxes, float(settings.get("SLU_HALO", "0")), args.legal, dbu)
         check_column(report, block, column, dbu)
     check_pins(report, block, dbu)
     check_layers(report, block)

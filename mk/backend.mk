@@ -86,7 +86,7 @@ check-clock-cases:
 	  openroad -no_init -exit tests/cases/clock/late_port_register.tcl > $(CLOCK_CASES)/late_port_register.log 2>&1
 	! CLOCK_ODB=$(CLOCK_CASES)/late_port_register.odb CLOCK_SDC=flow/constraints/func.sdc CLOCK_MODE=func \
 	  $(CLOCK_RUN) > $(CLOCK_CASES)/late_port_register.txt 2>&1
-	grep -q "^FAIL  func" $(CLOCK_CASES)/late_port_register.txt
+	grep -q "^FAIL  func slow: .* at u_complete.cmp_vl" $(CLOCK_CASES)/late_port_register.txt
 
 # IDLE POWER
 IDLE_WORK := $(BUILD)/idle_power

@@ -56,7 +56,7 @@ read_db {odb}
 set ::clock_tree_built 1
 read_sdc {sdc}
 set_propagated_clock [all_clocks]
-read_spef {spef}
+{parasitics}
 read_vcd -scope idle_tb/dut {vcd}
 report_power -digits 6
 """
@@ -99,8 +99,12 @@ def simulate(work, netlist, flow_home):
 
 def idle_power(work, odb, spef):
     script = work / "power.tcl"
+    if spef:
+        parasitics = f"read_spef {Path(spef).resolve()}"
+    else:
+        parasitics = "source $platform/setRC.tcl\nestimate_parasitics -placement"
     script.write_text(POWER_SCRIPT.format(odb=Path(odb).resolve(), sdc=ROOT / "flow/constraints/func.sdc",
-                                          spef=Path(spef).resolve(), vcd=work / "idle.vcd"))
+                                          parasitics=parasitics, vcd=work / "idle.vcd"))
     result = subprocess.run(["openroad", "-no_init", "-exit", str(script)], cwd=work, capture_output=True, text=True)
     (work / "power.log").write_text(result.stdout + result.stderr)
     groups = {}
@@ -118,7 +122,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("odb")
     parser.add_argument("netlist")
-    parser.add_argument("spef")
+    parser.add_argument("spef", help="extracted parasitics; an empty name estimates them from placement")
     parser.add_argument("full_load", help="report.json of the sign-off run, whose power check ran the workload")
     parser.add_argument("--work", default="build/idle_power")
     parser.add_argument("--reuse", action="store_true", help="keep the idle simulation of an earlier run")
@@ -128,7 +132,7 @@ def main():
     if not flow_home:
         sys.exit("idle: FLOW_HOME is not set")
     for path in (args.odb, args.netlist, args.spef, args.full_load):
-        if not Path(path).exists():
+        if path and not Path(path).exists():
             sys.exit(f"idle: {path} not found")
     figures = json.loads(Path(args.full_load).read_text()).get("figures", {})
     if "power_mw" not in figures:

@@ -88,7 +88,8 @@ west pins must go. A row of four fits:
 The column holds the reader, the crossbar, the packer and schedule, and the
 drain, from south to north. The control units sit in the band west of the
 column, near the issue pins and the clock root. The placement density
-target is 0.55, so that the column stays under its 60% limit. The
+target is 0.50, so that the column stays under its 60% limit (the densest
+bin measured 53.7%). The
 floorplan check measures the column in bins of about 15 um.
 
 Macro origins are placed on a 0.432 um grid in x and a 2.16 um grid in y,

@@ -1,6 +1,7 @@
 # PLACEMENT
-# A target density under the 60% limit of the data-path column, so the crossbar spreads over the full height.
-export PLACE_DENSITY = 0.55
+# A target density well under the 60% limit of the data-path column, so the crossbar spreads over the full
+# height. At 0.55 the densest column bin reached 59.3% (run 003).
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

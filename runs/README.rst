@@ -19,3 +19,47 @@ something has a record beside this file.
      - Area (um2)
      - Cells
      - Record
+   * - 000
+     - 7f76554
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11,958
+     - 95,597
+     - 000_first_synthesis.rst
+   * - 001
+     - 7f76554
+     - detailed placement
+     - -1,220 (GP)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 001_placement_repair.rst
+   * - 002
+     - ba67690
+     - detailed placement
+     - -15.4
+     - -0.41
+     - -10.9 (ideal clock)
+     - 62,516
+     - 
+     - 12,801
+     - 105,759
+     - 002_placement.rst
+   * - 005
+     - b02e091
+     - clock tree
+     - -6.3
+     - -0.007
+     - +8.4
+     - 
+     - 
+     - 
+     - 
+     - 005_cts_macro_clocks.rst

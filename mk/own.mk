@@ -11,3 +11,15 @@ check-slvt:
 
 selftest-slvt:
 	! python3 scripts/check_slvt.py tests/cases/slvt/over_limit.def
+
+# PLACEMENT PICTURES
+# Placement density and global-route overflow of the placed database, as
+# committed in runs/ for the placement record (copied from MAPS_OUT).
+MAPS_ODB ?= $(BUILD)/flow/results/asap7/biak_slu/base/3_place.odb
+MAPS_CONGESTION ?= $(BUILD)/flow/reports/asap7/biak_slu/base/3_place_congestion.rpt
+MAPS_OUT ?= $(BUILD)/maps
+
+.PHONY: place-maps
+place-maps:
+	mkdir -p $(MAPS_OUT)
+	openroad -python -exit scripts/place_maps.py $(MAPS_ODB) $(MAPS_CONGESTION) $(MAPS_OUT)

@@ -46,6 +46,11 @@ Closed:
   placement within the placement bar, 16 scan chains, clock tree with the
   macro clock pins on the register tree.
 
+Placement density and global-route overflow of run 002, made by
+`make place-maps` (white is empty, red full, dark red over; macros in
+blue): [density](runs/002_placement_density.png),
+[overflow](runs/002_congestion.png).
+
 Open (see `signoff/pending` and `runs/`):
 
 - global routing overflows (62,516 in run 002), almost all on the

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in
 it, working from the requirements and the plan only. Each finding below is
 a case that failed on the plan, with the fix that was taken into the
-specification and the test or run that covers it. A later review of the
+specification and the test or run that covers it. Results are from the
+sign-off function checks at commit e6ff99f and the runs in runs/. A later review of the
 plan (second table) and a review of the changed data path (third table)
 were handled the same way.
 
@@ -29,7 +30,7 @@ First review
      - Complete-word limits flush the partial last word once the element
        count reaches vend. Slots are drained by reader progress, not by a
        word count. vl <= vstart completes without requests.
-     - bench: random shapes, vector run basic.vec
+     - ``+test=shapes``, ``+test=vectors`` with basic.vec (pass)
    * - O2
      - nf = 3, eew = 1: lines complete 6, 9 and 9 words, so words wait for
        columns and the latency had no spare cycle.
@@ -37,7 +38,7 @@ First review
      - The read data goes through the gather in one cycle and the
        pipeline is 5 cycles to the staging write. The schedule model
        reports the longest word wait.
-     - schedule model report, bench latency check
+     - ``make schedule-report`` (longest wait 7 cycles), ``+test=latency`` (pass)
    * - O3
      - Line 0 of an aligned nf = 2 operation returns last and line 7's
        words are written 28 cycles after it returned.
@@ -45,12 +46,12 @@ First review
      - The limit counts from the later of a line's return and the read of
        the previous line of its operation. The interface specification
        states it as the contract.
-     - bench: out-of-order returns with line 0 last
+     - ``+test=latency``, ``+test=shapes`` with line 0 last (pass)
    * - O4
      - Three slices give the throughput of two.
      - moderate
      - XBAR_SLICES is 4. Three is not built.
-     - goal line_rate in the sustained workload
+     - ``+test=workload``: 64.08, 0.1% over, open in signoff/pending
    * - O5
      - No port carries a mask, so a masked load would overwrite masked-off
        elements.
@@ -64,62 +65,61 @@ First review
      - serious
      - Each gate enable holds while any line is outstanding, squashed lines
        included.
-     - bench: kill with 9 lines outstanding at 100 cycles, then 16
-       operations
+     - ``+test=kill`` (pass)
    * - L2
      - nf = 2, EMUL = 4, vl = 256, line 2 faults: slots above the new vl
        wait for words that never come.
      - serious
      - Slots wholly at or above vend are skipped once the operation is
        read to the end.
-     - bench faults run, faults.vec
+     - ``+test=faults``, faults.vec (pass)
    * - L3
      - An exception squashed only the faulting operation's lines, so a
        younger operation could write or leak entries.
      - serious
      - An exception squashes every younger entry, frees the younger
        slots and drops the younger operations in the same cycle.
-     - bench: exception with a younger operation arrived and partly staged
+     - ``+test=faults`` (pass)
    * - L4
      - The faulting line was written on the exception path, so a
        decode-only ECO would write poisoned elements.
      - serious
      - The faulting entry is squashed and the drain ends at vend in both
        outcomes.
-     - bench: statuses 01 and 10; the ECO's bench with 11
+     - ``+test=faults`` (pass); the ECO's bench with 11 is not written yet
    * - L5
      - Reset missed the gated logic, and the handshake outputs stayed high
        after rst_n fell.
      - serious
      - The reset stages are in every gate enable, the first stage forces
        the handshake outputs low, and the minimum reset is 8 cycles.
-     - bench reset run, four-state Icarus run
+     - ``+test=reset`` from random state, ``make xcheck`` (pass)
    * - L6
      - Base 0x1001, nf = 2, vl = 64, fault-only-first: field 0's register
        drains before line 2 truncates vl to 63.
      - moderate
      - A slot drains only after every line holding a byte of its segments
        has been read.
-     - bench faults run, faults.vec
+     - ``+test=faults``, faults.vec (pass)
    * - L7
      - A segment crossing a page faults on both sides and the reported
        cause follows arrival order.
      - moderate
      - The lower line's cause wins, and cmp_second_page marks a fault in
        the second page.
-     - bench: both arrival orders
+     - ``+test=faults`` (pass)
    * - B1
      - The crossbar's crossings exceeded the tracks of a middle band.
      - serious
      - Corner macro groups and a full-height data-path column, with
        crossings on M4 to M7.
-     - global-route overflow and congestion map of the first routed run
+     - run 002: global route overflows (62,516), open
    * - B2
      - The middle band could not be less dense than the rest.
      - serious
      - The column is sized from the synthesized crossbar area at no more
        than 60% local density.
-     - floorplan check, density of the column in the placed run
+     - floorplan check, run 002: densest column bin 59.3% (pass)
    * - B3
      - Same case as O2.
      - serious
@@ -130,12 +130,12 @@ First review
      - serious
      - Dense M7 over the macro groups, wide M8 and M9, and the bumps given
        as their strap points.
-     - sign-off ir check with the bump sources
+     - not run yet, needs the routed layout
    * - B5
      - The cell estimate left out thousands of hold, scan and port cells.
      - moderate
      - The outline comes from the first synthesis with scan flops.
-     - cell counts from synthesis to routing in runs/
+     - run 000 (synthesis), run 002 (placement)
 
 Second review
 -------------
@@ -156,7 +156,7 @@ Second review
      - serious
      - After an exception the unit starts no operation until iss_kill,
        and the core must send iss_kill after every faulting completion.
-     - bench: exception followed by an offered operation, then kill
+     - ``+test=faults`` (pass)
    * - R2
      - nf = 8, eew = 8, base ending in 0xFF8: entry 1 returns an access
        fault before entry 0, and the operation completes while entry 0 is
@@ -165,7 +165,7 @@ Second review
      - Held by the specification as written: the reader reads an
        operation's lines in order and only ends it at the lowest faulting
        line, so it waits for entry 0, and the lower line's cause wins.
-     - bench faults run, faults.vec, line table model
+     - ``+test=faults``, faults.vec, ``make model`` (pass)
    * - R3
      - Fault-only-first, nf = 2, eew = 8, EMUL = 4, offset 56: a word in
        flight for a slot freed by truncation is counted for the slot's next
@@ -174,14 +174,14 @@ Second review
      - Held by the specification as written: slots carry no word count,
        are freed only when the in-order drain passes them, and are drained
        only after their operation's words have been written.
-     - bench faults run with a full staging buffer
+     - ``+test=faults`` (pass)
    * - R4
      - Fault-only-first with vstart = 3 traps when segment 3 faults,
        although RISC-V traps only for element 0.
      - serious
      - Fault-only-first raises an exception only when the first faulting
        segment is 0. Otherwise vl is truncated, also to vstart.
-     - bench and faults.vec: fault at vstart > 0
+     - ``+test=faults``, faults.vec (pass)
    * - R5
      - The cycle at which iss_kill separates killed operations from live
        ones is undefined, so the core and the unit can disagree.
@@ -189,7 +189,7 @@ Second review
      - Operations accepted up to the kill cycle are killed, one accepted in
        the next cycle is kept, and the core holds rf_wr_ready low and
        ignores cmp_valid in the cycle after the kill.
-     - bench kill run
+     - ``+test=kill`` (pass)
 
 Review of the changed data path
 -------------------------------
@@ -218,14 +218,14 @@ timing held.
      - Standing squash rule: every entry allocated for a squashed or
        discarded operation is squashed, also in the squash cycle, and
        the sequencer stops in the next cycle.
-     - line table model, bench faults run followed by a full ring
+     - ``make model``, ``+test=faults`` (pass)
    * - D2
      - A squashed entry of a discarded operation returns status 10 after
        its operation-table index was reused, and faults the new operation.
      - serious
      - The status of a squashed entry is ignored, and a kill squashes
        every pending entry.
-     - line ID model, bench kill run with faulting late lines
+     - ``make model``, ``+test=kill`` (pass)
    * - D3
      - A kill in the cycle of the faulting response, or one before the
        faulting completion is shown, leaves the exception hold armed and
@@ -233,7 +233,7 @@ timing held.
      - serious
      - The hold is armed at detection for an operation that is not
        discarded, and a kill clears it and wins in the same cycle.
-     - bench kill run
+     - ``+test=kill`` (pass)
    * - D4
      - nf = 7, eew = 8, vl = 8, lines in order: rf_wr_valid comes 14
        cycles after the last response, beyond the 10 of the port bound.
@@ -241,66 +241,66 @@ timing held.
      - The port bound is stated for nf = 2, 4 and 8 with whole words and
        every older operation read. Extra reader cycles of other shapes
        count as contention.
-     - bench latency check
+     - ``+test=latency`` (pass)
    * - D5
      - A truncation or exception at vstart writes registers with no byte
        enabled.
      - moderate
      - A slot with no element in [vstart, vend) is freed unwritten.
-     - faults.vec, bench faults run
+     - faults.vec, ``+test=faults`` (pass)
    * - D6
      - A one-line operation is read to the end in cycle 3 and its slot
        could drain before the staging write in cycle 5.
      - moderate
      - Both drain conditions wait until the words, flush words included,
        are written.
-     - bench random shapes
+     - ``+test=shapes`` (pass)
    * - D7
      - The squash frees an arrived faulting entry, so a reader waiting for
        it to be arrived deadlocks.
      - moderate
      - The reader takes the end and cause from the operation's
        lowest-fault record.
-     - line table model, bench faults run
+     - ``make model``, ``+test=faults`` (pass)
    * - D8
      - Slots held from setup through the L1D latency cap the line rate
        once the latency passes about 45 cycles.
      - moderate
      - Slots are allocated when the reader starts the operation.
-     - bench workload at long latency
+     - ``+test=workload`` at 64 cycles: 16.075 (pass)
    * - D9
      - Slot order, byte enables and fault outcomes were only in the
        specification, so the interface could not be verified alone.
      - moderate
      - Those rules moved into the interface specification.
-     - testbench written from the interface specification
+     - the testbench works from the interface specification
    * - D10
      - An unaligned 512-byte operation spans 9 lines, so 16 cycles per KiB
        holds only for line-aligned ones.
      - minor
      - The claim and the workload say line-aligned.
-     - goal line_rate
+     - ``+test=workload`` uses line-aligned operations
    * - D11
      - Kill and exception were not defined for configuration packets.
      - minor
      - A kill discards packets that have not taken effect, and the hold
        holds them like operations.
-     - bench configuration run
+     - ``+test=config``, ``+test=kill`` (pass)
    * - D12
      - Payload outputs were said to be low after reset, but data-path
        registers are not reset.
      - minor
      - Payloads are don't care while their valid is low.
-     - four-state Icarus run on the control outputs
+     - ``make xcheck`` (pass)
    * - D13
      - At a truncation a field's word limit can fall below the words it
        already produced.
      - minor
      - A field's produced count never decreases.
-     - schedule model, faults.vec
+     - ``make schedule-report``, faults.vec (pass)
    * - D14
      - A middle line in which a field flushes a partial word also takes two
        cycles.
      - minor
      - Reworded. The bound of three reader cycles a line still holds.
-     - schedule model report
+     - ``make schedule-report`` (pass)

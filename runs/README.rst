@@ -60,6 +60,6 @@ something has a record beside this file.
      - +8.4
      - 
      - 
-     - 
-     - 
+     - 17,748
+     - 108,015
      - 005_cts_macro_clocks.rst

@@ -1,0 +1,175 @@
+Biak-SLU back end
+=================
+
+The back end takes the placed database through scan stitching, the clock
+tree, routing and the final report to GDS, and then runs sign-off with our
+own checks beside it. Settings are kept by stage in ``flow/cts.mk``,
+``flow/route.mk`` and ``flow/finish.mk``, and the make targets are in
+``mk/backend.mk``.
+
+Scan chains
+-----------
+
+Every flop is already an ``SDFH`` scan flop with SE on ``scan_en`` when
+placement starts. The chains are stitched on the placed database, before
+the clock tree, by ``flow/scripts/scan_chains.tcl``:
+
+- The 9,324 flops are sorted by height and cut into 16 bands of equal
+  count. Chain i takes band i from the south.
+- In each band the chain runs east through the southern half of the flops
+  and back west through the northern half, so it starts and ends at the
+  west edge, where the scan pins are.
+- A BUFx2 at each ``scan_in[i]`` pin drives SI of the first flop. The QN
+  of the last flop drives a BUFx2 at ``scan_out[i]``, in place of the tie
+  cell that synthesis left on the port.
+- The new cells are legalized, and the chain order is written to
+  ``scan_chains.txt`` in the results folder.
+
+``SDFH`` has QN only, so each flop inverts the shifted bit. A chain of n
+flops returns bit t of the input at cycle t + n - 1, inverted when n is
+odd. No inverters are added, and the tester pattern accounts for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops per chain
+     - Shift clock
+     - Lockup latches
+   * - 16
+     - 582 or 583
+     - 100 MHz (``shift`` mode)
+     - none, one clock and one edge
+
+``scripts/scan_shift_sim.py`` simulates the final netlist in Icarus with
+cell models that Yosys writes from the kit's Liberty (the clock gates,
+which Yosys leaves out, get a latch model). It holds ``scan_en`` high,
+shifts 1,230 random bits into every chain and checks every bit that leaves
+each ``scan_out`` against the chain's length and inversion.
+``make check-scan-cases`` ties the SI of one flop low in a copy of the
+netlist, and the simulation must report that chain broken.
+
+Clock tree
+----------
+
+The clock enters at the middle of the west edge. The three group clock
+gates are fixed beside it before placement. The tree step
+(``flow/scripts/clock_prepare.tcl`` and ``clock_finish.tcl``) works as
+follows:
+
+#. The 32 register-file clock pins (``rclk`` and ``wclk`` of 16 macros)
+   are taken off their nets, and each net's name is kept in a property of
+   its macro. The tree builder would otherwise put the macros on a tree of
+   their own, clocked apart from the registers that feed them.
+#. Clock wires are estimated at M5's resistance (19 ohm/um), not at the
+   platform's default of 51 ohm/um.
+#. The tree is built from RVT buffers (BUFx4, BUFx8, BUFx12), with clusters
+   of up to 16 sinks within 20 um.
+#. Each macro pin joins the nearest leaf net of its own group gate's tree.
+   A leaf net drives flops or the clock pins of leaf gates. The search
+   never passes a leaf gate, whose enable is not the macro's. A macro more
+   than 30 um from that leaf's driver gets its own BUFx4 at its pins.
+#. The constraints are read again with the tree built, so the port budgets
+   count from the mean register arrival, and setup and hold are repaired
+   at both corners, followed by detailed placement.
+
+The flow reads the functional constraints with ``scan_en`` free, so that
+shift paths are repaired for hold. After the constraints are read again,
+the flow alone adds a setup false path from ``scan_en``, because that
+input switches only in shift mode at 10 ns. Sign-off holds ``scan_en`` by
+case analysis instead.
+
+Hold is repaired to 10 ps above zero (``HOLD_SLACK_MARGIN``), because the
+placement estimates that the repair sees differ from the extracted
+parasitics of sign-off by several picoseconds on short paths. The register
+files' inputs need about 50 ps of hold at every corner, which this margin
+covers together with their own Liberty checks.
+
+``scripts/clock_report.tcl`` reads the final layout with its extracted
+parasitics at both corners, in each mode. It reports the insertion delay
+and skew at the registers, the arrival at the macro clock pins against the
+register mean, and fails when a register on a port path lies more than
+30 ps from that mean. The constraints set no clock slew limit, so slew is
+left to sign-off. ``make check-clock-cases`` clocks one completion
+register eight buffers late in a copy of the layout, and the report must
+fail on it.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7, with the platform's 25%
+capacity reduction on every layer. Global routing is followed by repair on
+global-route parasitics at both corners. ASAP7 has no antenna rules, so
+the antenna check finds nothing to repair.
+
+Final layout
+------------
+
+Before the final report, M8 and M9 get the extraction rules' resistance
+(8.4 and 8.9 ohm/um), because the platform gives them none and the grid
+analysis stops on the straps there. The GDS is streamed with the
+platform's layer map, and the register files, which have no layout, are
+allowed empty (``GDS_ALLOW_EMPTY``).
+
+Bumps
+-----
+
+Sign-off's IR check is fed from the processor's bumps, not from every top
+strap. ``scripts/power_sources.py`` writes ``signoff/biak_slu.power.toml``
+from the layout: bumps on a 50 um grid for each rail, VSS offset from VDD
+by 25 um in x and y, and each bump given as the points on the M9 straps of
+its net under its 16 um pad, 4 um apart along each strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres (um)
+     - Bumps
+     - Feed points
+   * - VDD
+     - x = 25 + 50i, y = 25 + 50j
+     - 15
+     - 120
+   * - VSS
+     - x = 50 + 50i, y = 50 + 50j
+     - 12
+     - 80
+
+Sign-off
+--------
+
+``make signoff`` builds the GDS, writes the bump file, runs
+``signoff run signoff/biak_slu.toml`` into ``build/signoff/full`` with its
+output in ``build/signoff/full.log``, and then runs our own checks,
+whatever the verdict. It fails if the run or any check fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+     - Must fail on
+   * - ``check-slvt``
+     - SLVT share of the final cells, at most 32%
+     - ``tests/cases/slvt/over_limit.def``
+   * - ``check-scan``
+     - shift through all 16 chains of the final netlist
+     - a chain cut in a copy of the netlist
+   * - ``check-clock``
+     - port registers within 30 ps of the mean arrival, every corner and
+       mode
+     - a port register clocked late in a copy of the layout
+   * - ``check-idle-power``
+     - idle standard-cell power at most 15% of the workload's
+     - ``tests/cases/power/small_full_load.json``
+   * - ``check-final-floorplan``
+     - the floorplan check on the final layout (utilization, column
+       density and the rest)
+     - the floorplan cases
+
+The idle check simulates the final netlist in Icarus for 512 cycles after
+reset with every request input low and both ready inputs high, reads the
+activity into OpenSTA with the extracted parasitics at the typical corner,
+and compares its standard-cell power with that of sign-off's power check,
+which runs the workload of the testbench. Macro power is left out of both.

@@ -63,3 +63,14 @@ something has a record beside this file.
      - 17,748
      - 108,015
      - 005_cts_macro_clocks.rst
+   * - 006
+     - 89e5844
+     - global route (not converged)
+     - 
+     - 
+     - 
+     - 4,125 (2 iterations)
+     - 
+     - 17,748
+     - 108,015
+     - 006_grt_congestion.rst

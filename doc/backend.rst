@@ -102,6 +102,11 @@ capacity reduction on every layer. Global routing is followed by repair on
 global-route parasitics at both corners. ASAP7 has no antenna rules, so
 the antenna check finds nothing to repair.
 
+Global routing has not converged yet. Its overflow is horizontal and lies
+in two strips about 5 um wide at the pin edges of line-buffer banks 3 and
+4, where the read and write data of all eight banks turn into the
+data-path column (run 006). The fix belongs to the floorplan.
+
 Final layout
 ------------
 

@@ -40,3 +40,29 @@ and in the same places, so density alone will not clear it:
 
 The placer reported a weighted congestion of 1.23 in both runs. Routing
 with congestion iterations was not run.
+
+The flow was then run from a clean build with density 0.50 at the fixed 8
+threads, through ``make ci-place`` (all flow checks, the floorplan check,
+its cases and the early sign-off run passed) and ``make place``. At 8
+threads the placement differs from the 7-thread run above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 8 threads, the reference
+   * - Placed WNS / TNS
+     - -8.0 ps / -0.02 ns
+   * - Hold WNS before the tree
+     - -11.0 ps
+   * - Cells / std cell area
+     - 106,064 / 12,836 um2
+   * - RVT / LVT / SLVT
+     - 83.1% / 15.9% / 1.0%
+   * - Column density, whole / densest bin
+     - 44.1% / 56.2%
+   * - Overflow, one routing pass
+     - 53,983 (M2 23,676, M4 22,095, M6 7,158)
+
+Synthesis took 5.5 minutes, the floorplan 5, global placement 8.6, and
+``ci-place`` about 30 in all.

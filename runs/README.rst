@@ -52,6 +52,17 @@ something has a record beside this file.
      - 12,801
      - 105,759
      - 002_placement.rst
+   * - 003
+     - ba67690
+     - detailed placement (density 0.50)
+     - -8.0
+     - -0.02
+     - -11 (ideal clock)
+     - 57,149 (one pass, 7-thread run)
+     - 
+     - 12,836
+     - 106,064
+     - 003_place_density.rst
    * - 005
      - b02e091
      - clock tree

@@ -20,18 +20,18 @@ parasitics.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps | -15.4 ps placed, -6.3 ps after the clock tree | runs 002 (ba67690), 005 (b02e091) |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps | -8.0 ps placed; -6.3 ps after the clock tree of run 002's placement | runs 003 (ba67690), 005 (b02e091) |
 | Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +8.4 ps after the clock tree | run 005 (b02e091) |
 | Port budgets | issue 590 ps, line return 530 ps, register-file write 470 ps, L1D request 530 ps | in the SDC, checked by the early sign-off run | CI, `signoff --early` on the placed database |
 | Port registers within 30 ps of the mean clock arrival | 30 ps | up to +102 ps, open | run 005 |
 | Line return to staging write | at most 8 cycles | 5 by the pipeline; at most 10 at the ports, checked by the bench | bench, e6ff99f |
 | Squash of younger lines | one cycle | checked at the ports by the bench (no new request from c+4) | bench, e6ff99f |
 | Throughput | `kib_cycles * slices <= 64` | 16.019 x 4 = 64.08, open | bench workload, e6ff99f |
-| SLVT share | at most 32% of cells | 0.2% placed | run 002 |
+| SLVT share | at most 32% of cells | 1.0% placed | run 003 |
 | Idle power | at most 15% of full-load power | not measured | |
 | Static IR drop | at most 3% per rail | not measured | |
 | Utilization, aspect | 47% at 1.6:1 | 47.0%, 235.44 x 146.88 um | run 002 |
-| Cells | about 50,000 planned, 100,000 in the locked limits | 96,749 synthesized, 105,759 placed | run 002 |
+| Cells | about 50,000 planned, 100,000 in the locked limits | 96,749 synthesized, 106,064 placed | runs 002, 003 |
 
 ## Status
 
@@ -53,9 +53,10 @@ blue): [density](runs/002_placement_density.png),
 
 Open (see `signoff/pending` and `runs/`):
 
-- global routing overflows (62,516 in run 002), almost all on the
-  horizontal layers in the data-path column and the line-buffer channels,
-  so detailed routing, GDS and the whole sign-off run have not been done;
+- global routing does not converge (run 006: 4,125 overflow after 30
+  congestion iterations, in two strips at the inner pin edges of the
+  line-buffer groups), so detailed routing, GDS and the whole sign-off run
+  have not been done;
 - the line-rate goal is 0.1% over, from a 4-cycle gap in register writes
   at the start of the mixed-shape workload;
 - port-register clock arrivals spread beyond 30 ps;

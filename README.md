@@ -53,9 +53,9 @@ blue): [density](runs/002_placement_density.png),
 
 Open (see `signoff/pending` and `runs/`):
 
-- global routing does not converge (run 006: 4,125 overflow after 30
-  congestion iterations, in two strips at the inner pin edges of the
-  line-buffer groups), so detailed routing, GDS and the whole sign-off run
+- global routing does not converge (run 006: 30 congestion iterations
+  did not clear it, and a two-iteration route leaves 4,125 overflow in two
+  strips at the inner pin edges of the line-buffer groups), so detailed routing, GDS and the whole sign-off run
   have not been done;
 - the line-rate goal is 0.1% over, from a 4-cycle gap in register writes
   at the start of the mixed-shape workload;

@@ -68,7 +68,8 @@ follows:
 #. Each macro pin joins the nearest leaf net of its own group gate's tree.
    A leaf net drives flops or the clock pins of leaf gates. The search
    never passes a leaf gate, whose enable is not the macro's. A macro more
-   than 30 um from that leaf's driver gets its own BUFx4 at its pins.
+   than 30 um from that leaf's driver gets its own BUFx12 at its pins,
+   because its two clock pins are a load of about 50 fF.
 #. The constraints are read again with the tree built, so the port budgets
    count from the mean register arrival, and setup and hold are repaired
    at both corners, followed by detailed placement.

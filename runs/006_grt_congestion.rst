@@ -59,8 +59,33 @@ or less demand:
   register placed nearer its own bank.
 
 Both belong to the floorplan and placement. Run 003 lowers the placement
-density to 0.50, which cut the one-pass overflow by 9% only, in the same
-places. The clock tree was started again on that placement.
+density to 0.50. The clock tree was built again on that placement, and the
+same two-iteration route of it gives more overflow, not less, because the
+spread cells need 12% more wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement density
+     - 0.55 (run 002)
+     - 0.50 (run 003)
+   * - Wire length
+     - 1,835 mm
+     - 2,057 mm
+   * - Average usage
+     - 56.5%
+     - 60.8%
+   * - Overflow on M2 / M4 / M6
+     - 1,058 / 1,960 / 999
+     - 1,108 / 2,102 / 2,091
+   * - Total overflow
+     - 4,125
+     - 5,515
+
+.. image:: 006_grt_congestion_density050.png
+
+At 0.50 the west strip is smaller, and the east one now covers the channel
+between banks 4 and 5 as well.
 
 Unchecked
 ---------

@@ -71,8 +71,8 @@ something has a record beside this file.
      - +8.4
      - 
      - 
-     - 17,748
-     - 108,015
+     - 13,628
+     - 107,999
      - 005_cts_macro_clocks.rst
    * - 006
      - 89e5844
@@ -82,6 +82,17 @@ something has a record beside this file.
      - 
      - 4,125 (2 iterations)
      - 
-     - 17,748
-     - 108,015
+     - 13,628
+     - 107,999
      - 006_grt_congestion.rst
+   * - 007
+     - 89e5844
+     - clock tree
+     - -21.0
+     - -0.058
+     - +8.1
+     - 5,515 (2 iterations)
+     - 
+     - 14,021
+     - 115,846
+     - 007_cts_density050.rst

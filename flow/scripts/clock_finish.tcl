@@ -85,8 +85,9 @@ foreach entry $macro_clocks {
 }
 
 # A register file far from every leaf of its gate gets a buffer of its own at its clock pins, so the leaf
-# net carries one load over the distance and the macro pins see a sharp edge.
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+# net carries one load over the distance. Its two clock pins load the buffer with about 50 fF, on which a
+# BUFx4 took 208 ps and 199 ps of slew, so the buffer is a BUFx12.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 set buffered 0
 dict for {inst_name entries} $hangs {
   lassign [lindex $entries 0] iterm leaf distance

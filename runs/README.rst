@@ -86,7 +86,7 @@ something has a record beside this file.
      - 107,999
      - 006_grt_congestion.rst
    * - 007
-     - 89e5844
+     - 09e2945
      - clock tree
      - -21.0
      - -0.058

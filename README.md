@@ -23,12 +23,12 @@ parasitics.
 | Setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps | -8.0 ps placed; -6.3 ps after the clock tree of run 002's placement | runs 003 (ba67690), 005 (b02e091) |
 | Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +8.4 ps after the clock tree | run 005 (b02e091) |
 | Port budgets | issue 590 ps, line return 530 ps, register-file write 470 ps, L1D request 530 ps | in the SDC, checked by the early sign-off run | CI, `signoff --early` on the placed database |
-| Port registers within 30 ps of the mean clock arrival | 30 ps | up to +102 ps, open | run 005 |
+| Port registers within 30 ps of the mean clock arrival | 30 ps | 768 of 1,210 over, worst +114 ps at SS, open | run 007 |
 | Line return to staging write | at most 8 cycles | 5 by the pipeline; at most 10 at the ports, checked by the bench | bench, e6ff99f |
 | Squash of younger lines | one cycle | checked at the ports by the bench (no new request from c+4) | bench, e6ff99f |
 | Throughput | `kib_cycles * slices <= 64` | 16.019 x 4 = 64.08, open | bench workload, e6ff99f |
 | SLVT share | at most 32% of cells | 1.0% placed | run 003 |
-| Idle power | at most 15% of full-load power | not measured | |
+| Idle power | at most 15% of full-load power | 0.295 mW idle at TT; full load not measured | run 005 |
 | Static IR drop | at most 3% per rail | not measured | |
 | Utilization, aspect | 47% at 1.6:1 | 47.0%, 235.44 x 146.88 um | run 002 |
 | Cells | about 50,000 planned, 100,000 in the locked limits | 96,749 synthesized, 106,064 placed | runs 002, 003 |
@@ -43,8 +43,9 @@ Closed:
 - testbench: ten runs pass, mutants 26 of 30 and 16 of 20, coverage 100%
   of lines and branches (`signoff --only lock,design,bench,mutants,coverage`);
 - constraints for `func` and `shift`, synthesis, floorplan, power grid,
-  placement within the placement bar, 16 scan chains, clock tree with the
-  macro clock pins on the register tree.
+  placement within the placement bar, 16 scan chains of 582 or 583 flops
+  (shift simulation of all chains passes on the clock-tree netlist), clock
+  tree with the macro clock pins on the register tree.
 
 Placement density and global-route overflow of run 002, made by
 `make place-maps` (white is empty, red full, dark red over; macros in
@@ -59,7 +60,8 @@ Open (see `signoff/pending` and `runs/`):
   have not been done;
 - the line-rate goal is 0.1% over, from a 4-cycle gap in register writes
   at the start of the mixed-shape workload;
-- port-register clock arrivals spread beyond 30 ps;
+- port-register clock arrivals spread beyond 30 ps, and staging macros 4
+  to 7 are clocked up to 232 ps after the register mean;
 - the cell count is about twice the plan's estimate, because the gather
   selects from a 128-byte window (see the specification, Word gather);
 - `nf` of 3, 5, 6 and 7 run at 1.28 to 1.54 cycles a line, not one;

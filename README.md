@@ -22,7 +22,7 @@ parasitics.
 |---|---|---|---|
 | Setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps | -8.0 ps placed; -6.3 ps after the clock tree of run 002's placement | runs 003 (ba67690), 005 (b02e091) |
 | Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +8.4 ps after the clock tree | run 005 (b02e091) |
-| Port budgets | issue 590 ps, line return 530 ps, register-file write 470 ps, L1D request 530 ps | in the SDC, checked by the early sign-off run | CI, `signoff --early` on the placed database |
+| Port budgets | issue 590 ps, line return 530 ps, register-file write 470 ps, L1D request 530 ps | `signoff --early`: sdc, constrained and exceptions pass on the synthesized netlist and on the globally placed database | CI, 357cd62 |
 | Port registers within 30 ps of the mean clock arrival | 30 ps | 768 of 1,210 over, worst +114 ps at SS, open | run 007 |
 | Line return to staging write | at most 8 cycles | 5 by the pipeline; at most 10 at the ports, checked by the bench | bench, e6ff99f |
 | Squash of younger lines | one cycle | checked at the ports by the bench (no new request from c+4) | bench, e6ff99f |
@@ -84,4 +84,6 @@ sign-off. `make` builds every result from the committed files into
 | `make place` | synthesis, floorplan and placement |
 | `make cts`, `make route`, `make final` | the back end, stage by stage |
 
-The test command that CI runs is `make ci`.
+The test command that CI runs is `make ci`. It took 25 minutes on a
+clean clone at commit 4d513c7, most of it in the flow through global
+placement.

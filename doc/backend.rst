@@ -173,6 +173,14 @@ whatever the verdict. It fails if the run or any check fails.
      - the floorplan check on the final layout (utilization, column
        density and the rest)
      - the floorplan cases
+   * - ``xcheck``
+     - no control output unknown after reset, four-state Icarus run of
+       the RTL
+     - the same run without reset
+   * - ``check-latency``
+     - line return to staging write at most 8 cycles, squash in one
+       cycle, counted as the specification counts them
+     - two edited copies of the RTL in ``tests/cases/latency``
 
 The idle check simulates the final netlist in Icarus for 512 cycles after
 reset with every request input low and both ready inputs high, reads the

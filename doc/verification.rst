@@ -254,3 +254,127 @@ What is not checked
   places packets where the outcome does not depend on the exact cycle.
 - Masked forms and the issue rules of the interface are the core's
   obligations and are never violated by the bench.
+
+Latency check
+-------------
+
+The two latency limits of the specification, 8 cycles from a line's return
+to its staging write and one cycle for the squash, are internal, so the
+port bench cannot see them. ``make check-latency`` measures them with a
+bench of its own, ``slu_latency_tb``, built by Verilator from the RTL list
+in ``design.json``, the macro models and the clock-gate model. It drives
+``biak_slu`` at its ports with a simple L1D responder, keeps
+``rf_wr_ready`` high except in one phase, sends ``iss_kill`` after every
+completion with ``cmp_fault = 1``, and reads these design signals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Signal
+     - Use
+   * - ``l1d_rsp_valid``, ``l1d_rsp_id``, ``l1d_rsp_status`` (port)
+     - response cycle of every ID, faulting responses
+   * - ``u_reader.read_enable``, ``read_address``, ``release_valid``,
+       ``head``
+     - the line read in RDA, its operation and line number, its last read
+   * - ``u_reader.step``, ``flushing``, ``column_valid``
+     - the columns that each reader step writes, truncation flush steps
+   * - ``u_staging.write_enable``
+     - staging writes (SBW)
+   * - ``u_reader.gen_free``, ``load_present``, ``load_desc``,
+       ``slots_open``, ``exception``, ``gen_ptr``
+     - an operation held at its first line for staging slots
+   * - ``u_line_table.pending``, ``arrived``, ``squashed``, ``owner``,
+       ``trap``, ``alloc_ptr``, and ``alloc``, ``alloc_op``, ``kill``
+     - the entries that a fault must squash and when they are squashed
+
+Every reader step that writes a column is queued, and the staging writes
+take the queue in order, so each write is charged to the line that the
+reader held. The column masks must match. A line's count runs from the
+later of its response cycle and the cycle after the reader's previous line,
+to the last staging write of the words that the line completes. For an
+operation's first line the previous line is the last one that the reader
+stepped on, of an older operation or a truncation flush, because those
+are older words waiting for columns. Reader cycles that a line needs beyond
+its first are subtracted, since the interface specification counts them as
+contention. A first line whose operation waited for staging slots after the
+line returned is contended and is reported but not held to the limit. A
+line that completes no word has no staging write and is only counted.
+
+For the squash, a faulting response to an unsquashed entry in cycle ``r``
+is decoded in ``r + 1``. The targets are that entry, every younger entry in
+use of the same operation (of any operation when the entry traps) and an
+entry allocated for them in ``r + 1``. The squash takes as many cycles from
+``r + 1`` as it takes until every target is squashed or free. A fault
+decoded in a kill cycle is not counted.
+
+The run has these phases:
+
+- ``nf`` of 2, 4 and 8 at every ``eew`` and EMUL, line aligned and at a
+  random element offset, full and partial ``vl`` with ``vstart > 0``, back
+  to back at 6 cycles of L1D latency and again at 1 cycle
+- 24 single operations of ``nf`` 2, 4 or 8 with responses one to three
+  cycles apart, a third of them with line 0 returning 25 cycles late
+- aligned ``nf`` of 2, 4 and 8 with ``rf_wr_ready`` high one cycle in
+  ten, so the staging buffer fills
+- ``nf`` of 3, 5, 6 and 7, aligned and unaligned, back to back
+- faults: a truncation with four lines in flight, exceptions with one and
+  two younger operations in flight, an exception at line 0 under
+  fault-only-first, a faulting line that returns after its younger lines,
+  a higher fault before a lower one, and 15 back-to-back truncations at a
+  latency of 4
+
+The check fails when an uncontended line exceeds 8 cycles, a squash takes
+more than one cycle or is not done after 16, a phase measures no line, no
+squash with a younger entry is measured, a staging write has no matching
+reader step, or the run does not reach its end. Its last line reads
+``LATENCY PASS`` or ``LATENCY FAIL`` with the worst figures.
+
+``make check-latency-cases`` applies each sed script in
+``tests/cases/latency`` to a copy of the RTL in ``build/latency``, builds
+and runs the same bench, and passes only if every case ends in
+``LATENCY FAIL``. A case that changes no file, or does not build, fails
+the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Case
+     - Change
+     - Result
+   * - ``arrival_late``
+     - the reader sees a line four cycles after it arrives
+     - lines at 9 cycles
+   * - ``squash_late``
+     - the line table applies the squash through one more register
+     - squashes of 2 to 9 cycles, 10 of 14 never finished
+
+On the RTL at the time of writing the check passes with seed 1, the
+default. Seeds 2 to 4 (``+seed=N`` on the built bench) give the same worst
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - lines measured (seed 1)
+     - 1,196, worst 5 cycles
+   * - contended lines, not held to the limit
+     - 9, all in the stalled phase
+   * - faults decoded, all with a younger entry
+     - 22, every squash in 1 cycle
+
+The check has these gaps:
+
+- A uniform extra delay in the line pipeline shows only on lines that find
+  the reader idle, because a line that follows another one counts from the
+  cycle after that line's read. Every phase has such lines.
+- The squash targets come from the line table's own owner, trap and
+  allocation pointer, and the check does not look at entries that must not
+  be squashed.
+- The bench checks no data and no completion fields. That is left to
+  ``biak_slu_tb``. It uses no reset in traffic, no configuration packet and
+  no kill other than the one after an exception.

@@ -105,6 +105,14 @@ tap at each end and then one at least every 25 um. The rows in the
 channels are 8.5 to 8.9 um long and get their two end taps like any other
 row.
 
+The channels between the macros of a group hold no logic. A hard placement
+blockage covers each channel between its end taps, row by row, so the
+channels carry the escapes of the pins that face them, and the hold
+buffers of the macro inputs are placed at the channel mouths. Without
+them the placer filled the channels with the operation table and crossbar
+registers, whose wires crossed the inner macros to the column on M6 alone
+and overflowed global routing there (run 008).
+
 Pins
 ----
 
@@ -122,12 +130,16 @@ Pins are placed by our script, in order, each on its nearest track.
      - From the west end: ``l1d_req_valid``, ``l1d_req_ready``,
        ``l1d_req_id``, ``l1d_req_addr``, ``l1d_rsp_valid``,
        ``l1d_rsp_status``, ``l1d_rsp_id`` at a 0.192 um pitch, then
-       ``l1d_rsp_data[0]`` to ``[511]`` spread over the rest of the edge.
+       ``l1d_rsp_data[0]`` to ``[255]`` spread under the west line-buffer
+       group and ``[256]`` to ``[511]`` under the east group, each byte
+       near the bank that stores it. No response bit lies under the
+       column.
    * - North
      - M5
      - From the west end: ``rf_wr_valid``, ``rf_wr_ready``,
-       ``rf_wr_index``, then for each byte its eight ``rf_wr_data`` bits
-       followed by its ``rf_wr_be`` bit.
+       ``rf_wr_index``. Over the column, for each byte its eight
+       ``rf_wr_data`` bits followed by its ``rf_wr_be`` bit, above the
+       drain and the output register.
    * - West
      - M4
      - ``clk`` at the middle of the edge. South of it ``rst_n`` and the

@@ -36,25 +36,33 @@ proc pitch {length} {
 }
 
 # SOUTH EDGE
-# Request port and response control at the west end, then the response bytes west to east.
+# Request port and response control at the west end, then the response bytes west to east. Bytes 0 to 31 lie
+# under the west line-buffer group and bytes 32 to 63 under the east group, which hold them, so no response
+# bit runs under the data-path column and back across an inner macro (run 008).
 set control [concat l1d_req_valid l1d_req_ready [bits l1d_req_id 7] [bits l1d_req_addr 42 6] \
   l1d_rsp_valid [bits l1d_rsp_status 2] [bits l1d_rsp_id 7]]
 set start [expr {$die_lx + 3.0}]
 place_run $control M5 south $start 0.192
+lassign $::slu::column_box column_lx - column_ux -
 set data_start [expr {$start + [llength $control] * 0.192 + 0.96}]
-set step [pitch [expr {($die_ux - 3.0 - $data_start) / 512}]]
-place_run [bits l1d_rsp_data 512] M5 south $data_start $step
+set step [pitch [expr {($column_lx - 1.0 - $data_start) / 256}]]
+place_run [bits l1d_rsp_data 256] M5 south $data_start $step
+set data_start [expr {$column_ux + 1.0}]
+set step [pitch [expr {($die_ux - 3.0 - $data_start) / 256}]]
+place_run [bits l1d_rsp_data 256 256] M5 south $data_start $step
 
 # NORTH EDGE
-# Write control at the west end, then each data byte followed by its byte enable, in register-file bit order.
+# Write control at the west end, then each data byte followed by its byte enable, in register-file bit order. The
+# data run over the column only, above the drain that feeds the output register, so none of them crosses a
+# staging group (run 008).
 set control [concat rf_wr_valid rf_wr_ready [bits rf_wr_index 5]]
 place_run $control M5 north $start 0.192
 set data {}
 for {set byte 0} {$byte < 64} {incr byte} {
   lappend data {*}[bits rf_wr_data 8 [expr {8 * $byte}]] "rf_wr_be\[$byte\]"
 }
-set data_start [expr {$start + [llength $control] * 0.192 + 0.96}]
-set step [pitch [expr {($die_ux - 3.0 - $data_start) / [llength $data]}]]
+set data_start [expr {$column_lx + 1.0}]
+set step [pitch [expr {($column_ux - 1.0 - $data_start) / [llength $data]}]]
 place_run $data M5 north $data_start $step
 
 # WEST EDGE

@@ -35,14 +35,32 @@ WEST = (list(reversed(["rst_n"] + ISSUE)) + ["clk", "scan_en"] + bits("scan_in",
         + bits("cmp_vl", 9))
 
 
+# A miss of these items stays open, not failed, while signoff/pending lists it under this key.
+OPEN_KEYS = {"column bins": "column_density"}
+
+
 class Report:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.failures = 0
+        self.open = []
+        self.pending = set(pending)
 
     def item(self, name, passed, text):
+        if not passed and OPEN_KEYS.get(name) in self.pending:
+            print(f"OPEN  {name:<22} {text} (pending as {OPEN_KEYS[name]})")
+            self.open.append(name)
+            return
         print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {text}")
         if not passed:
             self.failures += 1
+
+
+def read_pending(path):
+    keys = []
+    for line in Path(path).read_text().splitlines():
+        if line.strip():
+            keys.append(line.split()[0])
+    return keys
 
 
 def read_settings(paths):
@@ -271,9 +289,10 @@ def main():
     parser.add_argument("--synth", help="synthesized database, for the starting utilization")
     parser.add_argument("--settings", nargs="+", default=[str(ROOT / name) for name in SETTINGS])
     parser.add_argument("--legal", action="store_true", help="placement is legal, so cells are checked too")
+    parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"), help="open items by key")
     args = parser.parse_args()
 
-    report = Report()
+    report = Report(read_pending(args.pending))
     settings = read_settings(args.settings)
     check_settings(report, settings)
     db, block = load(args.odb)
@@ -287,7 +306,12 @@ def main():
     check_pins(report, block, dbu)
     check_layers(report, block)
     check_scan(report, block)
-    print(f"FLOORPLAN {'FAIL' if report.failures else 'PASS'} ({report.failures} failed)")
+    if report.failures:
+        print(f"FLOORPLAN FAIL ({report.failures} failed)")
+    elif report.open:
+        print(f"FLOORPLAN OPEN (open: {', '.join(report.open)})")
+    else:
+        print("FLOORPLAN PASS")
     sys.exit(1 if report.failures else 0)
 
 

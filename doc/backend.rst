@@ -70,9 +70,15 @@ follows:
    never passes a leaf gate, whose enable is not the macro's. A macro more
    than 30 um from that leaf's driver gets its own BUFx12 at its pins,
    because its two clock pins are a load of about 50 fF.
+#. Leaf gates whose registers are mostly port registers, and more than
+   30 ps after the register mean at the slow corner, move their clock pin
+   up their own tree to the net whose arrival cancels the delay. In run
+   009 four gates moved, by 56 to 76 ps.
 #. The constraints are read again with the tree built, so the port budgets
    count from the mean register arrival, and setup and hold are repaired
-   at both corners, followed by detailed placement.
+   at both corners. Detailed placement follows, and may move a cell up to
+   80 um across and 40 um up or down, because the hold buffers of the
+   response inputs crowd the south strip (run 009).
 
 The flow reads the functional constraints with ``scan_en`` free, so that
 shift paths are repaired for hold. After the constraints are read again,
@@ -98,15 +104,18 @@ fail on it.
 Routing
 -------
 
-Signals route on M2 to M7 and clocks on M4 to M7, with the platform's 25%
-capacity reduction on every layer. Global routing is followed by repair on
-global-route parasitics at both corners. ASAP7 has no antenna rules, so
-the antenna check finds nothing to repair.
+Signals route on M2 to M7 and clocks on M4 to M7. Global routing reduces
+the capacity of M2 and M3 by 25%, which leaves room for pin access, and of
+M4 to M7 by 15%, because those layers lie above every cell pin. Over the
+macros, which block M1 to M4, M5 to M7 keep their whole capacity. With the
+platform's 25% on every layer the crossbar's traffic in the south of the
+column overflowed M4 and M6, and M6 over line-buffer bank 4 stayed over
+capacity (runs 008 and 009).
 
-Global routing has not converged yet. Its overflow is horizontal and lies
-in two strips about 5 um wide at the pin edges of line-buffer banks 3 and
-4, where the read and write data of all eight banks turn into the
-data-path column (run 006). The fix belongs to the floorplan.
+No repair runs on global-route parasitics. After the tree about a
+thousand setup endpoints were left that the repair could not mend, and
+each would take its full round again. ASAP7 has no antenna rules, so the
+antenna check finds nothing to repair.
 
 Final layout
 ------------

@@ -1,8 +1,16 @@
 # GLOBAL ROUTE
 # Signals use M2 to M7 and clocks M4 to M7. The capacity reduction is 25% on M2 and M3 and 15% above.
-# Repair runs again on global-route parasitics, at both corners and with the same hold margin.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_layers.tcl
-export SKIP_INCREMENTAL_REPAIR = 0
+
+# Global routing runs our own step (flow/scripts/global_route.tcl). Ten congestion rounds, and the overflow
+# that is left goes to detailed routing. With the stock 30 rounds and
+# the extra ones after them, the overflow over line-buffer bank 4 fell from 1,071 to 377 and rose again when
+# the router took a clock net's rule off and started over (run 009).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# No repair on global-route parasitics. After the tree the repair left about a thousand setup endpoints it could
+# not mend, each taking its full round again, which would cost an hour here (run 009). The last violations
+# are left to the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE
 # ASAP7 has no antenna rules, so the antenna check runs but repairs nothing.

@@ -96,3 +96,25 @@ something has a record beside this file.
      - 14,021
      - 115,846
      - 007_cts_density050.rst
+   * - 008
+     - d62aedf
+     - detailed placement, global-route probe
+     - +0.1
+     - 0.0
+     - 
+     - 108 (3 iterations, 15% on M4-M7)
+     - 
+     - 12,649
+     - 99,997
+     - 008_channel_keepouts.rst
+   * - 009
+     - (this record)
+     - clock tree, global route
+     - -81.8
+     - -3.47
+     - +7.7
+     - 
+     - 
+     - 14,100
+     - 117,185
+     - 009_cts_hold_legalization.rst

@@ -121,6 +121,149 @@ set_wire_rc -clock -layer M5
 detailed_placement
 global_connect
 
+# PORT REGISTER GATES
+# The builder balances a leaf gate's clock pin with the registers, so the registers behind the gate come one gate
+# and one subtree late. A gate whose registers are mostly port registers, and more than 30 ps after the register
+# mean at the slow corner, moves its clock pin up its own tree to the net whose arrival cancels the delay. In
+# run 009 four gates moved by 56 to 76 ps. The arrival helpers are the ones the constraints use.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc slow_arrival {pin} {
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [expr {[dict get $arrival clk slow] * 1e12}]
+}
+
+proc clock_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master]} {
+        lappend sinks $inst
+      } elseif {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en}} {
+    continue
+  }
+  set nets [list [$bterm getNet]]
+  for {set level 0} {$level < 3 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        if {($forward && ![$iterm isInputSignal]) || (!$forward && ![$iterm isOutputSignal])} {
+          continue
+        }
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+          dict set port_registers [$inst getName] 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL" && \
+              (($forward && [$other isOutputSignal]) || (!$forward && [$other isInputSignal]))} {
+            lappend next $other_net
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+}
+
+set values {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  lappend values [expr {[dict get $corners slow] * 1e12}]
+}
+set register_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+
+set moved 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [string match u_gate_* [$gate getName]]} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set ports {}
+  set sinks [clock_sinks $output]
+  foreach sink $sinks {
+    if {[dict exists $port_registers [$sink getName]]} {
+      lappend ports $sink
+    }
+  }
+  if {[llength $ports] < 8 || 2 * [llength $ports] < [llength $sinks]} {
+    continue
+  }
+  set late 0.0
+  foreach sink $ports {
+    set late [expr {$late + [slow_arrival [get_pins [get_full_name [get_cells [$sink getName]]]/CLK]]}]
+  }
+  set late [expr {$late / [llength $ports] - $register_mean}]
+  if {$late <= 30.0} {
+    continue
+  }
+
+  # Walk up through clock buffers, never past another gate, to the net nearest the wanted arrival.
+  set clock_iterm [$gate findITerm CLK]
+  set here [slow_arrival [get_pins [get_full_name [get_cells [$gate getName]]]/CLK]]
+  set wanted [expr {$here - $late}]
+  set best [$clock_iterm getNet]
+  set best_error [expr {abs($late)}]
+  set net $best
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    set arrival [slow_arrival [get_pins [get_full_name [get_cells [$driver getName]]]/A]]
+    if {abs($arrival - $wanted) < $best_error} {
+      set best $net
+      set best_error [expr {abs($arrival - $wanted)}]
+    }
+  }
+  if {$best ne [$clock_iterm getNet]} {
+    utl::report [format "Clock tree: gate %s with %d of %d port registers %.1f ps late, clock pin from %s to %s" \
+      [$gate getName] [llength $ports] [llength $sinks] $late [[$clock_iterm getNet] getName] [$best getName]]
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    incr moved
+  }
+}
+utl::report "Clock tree: $moved gates moved up their tree."
+estimate_parasitics -placement
+
+
 # CONSTRAINTS AGAIN
 # Port delays count from the mean arrival at the registers, which exists only now that the tree is built.
 set ::clock_tree_built 1
@@ -136,7 +279,10 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing_helper
-detailed_placement
+
+# Hold buffers on the short response-data inputs pack the south strip under the line-buffer groups, and some
+# must move further than the legalizer's default 27 um to find a site (run 009).
+detailed_placement -max_displacement {80 40}
 global_connect
 check_placement
 

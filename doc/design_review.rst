@@ -113,13 +113,18 @@ First review
      - serious
      - Corner macro groups and a full-height data-path column, with
        crossings on M4 to M7.
-     - run 002: global route overflows (62,516), open
+     - runs 006, 008 and 010: overflow 5,515 after two rounds (run 006),
+       108 in a three-round probe with channel keep-outs and 15% on M4
+       to M7 (run 008), 479 after ten rounds on the clock-tree database,
+       on M6 over the inner east macros (run 010), open
    * - B2
      - The middle band could not be less dense than the rest.
      - serious
      - The column is sized from the synthesized crossbar area at no more
        than 60% local density.
-     - floorplan check, run 002: densest column bin 59.3% (pass)
+     - floorplan check: densest column bin 59.3% in run 002, 60.8%
+       after global placement in run 008 (open, pending), not measured
+       on a routed layout
    * - B3
      - Same case as O2.
      - serious
@@ -135,7 +140,9 @@ First review
      - The cell estimate left out thousands of hold, scan and port cells.
      - moderate
      - The outline comes from the first synthesis with scan flops.
-     - run 000 (synthesis), run 002 (placement)
+     - runs 008 and 009: 96,733 cells and 11,460 um2 synthesized,
+       99,997 and 12,649 um2 placed, 117,185 and 14,100 um2 after the
+       tree and 10,774 hold buffers; routed counts not yet measured
 
 Second review
 -------------

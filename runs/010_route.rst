@@ -48,3 +48,19 @@ stage.
 
 Detailed routing was started on this database with the 479 overflow left
 for it to resolve.
+
+Early sign-off on this database
+-------------------------------
+
+``signoff run signoff/biak_slu.toml --early`` on ``5_1_grt.odb`` (ideal
+clocks, no parasitics):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 16 s
+           note: only taps were judged, by the rows and by the 117185 of 117185 cells that lie on one
+   PASS  exceptions   3 of 3 items passed, 105 s
+   PASS  constrained  19 of 19 items passed, 105 s
+   PASS  sdc          20 of 20 items passed, 106 s
+   figures: timed_endpoints=41192 exceptions=2 excepted_endpoints=0

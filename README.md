@@ -46,6 +46,8 @@ global-route parasitics.
 | Cells | about 50,000 planned, 100,000 in the locked limits | 96,733 synthesized, 99,997 placed, 117,185 after the tree and hold repair | runs 008, 009 |
 | Global-route overflow | none | 479, over the inner macros of the east groups | run 010 |
 
+`signoff run --early` on the globally routed database passes lock,
+placement, exceptions, constrained and sdc (run 010).
 `signoff run --only lock,design,bench,coverage,mutants,size` passed all
 six on 31bf3e5's RTL (mutants 26 of 30 and 16 of 20, coverage 100% of
 lines and branches, 96,733 synthesized cells).
@@ -100,6 +102,6 @@ sign-off. `make` builds every result from the committed files into
 | `make signoff` | GDS, bump file, `signoff run` and the project's own checks (hours; outside CI) |
 | `make check-latency` | the line pipeline and squash latency on the RTL |
 
-The test command that CI runs is `make ci`. It took 25 minutes on a
-clean clone at commit 4d513c7, most of it in the flow through global
+The test command that CI runs is `make ci`. It took 24 minutes on a
+clean clone at commit 31bf3e5, most of it in the flow through global
 placement.

@@ -64,3 +64,26 @@ clocks, no parasitics):
    PASS  constrained  19 of 19 items passed, 105 s
    PASS  sdc          20 of 20 items passed, 106 s
    figures: timed_endpoints=41192 exceptions=2 excepted_endpoints=0
+
+Detailed routing
+----------------
+
+Detailed routing ran at 8 threads on the globally routed database. The
+first round (iteration 0) took 49 minutes and 41.8 GB at its peak:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 170863.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   2928      0   2046      0    335      0    131      0
+   EOL                  0  11975      0   4120      0   2342      0    480      0     47      0     11
+   Metal Spacing      108   5272      0   7847      0   3198      0    707      0    149      0     15
+   Short                0  18528   1043   6515    146   5630    215   1777     54    677     37     56
+   eolKeepOut           0  51694      0  13203      0  12655      0   2815      0    271      0     36
+   [INFO DRT-0267] cpu time = 06:23:44, elapsed time = 00:49:24, memory = 39498.93 (MB), peak = 41836.93 (MB)
+   Total wire length = 1647894 um.
+
+Most markers are on M2 to M4, spread over the die, which is the usual
+state after the first round. Whether the later rounds clear them, and the
+routed timing, are not known: the run had not finished when this record
+was written, and no routed database was saved.

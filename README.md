@@ -17,8 +17,9 @@ groups, the clock and issue pins on the west edge and the data pins on the
 south and north edges.
 
 **The design is not signed off.** It is placed, scanned, has a clock tree
-and is routed globally with 479 overflow left for detailed routing, which
-is running at the commit below. No GDS and no whole sign-off run exist
+and is routed globally with 479 overflow left for detailed routing. The
+first detailed-routing round left 170,863 markers, and the run had not
+finished when these figures were written, so no routed database exists. No GDS and no whole sign-off run exist
 yet, and setup is missed by 82 ps after the tree.
 
 Figures are from commit 31bf3e5 and the runs named in each row (see
@@ -67,8 +68,8 @@ Closed:
 
 Open (see `signoff/pending` and `runs/`):
 
-- detailed routing, GDS and the whole sign-off run; `make signoff` has not
-  been run to its end;
+- detailed routing (170,863 markers after its first round, run 010), GDS
+  and the whole sign-off run; `make signoff` has not been run to its end;
 - global routing leaves 479 overflow on M6 over line-buffer banks 4 and 5
   and staging columns 4 and 5 (run 010);
 - setup after the tree misses by 82 ps at synthesized clock-gate enables,

@@ -173,21 +173,28 @@ from the layout: bumps on a 50 um grid for each rail, VSS offset from VDD
 by 25 um in x and y, and each bump given as the points on the M9 straps of
 its net under its 16 um pad, 4 um apart along each strap.
 
+The grid's phase is set by the die. The VSS bumps are the VDD bumps
+mirrored through the die centre, so each rail has the same number of whole
+bumps at the same distances from the edges. With the grid started at the
+die corner (run 011), VSS had 12 bumps, four of them cut by the north edge,
+against 15 for VDD, and its drop reached 3.02% at the west and east edges.
+Chip integration must place the block on the bump grid at this phase.
+
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Bump centres (um)
+     - Bump centres (um, die 239.76 x 151.20)
      - Bumps
      - Feed points
    * - VDD
-     - x = 25 + 50i, y = 25 + 50j
+     - x = 7.38 + 50i, y = 13.10 + 50j
+     - 15
+     - 108
+   * - VSS
+     - x = 32.38 + 50i, y = 38.10 + 50j
      - 15
      - 120
-   * - VSS
-     - x = 50 + 50i, y = 50 + 50j
-     - 12
-     - 80
 
 Sign-off
 --------

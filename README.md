@@ -43,7 +43,7 @@ global-route parasitics.
 | Throughput | `kib_cycles * slices <= 64` | 16.019 x 4 = 64.08, open | bench workload |
 | SLVT share | at most 32% of cells | 2.1% (2,339 of 113,235 cells, `make check-slvt`) | run 011 |
 | Idle power | at most 15% of full-load power | 0.6%: standard cells 0.332 mW idle at TT against 52.458 mW on the sign-off workload (`make check-idle-power`) | run 011 |
-| Static IR drop | at most 3% per rail | VSS 3.02%, VDD within (sign-off `ir`, bumps of the plan) | run 011 |
+| Static IR drop | at most 3% per rail | VDD 2.19%, VSS 1.69% with the VSS bumps mirrored from the VDD bumps through the die centre (`signoff run --only ir`, map `runs/011_ir_drop_mirrored_bumps.png`); VSS was 3.02% with the grid started at the die corner | run 011 layout, commit of this row |
 | Utilization, aspect | 47% at 1.6:1 | 47.0%, 235.44 x 146.88 um | run 011 |
 | Column density | at most 60% in any bin | 66.2% in the densest bin of the routed layout, open | run 011 |
 | Cells | about 50,000 planned, 100,000 in the locked limits | 96,733 synthesized, 99,997 placed, 108,325 after the tree and hold repair | runs 008, 011 |

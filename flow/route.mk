@@ -7,9 +7,9 @@
 # the router took a clock net's rule off and started over (run 009).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# No repair on global-route parasitics. After the tree the repair left about a thousand setup endpoints it could
-# not mend, each taking its full round again, which would cost an hour here (run 009). The last violations
-# are left to the routed database.
+# The stock step's repair stays off, because our own step (flow/scripts/global_route_repair.tcl) repairs on the
+# global-route wires. A full setup repair there left about a thousand endpoints it could not mend, each taking
+# its full round again, which would cost an hour (run 009), so it takes the worst fifth only.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE

@@ -22,10 +22,14 @@ cts-repair:
 	$(ORFS) do-4_cts
 
 # ROUTING
-# Own global-route step, which keeps the result when overflow is left for detailed routing.
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/route.mk flow/scripts/global_route.tcl \
+# Own global-route step, which keeps the result when overflow is left for detailed routing, and the repair on
+# its wires.
+$(FLOW_RESULTS)/5_1_grt_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/route.mk flow/scripts/global_route.tcl \
     flow/scripts/global_route_layers.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/5_1_grt_route.odb flow/scripts/global_route_repair.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

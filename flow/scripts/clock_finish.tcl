@@ -84,26 +84,25 @@ foreach entry $macro_clocks {
   dict lappend hangs $inst_name [list $iterm $best $best_distance]
 }
 
-# A register file far from every leaf of its gate gets a buffer of its own at its clock pins, so the leaf
-# net carries one load over the distance. Its two clock pins load the buffer with about 50 fF, on which a
-# BUFx4 took 208 ps and 199 ps of slew, so the buffer is a BUFx12.
+# Every register file gets a BUFx12 of its own at its clock pins. Hung straight on a leaf net, its two pins
+# (about 50 fF) slowed the leaf for the registers on it: staging columns 0 and 1 shared one BUFx8 leaf and left
+# 167 ps of clock slew at TT against the 60 ps limit (run 011). The buffer takes the net that feeds the leaf's
+# own buffer, so the register file is clocked about when the leaf's registers are.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 set buffered 0
 dict for {inst_name entries} $hangs {
   lassign [lindex $entries 0] iterm leaf distance
-  if {$distance <= 30000} {
-    foreach entry $entries {
-      [lindex $entry 0] connect [lindex $entry 1]
-      incr hung
+  set source $leaf
+  foreach leaf_iterm [$leaf getITerms] {
+    if {[$leaf_iterm isOutputSignal] && [string match BUF* [[[$leaf_iterm getInst] getMaster] getName]]} {
+      set source [[[$leaf_iterm getInst] findITerm A] getNet]
     }
-    utl::report "Clock tree: $inst_name on [$leaf getName], [format %.1f [expr {$distance / 1000.0}]] um from its driver"
-    continue
   }
   set pin_box [$iterm getBBox]
   set buffer [odb::dbInst_create $block $buffer_master clock_macro_buffer_$buffered]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm A] connect $source
   set macro_net [odb::dbNet_create $block clock_macro_net_$buffered]
   $macro_net setSigType CLOCK
   [$buffer findITerm Y] connect $macro_net
@@ -112,7 +111,8 @@ dict for {inst_name entries} $hangs {
     incr hung
   }
   incr buffered
-  utl::report "Clock tree: $inst_name through a buffer on [$leaf getName], [format %.1f [expr {$distance / 1000.0}]] um from its driver"
+  utl::report "Clock tree: $inst_name through a buffer on [$source getName], leaf [$leaf getName]\
+ [format %.1f [expr {$distance / 1000.0}]] um from its driver"
 }
 utl::report "Clock tree: $hung macro clock pins hung on the register tree."
 

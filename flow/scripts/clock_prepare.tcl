@@ -94,6 +94,15 @@ utl::report "Clock tree: $cloned wide leaf gates cloned."
 # SCAN CHAINS
 # Stitched once the gates are cloned, so that each chain takes the registers of one copy together.
 source [file join [file dirname [info script]] scan_chains.tcl]
+
+# NEW NETS REPAIRED
+# The copies' enable and test-enable pins and the scan hops between gate groups are new loads that placement
+# never repaired. On run 011's routed layout they broke the 320 ps slew limit on 1,523 pins, and a long scan hop
+# on a register's QN slowed the worst setup path to -348 ps. repair_design buffers them before the tree.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
 orfs_write_db $::env(RESULTS_DIR)/3_6_scan.odb
 
 # MACRO CLOCK PINS

@@ -15,6 +15,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # RESULTS
-write_guides $::env(RESULTS_DIR)/route.guide
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+# The repair on these wires is a step of its own (global_route_repair.tcl), so it can be run again alone.
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_route.sdc

@@ -156,8 +156,13 @@ builds the bench with Verilator and runs each of them, and the sign-off
        after it (no second kill follows), with a faulting line of the killed
        operation returning 300 cycles later while 20 nine-line operations
        take the ring round past its ID, and with a LINE_CREDITS packet
-       behind an operation that has not sent its requests.
-     - Kill and exceptions, L1, L2, R5, D2, D3, D11
+       behind an operation that has not sent its requests. Last, the 120
+       lines of 15 killed operations return at least 7 cycles apart in
+       request order while new operations follow the ring behind them, in
+       up to four rounds. The run fails unless each of the 128 IDs was
+       still outstanding when the request with the ID below it was
+       presented.
+     - Kill and exceptions, L1, L2, R5, D2, D3, D11, L1D
    * - ``+test=reset``
      - Ten resets of exactly 8 cycles at random points of traffic with
        faults and stalls, each followed by an operation offered in the

@@ -851,6 +851,46 @@ module biak_slu_tb;
     cycles(1);
     random_traffic(3);
     wait_idle();
+
+    // every ID still out when the ring comes round to it
+    ring_turn();
+  endtask
+
+  // The lines of 15 killed operations return at least 7 cycles apart in
+  // request order, and new operations follow the ring behind them, so the
+  // allocation must wait at each of these IDs. 120 lines rather than 128 keep
+  // LINE_CREDITS from holding the allocation back, which would hide an ID
+  // wrongly seen as free.
+  task automatic ring_turn();
+    int waited;
+    settings(2, 2, 0, 100, 100);
+    foreach (id_waited[i])
+      id_waited[i] = 1'b0;
+    for (int round = 0; round < 4; round++) begin
+      slu_op killed[$];
+      for (int i = 0; i < 15; i++) begin
+        slu_op op = new_op(fresh_base(1, 0), 8, 0, 0, 64);
+        foreach (op.extra_delay[j])
+          op.extra_delay[j] = 160 + 6 * (8 * i + j);
+        offer(op);
+        killed.push_back(op);
+      end
+      while (killed[14].next_request < killed[14].line_count)
+        @(negedge clk);
+      kill_request = 1;
+      cycles(2);
+      for (int i = 0; i < 18; i++)
+        offer(new_op(fresh_base(1, 0), 8, 0, 0, 64));
+      wait_idle();
+      waited = 0;
+      foreach (id_waited[i])
+        waited += id_waited[i];
+      if (waited == LB_ENTRIES)
+        break;
+    end
+    $display("kill: %0d of %0d IDs were still out when the ring came round to them", waited, LB_ENTRIES);
+    if (waited != LB_ENTRIES)
+      fail($sformatf("only %0d of %0d IDs were still out when the ring came round to them", waited, LB_ENTRIES));
   endtask
 
   task automatic test_reset();

@@ -82,6 +82,8 @@ module slu_tb_l1d
     slu_op op = owner(longint'(req_addr), now);
     if (outstanding[req_id])
       fail($sformatf("request ID %0d presented again while outstanding (line %h)", req_id, req_addr));
+    if (outstanding[LB_ID_BITS'(req_id + 1)])
+      id_waited[LB_ID_BITS'(req_id + 1)] = 1'b1;
     if (op == null) begin
       fail($sformatf("request for line %h (ID %0d) is no operation's next line", req_addr, req_id));
       return;

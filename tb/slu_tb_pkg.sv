@@ -159,6 +159,7 @@ package slu_tb_pkg;
   int max_outstanding = 0;
   int latency_worst = 0;
   int latency_checked = 0;
+  bit id_waited[LB_ENTRIES];      // still out when the ring came round to it
 
   function automatic void fail(string text);
     errors++;

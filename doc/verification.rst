@@ -144,9 +144,15 @@ builds the bench with Verilator and runs each of them, and the sign-off
        squash timing at a latency of 1 with a younger operation walking
        when the faulting line returns, every ``nf`` and ``eew`` with one
        faulting line, an operation and a packet offered during an
-       exception hold, and a truncation with the staging buffer full. Then
-       random faults on a third of the operations.
-     - Faults, Squash, L2, L3, L4, L6, L7, R1, R2, R3, R4, D1, D5, D7, D13
+       exception hold, and a truncation with the staging buffer full. A
+       two-line fault-only-first operation whose last line faults is
+       followed by a two-line operation offered 0 to 11 cycles later, at
+       latencies of 1 to 3, so that in some of these cases the younger
+       operation's first line is handed to the reader in the cycle in
+       which the truncation ends. Then random faults on a third of the
+       operations.
+     - Faults, Squash, Truncation, L2, L3, L4, L6, L7, R1, R2, R3, R4, D1,
+       D5, D7, D13
    * - ``+test=kill``
      - Nine lines in flight at 100 cycles of latency, a kill, then 16
        nine-line operations that must reuse the IDs. Kills at random points

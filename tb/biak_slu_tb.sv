@@ -647,6 +647,21 @@ module biak_slu_tb;
         wait_idle(4);
       end
 
+    // the next operation's first line reaches the reader in the cycle in which a
+    // truncation ends, found by sweeping the offer gap and the latency
+    for (int latency = 1; latency <= 3; latency++)
+      for (int gap = 0; gap < 12; gap++) begin
+        op = new_op(fresh_base(1, 0), 2, 0, 0, 64, 0, -1, 1);
+        set_status(op, 1, STATUS_ACCESS_FAULT);
+        settings(latency, latency, 1, 100, 100);
+        offer(op);
+        while (op.accept_cycle < 0)
+          @(negedge clk);
+        cycles(gap);
+        offer(new_op(fresh_base(1, 0), 2, 0, 0, 64));
+        wait_idle(4);
+      end
+
     // every faulting line position of full operations of every nf and eew at a random offset
     settings(1, 8, 0, 100, 100);
     for (int nf = 2; nf <= 8; nf++)

@@ -245,7 +245,8 @@ and in the sign-off ``bench`` check, each within a second of simulation.
    * - ``line_cycles_nf3``, ``nf5``, ``nf6``, ``nf7``
      - 1.476, 1.532, 1.397, 1.279
    * - mutants (sign-off ``mutants`` check)
-     - 26 of 30 over all modules, 16 of 20 in control logic
+     - 27 of 30 over all modules and 18 of 20 in control logic. The five
+       survivors are cases listed under What is not checked.
    * - four-state check
      - 11 writes, 4 completions, no unknown control output; 1,540
        unknown values without reset
@@ -253,12 +254,29 @@ and in the sign-off ``bench`` check, each within a second of simulation.
 What is not checked
 -------------------
 
-- Payload outputs are don't care while their valid is low, so a mutant
-  that only changes ``cmp_trunc`` between completions survives, and so do
-  mutants that only keep the clock gates open.
-
-- GATE_ENABLE has no effect at the ports, so the bench only checks that
-  traffic stays correct with either value. Its effect is on power.
+- Payload outputs are don't care while their valid is low. A mutant that
+  loads ``cmp_trunc`` in every cycle instead of only for a completion, or
+  ``l1d_req_addr`` and ``l1d_req_id`` in every cycle in which no request
+  is allocated, changes them only while ``cmp_valid`` or
+  ``l1d_req_valid`` is low, so it survives.
+- GATE_ENABLE at 0 keeps the group clock gates open. An operation offered
+  to an idle unit then starts one cycle sooner, and the interface
+  specification leaves that delay free, so the bench only checks that
+  traffic stays correct with either value. A mutant that holds the line
+  table busy has the same effect and survives. The effect of both is on
+  idle power.
+- A reset or a kill clears the staging write enables. A mutant that leaves
+  one column enabled makes one more write to that column before any
+  operation accepted after the reset or kill has written a word, at a time
+  when no slot holds data of a live operation. Every word that an
+  operation drains is written by that operation later, so nothing changes
+  at the ports.
+- The reader's column selects have a window step for the eighth word of
+  one field in one reader cycle. A line holds at most 32 bytes of a field
+  (``nf`` = 2), so it completes at most four words of it, five with the
+  flushed partial word, and that step is never used. A mutant in it
+  survives. A probe in a scratch copy of the RTL saw no step beyond the
+  fifth word in the ten runs of the bench.
 - The 8-cycle bound from a line's return to the staging write is internal.
   The bench checks the port bound that follows from it.
 - When a packet takes effect depends on the sequencer. The bench only

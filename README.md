@@ -100,9 +100,9 @@ Open (see `signoff/pending` and `runs/`):
 - the cell count is about twice the plan's estimate, because the gather
   selects from a 128-byte window (see the specification, Word gather);
 - `nf` of 3, 5, 6 and 7 run at 1.28 to 1.54 cycles a line, not one;
-- three mutants survive the bench (`phase_step` bit 31 in the reader,
-  a constant bit of the packer's write enable, the completion's `fire`
-  stuck at 1) and need better tests;
+- five mutants of the sign-off draw survive the bench (27 of 30 and 18 of
+  20 are caught); none of them changes what the interface specification
+  fixes at the ports, and the verification notes give the reason for each;
 - RTL freeze is not declared: the setup misses after routing are not yet
   read for RTL causes.
 

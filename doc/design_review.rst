@@ -138,9 +138,11 @@ First review
      - Dense M7 over the macro groups, wide M8 and M9, and the bumps given
        as their strap points.
      - sign-off ``ir`` on the routed layout of run 011, with the bumps of
-       the plan as feed points: VDD 1.36%, VSS 3.02% (open, pending),
-       worst at the west and east edges, which lie furthest from the VSS
-       bumps (map ``runs/011_ir_drop.png``)
+       the plan as feed points: VDD 1.36%, VSS 3.02% with the grid started
+       at the die corner (map ``runs/011_ir_drop.png``); VDD 2.19%, VSS
+       1.69% with the VSS bumps mirrored from the VDD bumps through the die
+       centre (``signoff run --only ir``, map
+       ``runs/011_ir_drop_mirrored_bumps.png``)
    * - B5
      - The cell estimate left out thousands of hold, scan and port cells.
      - moderate

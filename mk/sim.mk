@@ -19,22 +19,39 @@ $(SIM_DIR)/obj/bench: $(SIM_RTL) $(SIM_MODELS) $(wildcard tb/*.sv) $(DESIGN_JSON
 	  $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
 	  || { grep '%Error' $(SIM_DIR)/build.log | head -20; exit 1; }
 
+# The probe bench and its runs are the extra bench of the sign-off configuration.
+SIGNOFF_CONFIG := signoff/biak_slu.toml
+PROBE_DIR := $(BUILD)/probe-sim
+PROBE_BENCH := $(shell python3 -c 'import tomllib, sys; print(" ".join(tomllib.load(open(sys.argv[1], "rb"))["extra_bench"][0]["files"]))' $(SIGNOFF_CONFIG))
+
+$(PROBE_DIR)/obj/bench: $(SIM_RTL) $(SIM_MODELS) $(wildcard tb/*.sv) $(SIGNOFF_CONFIG)
+	mkdir -p $(PROBE_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -j $(NUM_CORES) \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique \
+	  --Mdir $(PROBE_DIR)/obj --top-module biak_slu_probe_tb -o bench \
+	  $(SIM_MODELS) $(SIM_RTL) $(PROBE_BENCH) > $(PROBE_DIR)/build.log 2>&1 \
+	  || { grep '%Error' $(PROBE_DIR)/build.log | head -20; exit 1; }
+
 # RUNS
-# The runs are the bench's plusargs in design.json, each with the clock
-# period added last. A run passes only when its last line is BENCH PASS.
-rtl-sim: $(SIM_DIR)/obj/bench
-	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
-	  $(DESIGN_JSON) > $(SIM_DIR)/runs.txt
+# The runs are the bench's plusargs in design.json and the probe bench's in
+# the sign-off configuration, each with the clock period added last. A run
+# passes only when its last line is BENCH PASS.
+rtl-sim: $(SIM_DIR)/obj/bench $(PROBE_DIR)/obj/bench
+	{ python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	    $(DESIGN_JSON) | sed 's|^|$(SIM_DIR) |'; \
+	  python3 -c 'import tomllib, sys; print("\n".join(tomllib.load(open(sys.argv[1], "rb"))["extra_bench"][0]["plusargs"]))' \
+	    $(SIGNOFF_CONFIG) | sed 's|^|$(PROBE_DIR) |'; } > $(SIM_DIR)/runs.txt
 	@status=0; \
-	while read -r args; do \
-	  name=$$(echo "$$args" | tr -d '+' | tr ' =/,' '_.._'); \
-	  timeout 120 $(SIM_DIR)/obj/bench $$args +period_ns=$(SIM_PERIOD) < /dev/null > $(SIM_DIR)/$$name.log 2>&1; \
+	while read -r dir args; do \
+	  name=$$dir/$$(echo "$$args" | tr -d '+' | tr ' =/,' '_.._'); \
+	  timeout 120 $$dir/obj/bench $$args +period_ns=$(SIM_PERIOD) < /dev/null > $$name.log 2>&1; \
 	  code=$$?; \
-	  last=$$(grep -v '^- \|^FIGURE ' $(SIM_DIR)/$$name.log | grep -v '^$$' | tail -1); \
-	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $(SIM_DIR)/$$name.log; then \
-	    echo "PASS $$args $$(grep '^FIGURE' $(SIM_DIR)/$$name.log | tr '\n' ' ')"; \
+	  last=$$(grep -v '^- \|^FIGURE ' $$name.log | grep -v '^$$' | tail -1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$name.log; then \
+	    echo "PASS $$(basename $$dir) $$args $$(grep '^FIGURE' $$name.log | tr '\n' ' ')"; \
 	  else \
-	    echo "FAIL $$args (exit $$code): $$(grep -m 3 'ERROR\|BENCH FAIL\|%Error' $(SIM_DIR)/$$name.log | tr '\n' ' ')"; \
+	    echo "FAIL $$(basename $$dir) $$args (exit $$code): $$(grep -m 3 'ERROR\|BENCH FAIL\|%Error' $$name.log | tr '\n' ' ')"; \
 	    status=1; \
 	  fi; \
 	done < $(SIM_DIR)/runs.txt; \

@@ -1126,6 +1126,8 @@ module biak_slu_tb;
     endcase
 
     wait_idle();
+    -> run_end;
+    @(negedge clk);
     if (errors == 0) begin
       $display("test %s: %0d operations, %0d writes, %0d completions, %0d resets in %0d cycles", test, ops.size(),
                writes_done, cmps_done, resets_seen, cycle);

@@ -38,7 +38,7 @@ module slu_tb_core
 );
 
   slu_op current = null;        // item on the issue port
-  slu_op packets[$];            // LINE_CREDITS packets not yet in effect
+  slu_op packets[$];            // LINE_CREDITS and GATE_ENABLE packets not yet in effect
   int credits_in_effect = LB_ENTRIES;
   int kill_at = -1;             // kill scheduled after an exception
   int open_from = 0;            // oldest operation that may still complete
@@ -81,12 +81,13 @@ module slu_tb_core
     end
     if (op.kind == ITEM_CFG) begin
       packets_accepted++;
-      if (op.cfg_reg == int'(CFG_LINE_CREDITS)) begin
+      if (op.cfg_reg == int'(CFG_LINE_CREDITS) || op.cfg_reg == int'(CFG_GATE_ENABLE)) begin
         op.seq = ops.size();
         op.doomed = exc_pending;
         packets.push_back(op);
-        credits = credits_of(op.cfg_value);
       end
+      if (op.cfg_reg == int'(CFG_LINE_CREDITS))
+        credits = credits_of(op.cfg_value);
       return;
     end
     op.seq = ops.size();
@@ -116,7 +117,10 @@ module slu_tb_core
       for (int seq = open_from; seq < packets[0].seq; seq++)
         if (!ops[seq].discarded && ops[seq].forbid_cycle < 0 && ops[seq].next_request < ops[seq].line_count)
           return;
-      credits_in_effect = credits_of(packets[0].cfg_value);
+      if (packets[0].cfg_reg == int'(CFG_GATE_ENABLE))
+        gate_enable = packets[0].cfg_value[0];
+      else
+        credits_in_effect = credits_of(packets[0].cfg_value);
       void'(packets.pop_front());
     end
   endfunction
@@ -300,6 +304,7 @@ module slu_tb_core
     discard_open(now);
     credits = LB_ENTRIES;
     credits_in_effect = LB_ENTRIES;
+    gate_enable = 1;
     kill_at = -1;
     kill_cycle = -10;
     current = null;

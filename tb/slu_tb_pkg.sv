@@ -123,6 +123,7 @@ package slu_tb_pkg;
   exp_write_t file_writes[$];
   exp_cmp_t file_cmps[$];
   int credits = LB_ENTRIES;      // for operations accepted from now on
+  bit gate_enable = 1;           // GATE_ENABLE bit 0 in effect
   int kill_cycle = -10;           // last cycle with iss_kill
   bit doom_younger = 0;
   bit exc_pending = 0;
@@ -160,6 +161,13 @@ package slu_tb_pkg;
   int latency_worst = 0;
   int latency_checked = 0;
   bit id_waited[LB_ENTRIES];      // still out when the ring came round to it
+
+  // PROBE BENCH
+  event run_end;                  // the run's own checks are done
+  string gate_probes[$];
+  logic gate_enables[$];          // sampled at the last clock edge
+  string stage_probes[$];
+  int stage_writes[$];            // probe of each staging write since the last look
 
   function automatic void fail(string text);
     errors++;

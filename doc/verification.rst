@@ -15,6 +15,10 @@ has three parts:
 - ``slu_tb_pkg`` holds the memory image, the stream of items to offer, the
   scoreboard and the bench's own reference model.
 
+A second top, ``biak_slu_probe_tb``, runs the same bench with probes on
+the clock gates and the staging macros, for two rules of the
+specification that cannot be seen at the ports (see Probe bench).
+
 The reference model is written in SystemVerilog from the interface
 specification, sections Operation and Faults. When an operation is
 accepted, the model works out its lowest faulting line, its outcome, every
@@ -87,6 +91,8 @@ A LINE_CREDITS packet applies to the operations accepted after it. It is
 counted as in effect once every older operation has presented all its
 requests or has been squashed. A kill drops packets that are not yet in
 effect, and a packet accepted during an exception hold never takes effect.
+GATE_ENABLE packets are counted in the same way, and a reset returns both
+registers to their reset values.
 
 The port latency bound is checked in the workload and latency runs, where
 its conditions hold by construction: ``nf`` of 2, 4 or 8, ``vl*E`` a
@@ -204,6 +210,115 @@ builds the bench with Verilator and runs each of them, and the sign-off
 The random tests take ``+seed=N``. The clock period comes from
 ``+period_ns``, which the sign-off tool adds, and is 1.176 ns otherwise.
 
+Probe bench
+-----------
+
+``biak_slu_probe_tb`` instantiates ``biak_slu_tb`` unchanged and binds a
+probe into every ``ICGx2_ASAP7_75t_R`` cell and every
+``fakeregfile_64x64`` macro. The probes are bound to the cell and the
+macro rather than named by path through the wrappers
+(``u_gate_control.u_icg``, ``u_staging.g_column[c].u_ram.u_macro``),
+because the sign-off mutant runs simulate a flattened netlist in which the
+wrapper scopes do not exist. The port bench itself reaches nothing inside
+the design, so it still runs on the gate-level netlists.
+
+Verilator ignores a bind to a module that is not in the design, so the
+bench fails unless it finds exactly three gate probes, all under the
+``u_gate_`` wrappers, and eight macro probes under ``u_staging``. A run
+also fails if it judged no idle cycle or no cycle after a reset.
+
+The bench counts the unit as having work in every cycle in which
+``rst_n`` is low, an issue transfer or ``iss_kill`` happens,
+``l1d_req_valid``, ``l1d_rsp_valid``, ``rf_wr_valid`` or ``cmp_valid`` is
+high, an accepted operation has neither completed nor been discarded, or
+an accepted request has no response yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Check
+     - Rule
+     - Source
+   * - gates closed
+     - With GATE_ENABLE at 1 in effect, the enable of every group gate is
+       low from the fourth cycle after the last cycle with work.
+     - specification, Clocks and modes
+   * - gates open
+     - After an issue transfer in cycle ``a``, every enable is high in at
+       least one of the cycles ``a + 1`` to ``a + 3``.
+     - specification, Clocks and modes
+   * - staging after reset
+     - No staging macro is written from the third cycle after ``rst_n`` is
+       first sampled low until the fifth cycle after the first response
+       after the reset. A write is a rising edge of the macro's clock with
+       its write enable high.
+     - interface specification, Reset; specification, Reset and Latency
+       and throughput
+
+The settling time of four cycles comes from the reset. The two stages of
+the reset pipeline follow the last cycle with ``rst_n`` low by one and two
+cycles, and the enable is a register behind them, so it may be high until
+the third cycle. The other conditions of the enable clear sooner. With the
+limit at three cycles for them and four after a reset, the ten runs of the
+bench all pass. For the opening, an item is in the issue queue from the
+cycle after its transfer, the wake flag is registered from the queue and
+the enable from the wake flag. A packet can leave the queue in the cycle
+after its transfer, so the enable is not held to stay high.
+
+The staging rule follows from the reset clearing every pipeline stage. The
+second reset stage clears the control registers, the staging write
+enables among them, at the end of the second cycle of the reset, and a
+line reaches its staging write (SBW) five cycles after its response.
+
+The probe bench runs ``+test=config +seed=1`` (idle gaps between bursts
+with GATE_ENABLE at 1), ``+test=reset +seed=1 +verilator+rand+reset+2``
+and ``+test=kill +seed=1``. It is the extra bench of the sign-off
+configuration, so it counts for coverage and mutants, and ``make rtl-sim``
+runs it after the port bench. On the RTL it also passes with the plusargs
+of all ten port bench runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Idle cycles judged
+     - Issue transfers judged
+     - Cycles judged after reset
+   * - ``+test=config``
+     - 190
+     - 114
+     - 71
+   * - ``+test=reset``
+     - 88
+     - 73
+     - 405
+   * - ``+test=kill``
+     - 336
+     - 243
+     - 127
+
+These copies of the RTL under ``build/`` make every probe run fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Result
+   * - line table ``busy`` held high (``in_flight != 0`` stuck at 1)
+     - all three enables high in cycle 14, four cycles after the last
+       cycle of the first reset
+   * - staging write enables set to ``8'h10`` instead of cleared on reset
+       or kill
+     - staging write to column 4 in cycle 3 of the first reset
+   * - wake flag set until reset
+     - enables high after the first idle gap (cycle 98 of the config run)
+   * - wake flag left out of the enable
+     - enables not high after the first issue transfer
+   * - gate probe bound to a cell name that is not in the design
+     - 0 clock gate probes found
+
 Four-state check
 ----------------
 
@@ -230,6 +345,8 @@ Results
 
 On the RTL at the time of writing, all ten runs pass in ``make rtl-sim``
 and in the sign-off ``bench`` check, each within a second of simulation.
+The three runs of the probe bench pass in ``make rtl-sim`` and in the
+sign-off ``mutants`` check, which runs them with no mutant first.
 
 .. list-table::
    :header-rows: 1
@@ -245,8 +362,10 @@ and in the sign-off ``bench`` check, each within a second of simulation.
    * - ``line_cycles_nf3``, ``nf5``, ``nf6``, ``nf7``
      - 1.476, 1.532, 1.397, 1.279
    * - mutants (sign-off ``mutants`` check)
-     - 27 of 30 over all modules and 18 of 20 in control logic. The five
-       survivors are cases listed under What is not checked.
+     - 28 of 30 over all modules and 19 of 20 in control logic, 27 and 18
+       by the port bench alone. The probe bench catches the held-open
+       clock gates and the staging write in reset. The three survivors are
+       cases listed under What is not checked.
    * - four-state check
      - 11 writes, 4 completions, no unknown control output; 1,540
        unknown values without reset
@@ -261,16 +380,20 @@ What is not checked
   ``l1d_req_valid`` is low, so it survives.
 - GATE_ENABLE at 0 keeps the group clock gates open. An operation offered
   to an idle unit then starts one cycle sooner, and the interface
-  specification leaves that delay free, so the bench only checks that
-  traffic stays correct with either value. A mutant that holds the line
-  table busy has the same effect and survives. The effect of both is on
-  idle power.
-- A reset or a kill clears the staging write enables. A mutant that leaves
-  one column enabled makes one more write to that column before any
-  operation accepted after the reset or kill has written a word, at a time
-  when no slot holds data of a live operation. Every word that an
-  operation drains is written by that operation later, so nothing changes
-  at the ports.
+  specification leaves that delay free, so the port bench only checks
+  that traffic stays correct with either value. The probe bench checks the
+  enables themselves.
+- A kill clears the staging write enables in the design, but the
+  specification does not say that a kill clears the pipeline stages, so
+  no bench checks staging writes after a kill. A write left enabled by a
+  kill falls when no slot holds data of a live operation, and every word
+  that an operation drains is written by that operation later, so nothing
+  changes at the ports. A write left enabled through a reset is caught by
+  the probe bench.
+- The probe bench counts for coverage and mutants but not at a release,
+  where the port bench alone must meet the mutant bars (27 of 30 and 18
+  of 20 at the time of writing). The gate-level runs use the port bench
+  only.
 - The reader's column selects have a window step for the eighth word of
   one field in one reader cycle. A line holds at most 32 bytes of a field
   (``nf`` = 2), so it completes at most four words of it, five with the

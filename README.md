@@ -67,8 +67,9 @@ Closed:
 - specification, interface specification, design review tables (three
   reviews), reference and schedule models, two Murphi protocol models;
 - full-size RTL with `XBAR_SLICES = 4`;
-- testbench: ten runs pass; the latency check of the line pipeline and
-  the squash (`make check-latency`, with two failing cases);
+- testbench: ten runs pass, and three runs of a probe bench on the clock
+  gate enables and the staging writes; the latency check of the line
+  pipeline and the squash (`make check-latency`, with two failing cases);
 - constraints for `func` and `shift`, synthesis, floorplan with channel
   keep-outs for placement, power grid, placement, 16 scan chains grouped
   by clock gate, clock tree with cloned leaf gates and the macro clock
@@ -100,9 +101,10 @@ Open (see `signoff/pending` and `runs/`):
 - the cell count is about twice the plan's estimate, because the gather
   selects from a 128-byte window (see the specification, Word gather);
 - `nf` of 3, 5, 6 and 7 run at 1.28 to 1.54 cycles a line, not one;
-- five mutants of the sign-off draw survive the bench (27 of 30 and 18 of
-  20 are caught); none of them changes what the interface specification
-  fixes at the ports, and the verification notes give the reason for each;
+- three mutants of the sign-off draw survive the benches (28 of 30 and 19
+  of 20 are caught, 27 and 18 by the port bench alone, which is what
+  counts at a release); none of them changes what the specification
+  fixes, and the verification notes give the reason for each;
 - RTL freeze is not declared: the setup misses after routing are not yet
   read for RTL causes.
 

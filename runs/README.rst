@@ -2,7 +2,7 @@ Runs
 ====
 
 ``signoff.csv`` is written by ``signoff run signoff/biak_slu.toml
---record`` (run 011's whole run), and the check ``record`` compares later
+--record`` (run 012's whole run), and the check ``record`` compares later
 runs with it.
 
 One row per run that reached a stage. Figures are from the run's own
@@ -144,3 +144,14 @@ something has a record beside this file.
      - 13,333 (tree); 13,955 (routed)
      - 108,325 (tree)
      - 011_cts_clones_route.rst
+   * - 012
+     - ff45ef0
+     - clock tree, global route and its repair, one detailed-routing round, GDS, whole sign-off
+     - -83.3 (tree); -86.4 (GR, repaired); -162.4 (sign-off)
+     - -2.29 (tree); -1.89 (GR)
+     - +9.7 (tree); +0.1 (GR); -14.8 (sign-off)
+     - 165 (10 rounds)
+     - 209,168 (round 0)
+     - 14,016 (routed)
+     - 113,081 (routed)
+     - 012_repair_after_stitching.rst

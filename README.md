@@ -9,23 +9,25 @@ the one before it, and a 64-register staging buffer writes the destination
 registers with byte enables. It is one flat ASAP7 block, `biak_slu`, at
 850 MHz at the slow corner, with 16 two-port macros.
 
-![Routed layout, run 011](doc/layout.png)
+![Routed layout, run 012](doc/layout.png)
 
-The picture is the GDS of run 011 (`make layout-image`, KLayout with the
+The picture is the GDS of run 012 (`make layout-image`, KLayout with the
 platform's layer colours): the 16 macros in four corner groups (their
 views are empty boxes in the kit), the data-path column between them, and
-the routed cells. It is drawn from a layout with 102,860 routing markers.
+the routed cells. It is drawn from a layout with 209,168 routing markers.
 
-**The design is not signed off.** Run 011 is placed, scanned, has a clock
-tree with cloned leaf gates, is routed globally with 163 overflow and in
-detail for two rounds, which leave 102,860 markers, and is streamed to
-GDS. The whole sign-off run on it is recorded below; the detailed
-router's markers, setup, hold and the port-register clock spread are
-open.
+**The design is not signed off.** Run 012 is placed, scanned, has a clock
+tree with cloned leaf gates and a buffer for every register file, is
+repaired and routed globally with 165 overflow, routed in detail for one
+round, which leaves 209,168 markers, and is streamed to GDS. The whole
+sign-off run on it ends `SIGNOFF OPEN`: every miss stands in
+`signoff/pending`. The detailed router's markers (drc, lvs, routing),
+setup at SS, a few hold endpoints, slew on 149 pins and the port-register
+clock spread are open.
 
-Figures are from the runs named in each row (see `runs/`); run 011's
-flow is commit 3b4378a, and its whole sign-off run read the configuration
-of commit 633f434.
+Figures are from the runs named in each row (see `runs/`); run 012's
+flow is commit ff45ef0, and its whole sign-off run read the configuration
+of commit 7b5dfd8.
 
 ## Targets
 
@@ -34,31 +36,34 @@ global-route parasitics.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps | sign-off on the routed layout: -348 ps at SS (1,656 endpoints), -86 ps at TT; -69.5 ps after the tree and its repair, -214.2 ps on global-route parasitics | run 011 (3b4378a) |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | sign-off: -35 ps at SS, -28 ps at TT, -32 ps at FF (203 endpoints); +9.6 ps after the tree (10,635 hold buffers) | run 011 |
-| Port budgets | issue 590 ps, line return 530 ps, register-file write 470 ps, L1D request 530 ps | see the sign-off rows below | run 011 |
-| Port registers within 30 ps of the mean clock arrival | 30 ps | 563 of 1,376 over at SS (worst -96.0 ps), 567 at FF (worst +59.1 ps); register skew 261 ps at SS (`make check-clock`) | run 011 |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps | sign-off on the routed layout: -162 ps at SS (680 endpoints), +6.8 ps at TT; -83.3 ps after the tree, -86.4 ps after the repair on global-route wires | run 012 (ff45ef0) |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | sign-off: -6.4 ps at SS (7 endpoints), -3.0 ps at TT, -14.8 ps at FF (1 endpoint); +9.7 ps after the tree, +0.1 ps after the repair on global-route wires (9,997 hold buffers) | run 012 |
+| Port budgets | issue 590 ps, line return 530 ps, register-file write 470 ps, L1D request 530 ps | see the sign-off rows below | run 012 |
+| Port registers within 30 ps of the mean clock arrival | 30 ps | 803 of 1,275 over at SS (worst +105.8 ps), 321 at FF (worst +67.8 ps); register skew 208 ps at SS (`make check-clock`) | run 012 |
+| Clock-pin slew | at most 60 ps (sign-off, TT) | 111 ps on 5 pins | run 012 |
+| Slew and load | 320 ps, 23 fF | 149 pins over the slew limit at SS, none over the load limit | run 012 |
 | Line return to staging write | at most 8 cycles | 5 cycles over 1,196 lines (`make check-latency`) | c3f859d |
 | Squash of younger lines | one cycle | 1 cycle over 22 faults (`make check-latency`) | c3f859d |
-| Throughput | `kib_cycles * slices <= 64` | 16.019 x 4 = 64.08, open | bench workload |
-| SLVT share | at most 32% of cells | 2.1% (2,339 of 113,235 cells, `make check-slvt`) | run 011 |
-| Idle power | at most 15% of full-load power | 0.6%: standard cells 0.332 mW idle at TT against 52.458 mW on the sign-off workload (`make check-idle-power`) | run 011 |
-| Static IR drop | at most 3% per rail | VDD 2.19%, VSS 1.69% with the VSS bumps mirrored from the VDD bumps through the die centre (`signoff run --only ir`, map `runs/011_ir_drop_mirrored_bumps.png`); VSS was 3.02% with the grid started at the die corner | run 011 layout, commit of this row |
-| Utilization, aspect | 47% at 1.6:1 | 47.0%, 235.44 x 146.88 um | run 011 |
-| Column density | at most 60% in any bin | 66.2% in the densest bin of the routed layout, open | run 011 |
-| Cells | about 50,000 planned, 100,000 in the locked limits | 96,733 synthesized, 99,997 placed, 108,325 after the tree and hold repair | runs 008, 011 |
-| Global-route overflow | none | 163, along the pin edges of the east inner macros | run 011 |
-| Detailed routing | no marker | 102,860 after two rounds | run 011 |
+| Throughput | `kib_cycles * slices <= 64` | 16.019 x 4 = 64.08, open: the figure takes in the latency of the stream's first shape (see `signoff/pending`) | bench workload |
+| SLVT share | at most 32% of cells | 4.7% (5,287 of 113,081 cells, `make check-slvt`) | run 012 |
+| Idle power | at most 15% of full-load power | 0.7%: standard cells 0.390 mW idle at TT against 53.281 mW on the sign-off workload (`make check-idle-power`) | run 012 |
+| Static IR drop | at most 3% per rail | VDD 2.18%, VSS within, with the VSS bumps mirrored from the VDD bumps through the die centre (sign-off `ir`); VSS was 3.02% on run 011 with the grid started at the die corner | run 012, 257629e |
+| Power on the sustained workload | reported, macros at 1.6 and 1.1 mW each | 151.8 mW at TT (sign-off `power`) | run 012 |
+| Utilization, aspect | 47% at 1.6:1 | 47.0%, 235.44 x 146.88 um | run 012 |
+| Column density | at most 60% in any bin | 65.8% in the densest bin of the routed layout, open | run 012 |
+| Cells | about 50,000 planned, 100,000 in the locked limits | 96,733 synthesized, 99,997 placed, 113,081 routed with the hold and repair buffers | runs 008, 012 |
+| Global-route overflow | none | 165, along the pin edges of the east inner macros | run 012 |
+| Detailed routing | no marker | 209,168 after one round (run 011: 102,860 after two) | run 012 |
 
-The whole sign-off run on run 011's layout (`signoff run
-signoff/biak_slu.toml -j 8 --record`, 33 minutes) ended `SIGNOFF FAIL`:
-20 checks pass (lock, size, structure, placement, design, bench, grid,
-coverage 100%, equiv, crossings, gatesim, parasitics, corners, macros,
-rtl, power 151.0 mW, mutants, exceptions, constrained, sdc); routing,
-drc, lvs, slack, clocks, electrical and ir fail, each now a row of
-`signoff/pending` with its figure and cause; the line-rate goal is open.
-Its figures are in `runs/signoff.csv`, and the record is
-`runs/011_cts_clones_route.rst`.
+The whole sign-off run on run 012's layout (`signoff run
+signoff/biak_slu.toml -j 8 --record`, 29 minutes) ended `SIGNOFF OPEN`:
+21 checks pass (lock, size, placement, structure, design, bench, equiv,
+grid, crossings, coverage 100%, macros, gatesim, power 151.8 mW,
+parasitics, corners, rtl, ir, mutants, exceptions, constrained, sdc);
+routing, drc, lvs, slack, clocks and electrical fail and the line-rate
+goal is open, each on a row of `signoff/pending` with its figure and
+cause. Its figures are in `runs/signoff.csv`, and the record is
+`runs/012_repair_after_stitching.rst`.
 
 ## Status
 
@@ -72,32 +77,38 @@ Closed:
   pipeline and the squash (`make check-latency`, with two failing cases);
 - constraints for `func` and `shift`, synthesis, floorplan with channel
   keep-outs for placement, power grid, placement, 16 scan chains grouped
-  by clock gate, clock tree with cloned leaf gates and the macro clock
-  pins on the register tree, global and detailed routing, GDS, and a
-  whole sign-off run on it (run 011);
+  by clock gate and repaired after stitching, clock tree with cloned leaf
+  gates and every register file on a buffer of its own, repair on the
+  global-route wires, global and detailed routing, GDS, and a whole
+  sign-off run on it (run 012);
+- static IR drop within 3% on both rails, with the bump grid placed at
+  the phase given in the back-end notes (Bumps);
 - own checks on the final layout: the scan shift simulation passes on all
-  16 chains, SLVT share 2.1%, the four-state run, the latency check, and
+  16 chains, SLVT share 4.7%, the four-state run, the latency check, and
   the floorplan check but for the column's density.
 
 Open (see `signoff/pending` and `runs/`):
 
-- detailed routing stops after two rounds with 102,860 markers, because
-  each round takes about an hour and the router's memory reaches the
-  machine's; drc, lvs (1,390 shorts) and routing fail on them;
-- setup misses by 348 ps and hold by 35 ps on the routed layout, with no
-  repair after the tree there; slew fails on 1,523 pins, mostly scan
-  inputs at the end of long scan hops and the enables of cloned clock
-  gates, which no repair saw after the cloning and stitching;
-- port registers spread up to 96 ps from the register mean (limit 30 ps)
-  and the registers 261 ps at SS: the tree builder balances the gated
-  branches only coarsely, and the hold repair pays for it with 10,635
-  buffers;
-- global routing leaves 163 overflow along the pin edges of the east
+- detailed routing ran one round in run 012 (209,168 markers) and two in
+  run 011 (102,860), because each round takes about an hour and the
+  router's memory reaches the machine's; drc, lvs (2,853 shorts) and
+  routing fail on them;
+- setup misses by 162 ps at SS on the routed layout (TT and FF pass),
+  worst from the east line-buffer bank, whose own clock buffer is 50 ps
+  slower than a leaf; hold misses by up to 15 ps on 8 endpoints; slew
+  fails on 149 pins; nothing is repaired on the routed layout yet;
+- port registers spread up to 106 ps from the register mean (limit 30 ps)
+  and the registers 208 ps at SS: the tree builder balances the gated
+  branches only coarsely, and the hold repair pays for it with about
+  10,000 buffers;
+- global routing leaves 165 overflow along the pin edges of the east
   inner macros;
-- VSS drop 3.02%, over 3% by 0.02 points;
-- the column's densest bin is 66.2%, over the 60% plan;
-- the line-rate goal is 0.1% over, from a 4-cycle gap in register writes
-  at the start of the mixed-shape workload;
+- the column's densest bin is 65.8%, over the 60% plan;
+- the line-rate goal is 0.1% over: the figure counts from the first
+  register-file write, so it takes in the latency of the stream's first
+  operation shape, and the unit writes one register per cycle after it;
+  the requirement is 16 cycles per KiB after the latency, so the limit
+  as measured misstates it (see `signoff/pending`);
 - the cell count is about twice the plan's estimate, because the gather
   selects from a 128-byte window (see the specification, Word gather);
 - `nf` of 3, 5, 6 and 7 run at 1.28 to 1.54 cycles a line, not one;
@@ -105,8 +116,11 @@ Open (see `signoff/pending` and `runs/`):
   of 20 are caught, 27 and 18 by the port bench alone, which is what
   counts at a release); none of them changes what the specification
   fixes, and the verification notes give the reason for each;
-- RTL freeze is not declared: the setup misses after routing are not yet
-  read for RTL causes.
+- RTL freeze is not declared: after the repair on global-route wires the
+  worst setup endpoints are the enables of two synthesized leaf gates of
+  the reader and its `gen_*` registers, ten logic levels from `gen_ptr`,
+  and the line table's owner look-up from `l1d_rsp_id`; both want an RTL
+  change (record of run 012).
 
 ## Using the repository
 
@@ -129,6 +143,6 @@ sign-off. `make` builds every result from the committed files into
 | `make signoff` | GDS, bump file, `signoff run` and the project's own checks (hours; outside CI) |
 | `make check-latency` | the line pipeline and squash latency on the RTL |
 
-The test command that CI runs is `make ci`. It took 26 minutes on a
-clean clone at commit 633f434, most of it in the flow through global
+The test command that CI runs is `make ci`. It took 22 minutes on a
+clean clone at commit 7b5dfd8, most of it in the flow through global
 placement.

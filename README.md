@@ -139,6 +139,7 @@ sign-off. `make` builds every result from the committed files into
 | `make place` | synthesis, floorplan and placement |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | the back end, stage by stage |
 | `make layout-image` | `doc/layout.png` from the final GDS |
+| `make handoff` | GDS, abstract LEF, timing models at SS and FF, netlist, SPEF and the SDC of each mode in `build/handoff` |
 | `make ir-map` | the drop of each rail from the whole sign-off run, with the bump feed points |
 | `make signoff` | GDS, bump file, `signoff run` and the project's own checks (hours; outside CI) |
 | `make check-latency` | the line pipeline and squash latency on the RTL |

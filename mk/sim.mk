@@ -10,14 +10,19 @@ SIM_PERIOD := $(shell python3 -c 'import json, sys; print(json.load(open(sys.arg
 SIM_MODELS := tb/cells/ICGx2_ASAP7_75t_R.sv $(sort $(wildcard rtl/sim/*.sv))
 
 # BENCH BUILD
-$(SIM_DIR)/obj/bench: $(SIM_RTL) $(SIM_MODELS) $(wildcard tb/*.sv) $(DESIGN_JSON)
-	mkdir -p $(SIM_DIR)
+# $(1) is the build folder, $(2) the top module and $(3) the bench files.
+define verilate_bench
+	mkdir -p $(1)
 	verilator --binary --timing --timescale 1ns/1ps -j $(NUM_CORES) \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  --x-initial unique --x-assign unique \
-	  --Mdir $(SIM_DIR)/obj --top-module biak_slu_tb -o bench \
-	  $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
-	  || { grep '%Error' $(SIM_DIR)/build.log | head -20; exit 1; }
+	  --Mdir $(1)/obj --top-module $(2) -o bench \
+	  $(SIM_MODELS) $(SIM_RTL) $(3) > $(1)/build.log 2>&1 \
+	  || { grep '%Error' $(1)/build.log | head -20; exit 1; }
+endef
+
+$(SIM_DIR)/obj/bench: $(SIM_RTL) $(SIM_MODELS) $(wildcard tb/*.sv) $(DESIGN_JSON)
+	$(call verilate_bench,$(SIM_DIR),biak_slu_tb,$(SIM_BENCH))
 
 # The probe bench and its runs are the extra bench of the sign-off configuration.
 SIGNOFF_CONFIG := signoff/biak_slu.toml
@@ -25,13 +30,7 @@ PROBE_DIR := $(BUILD)/probe-sim
 PROBE_BENCH := $(shell python3 -c 'import tomllib, sys; print(" ".join(tomllib.load(open(sys.argv[1], "rb"))["extra_bench"][0]["files"]))' $(SIGNOFF_CONFIG))
 
 $(PROBE_DIR)/obj/bench: $(SIM_RTL) $(SIM_MODELS) $(wildcard tb/*.sv) $(SIGNOFF_CONFIG)
-	mkdir -p $(PROBE_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -j $(NUM_CORES) \
-	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  --x-initial unique --x-assign unique \
-	  --Mdir $(PROBE_DIR)/obj --top-module biak_slu_probe_tb -o bench \
-	  $(SIM_MODELS) $(SIM_RTL) $(PROBE_BENCH) > $(PROBE_DIR)/build.log 2>&1 \
-	  || { grep '%Error' $(PROBE_DIR)/build.log | head -20; exit 1; }
+	$(call verilate_bench,$(PROBE_DIR),biak_slu_probe_tb,$(PROBE_BENCH))
 
 # RUNS
 # The runs are the bench's plusargs in design.json and the probe bench's in

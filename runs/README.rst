@@ -155,3 +155,14 @@ something has a record beside this file.
      - 14,016 (routed)
      - 113,081 (routed)
      - 012_repair_after_stitching.rst
+   * - 013
+     - this record's commit
+     - clock tree, global route (no repair)
+     - -66.0 (tree); -226.4 (GR)
+     - -0.59 (tree)
+     - +9.8 (tree); -63.8 (GR)
+     - 162 (10 rounds)
+     - 
+     - 
+     - 
+     - 013_macro_clock_buffers.rst

@@ -84,10 +84,11 @@ foreach entry $macro_clocks {
   dict lappend hangs $inst_name [list $iterm $best $best_distance]
 }
 
-# Every register file gets a BUFx12 of its own at its clock pins. Hung straight on a leaf net, its two pins
-# (about 50 fF) slowed the leaf for the registers on it: staging columns 0 and 1 shared one BUFx8 leaf and left
-# 167 ps of clock slew at TT against the 60 ps limit (run 011). The buffer takes the net that feeds the leaf's
-# own buffer, so the register file is clocked about when the leaf's registers are.
+# Every register file clock pin gets a BUFx12 of its own. Hung straight on a leaf net, the two pins of a register
+# file (about 50 fF) slowed the leaf for the registers on it: staging columns 0 and 1 shared one BUFx8 leaf and left
+# 167 ps of clock slew at TT against the 60 ps limit (run 011). One buffer for both pins took 100 ps, 50 ps more than
+# a leaf buffer, and line-buffer bank 7's read data became the worst setup path (run 012). Each buffer takes the net
+# that feeds the leaf's own buffer, so the register file is clocked about when the leaf's registers are.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 set buffered 0
 dict for {inst_name entries} $hangs {
@@ -98,20 +99,21 @@ dict for {inst_name entries} $hangs {
       set source [[[$leaf_iterm getInst] findITerm A] getNet]
     }
   }
-  set pin_box [$iterm getBBox]
-  set buffer [odb::dbInst_create $block $buffer_master clock_macro_buffer_$buffered]
-  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $source
-  set macro_net [odb::dbNet_create $block clock_macro_net_$buffered]
-  $macro_net setSigType CLOCK
-  [$buffer findITerm Y] connect $macro_net
   foreach entry $entries {
-    [lindex $entry 0] connect $macro_net
+    set pin_iterm [lindex $entry 0]
+    set pin_box [$pin_iterm getBBox]
+    set buffer [odb::dbInst_create $block $buffer_master clock_macro_buffer_$buffered]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    set macro_net [odb::dbNet_create $block clock_macro_net_$buffered]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm Y] connect $macro_net
+    $pin_iterm connect $macro_net
     incr hung
+    incr buffered
   }
-  incr buffered
-  utl::report "Clock tree: $inst_name through a buffer on [$source getName], leaf [$leaf getName]\
+  utl::report "Clock tree: $inst_name through buffers on [$source getName], leaf [$leaf getName]\
  [format %.1f [expr {$distance / 1000.0}]] um from its driver"
 }
 utl::report "Clock tree: $hung macro clock pins hung on the register tree."

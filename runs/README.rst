@@ -156,7 +156,7 @@ something has a record beside this file.
      - 113,081 (routed)
      - 012_repair_after_stitching.rst
    * - 013
-     - this record's commit
+     - 0bb5e77
      - clock tree, global route (no repair)
      - -66.0 (tree); -226.4 (GR)
      - -0.59 (tree)

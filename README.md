@@ -95,7 +95,9 @@ Open (see `signoff/pending` and `runs/`):
   routing fail on them;
 - setup misses by 162 ps at SS on the routed layout (TT and FF pass),
   worst from the east line-buffer bank, whose own clock buffer is 50 ps
-  slower than a leaf; hold misses by up to 15 ps on 8 endpoints; slew
+  slower than a leaf (run 013 gives every clock pin its own buffer and
+  gains 46 ps on global-route wires; it was taken to global routing
+  only); hold misses by up to 15 ps on 8 endpoints; slew
   fails on 149 pins; nothing is repaired on the routed layout yet;
 - port registers spread up to 106 ps from the register mean (limit 30 ps)
   and the registers 208 ps at SS: the tree builder balances the gated

@@ -83,6 +83,10 @@ follows:
    011, 23 gates were cloned into 288 copies.
 #. The scan chains are stitched (see above), after the cloning, so that a
    chain takes the registers of one copy together.
+#. ``repair_design`` buffers the new loads: the copies' enable and
+   test-enable pins and the long scan hops. Unrepaired, they left 1,523
+   pins over the slew limit and a -348 ps setup path on the routed layout
+   (run 011).
 #. The 32 register-file clock pins (``rclk`` and ``wclk`` of 16 macros)
    are taken off their nets, and each net's name is kept in a property of
    its macro. The tree builder would otherwise put the macros on a tree of
@@ -93,9 +97,12 @@ follows:
    of up to 16 sinks within 20 um.
 #. Each macro pin joins the nearest leaf net of its own group gate's tree.
    A leaf net drives flops or the clock pins of leaf gates. The search
-   never passes a leaf gate, whose enable is not the macro's. A macro more
-   than 30 um from that leaf's driver gets its own BUFx12 at its pins,
-   because its two clock pins are a load of about 50 fF.
+   never passes a leaf gate, whose enable is not the macro's. Each macro
+   clock pin is driven by a BUFx12 of its own, fed from the net above
+   that leaf's buffer. Hung on the leaf itself, two register files (about
+   50 fF of clock pins) left 167 ps of clock slew at TT (run 011), and one
+   buffer for both pins of a macro took 100 ps, 50 ps more than a leaf
+   buffer (run 012).
 #. Leaf gates whose registers are mostly port registers, and more than
    30 ps after the register mean at the slow corner, move their clock pin
    up their own tree to the net whose arrival cancels the delay. In run
@@ -150,10 +157,14 @@ The router's memory grows with its markers: 41.6 GB in round 0 and
 swap file for the run. A clean route needs a cleaner first round: fewer
 cells (the hold buffers), or a block split in two.
 
-No repair runs on global-route parasitics. After the tree about a
-thousand setup endpoints were left that the repair could not mend, and
-each would take its full round again. ASAP7 has no antenna rules, so the
-antenna check finds nothing to repair.
+A repair step of its own follows global routing, on its wires: slew and
+load to 80% of their limits, setup on the worst fifth of the failing
+endpoints only, because a full repair spends a round on each of about a
+thousand endpoints it cannot mend, and hold with the tree's 10 ps margin.
+Each repair is followed by an incremental global route. In run 012 it took
+setup from -272 to -86 ps and hold from -42 to 0 ps in 58 minutes, and the
+routed layout had 149 pins over the slew limit instead of 1,523. ASAP7 has
+no antenna rules, so the antenna check finds nothing to repair.
 
 Final layout
 ------------

@@ -95,7 +95,12 @@ one skid entry. The macros hold their read data while no read is issued,
 so the de-skew stage waits in place and needs no register of its own. A
 read is issued only when the de-skew stage is empty or can move into the
 output stage, judged from registered occupancy alone, so ``rf_wr_ready``
-only enables the output and skid registers.
+only enables the output register. The skid entry is loaded with every word
+that moves and is valid only when the output register could not take it.
+Synthesis keeps the output register's enable as a mux in front of the
+flops rather than a clock gate, because a gate is clocked ahead of its
+registers and the ready input arrives 590 ps after the clock. The request
+port of the sequencer is built the same way around ``l1d_req_ready``.
 
 Setup and line walk
 -------------------
@@ -146,6 +151,13 @@ The responding entry's operation and trap bit are looked up when the
 response is captured, so the squash cycle starts from registers. They
 cannot change while the entry is pending.
 
+The reader's arrival flag is a register in the line table. In each cycle
+the table looks up the next state of three entries, the head line's, the
+queued line's and the generator's line, and keeps the one that the reader
+selects for its head in the next cycle. The flag therefore equals the
+arrived bit of the head's entry in every cycle, and the reader's step
+starts from a register instead of a 128-way selection.
+
 The registered squash event of an exception moves the operation table's
 tail behind the excepting operation, clears the setup stages and the issue
 queue, sets the hold in the issue unit, rewinds the slot ring to the end of
@@ -174,7 +186,10 @@ line of ``nf`` 2, 4 or 8 takes one cycle and the next operation's first
 line follows the previous operation's last line directly.
 
 The generator gives an operation its slots when it loads it, and waits
-there until enough slots are free.
+there until enough slots are free. A free generator loads its registers
+from the table entry in every cycle, started or not, so their enables do
+not wait for the slot and presence checks. ``gen_valid`` is set only when
+the operation starts.
 
 In each cycle the head runs the column schedule on its wanted masks. With
 ``XBAR_SLICES = 4`` the schedule works on masks only: pairwise overlaps

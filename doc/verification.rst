@@ -340,6 +340,24 @@ Icarus simulates. The four-state behaviour is that of the processes Yosys
 writes, not of the source text, so an X that the source would hide inside
 an ``if`` shows up as the multiplexer that ``proc`` builds.
 
+Arrival look-ahead check
+------------------------
+
+The line table computes the reader's arrival flag a cycle ahead (RTL notes,
+Line table and squash). ``make check-arrival`` builds the port bench with a
+checker bound into ``slu_line_table`` that compares the flag with the
+arrived bit of the head's entry at every clock edge after the first reset,
+and runs every bench run of ``design.json`` with it. A run passes when the
+bench passes, no edge differs and at least one edge was compared. On the
+RTL at the time of writing every run passes, over 54,000 compared edges in
+all.
+
+``make check-arrival-cases`` takes the release terms out of a run-time copy
+of the line table and runs the same bench, which must fail. It fails in
+three runs (shapes seed 1, faults seed 1, latency). In each, the entry
+that the reader releases is the one that its next, not yet valid, head
+names, and the flag stays set.
+
 Results
 -------
 
@@ -498,7 +516,7 @@ the target.
      - Result
    * - ``arrival_late``
      - the reader sees a line four cycles after it arrives
-     - lines at 9 cycles
+     - lines at up to 10 cycles
    * - ``squash_late``
      - the line table applies the squash through one more register
      - squashes of 2 to 9 cycles, 10 of 14 never finished

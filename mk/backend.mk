@@ -86,7 +86,8 @@ signoff: gds power-sources
 	signoff run signoff/biak_slu.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -n 1 $(SIGNOFF_OUT).log; \
 	for check in check-slvt check-scan check-clock check-idle-power check-final-floorplan xcheck check-latency \
-	    selftest-slvt check-scan-cases check-clock-cases check-idle-power-cases check-latency-cases; do \
+	    check-arrival selftest-slvt check-scan-cases check-clock-cases check-idle-power-cases check-latency-cases \
+	    check-arrival-cases; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

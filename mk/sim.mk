@@ -74,3 +74,45 @@ xcheck: $(SIM_RTL) $(SIM_MODELS) tb/slu_xcheck_tb.sv
 	! timeout 300 vvp -n $(XCHECK_DIR)/xcheck.vvp +no_reset > $(XCHECK_DIR)/no_reset.log 2>&1
 	grep -q 'xcheck: [1-9][0-9]* unknown control outputs' $(XCHECK_DIR)/no_reset.log
 	grep '^xcheck:' $(XCHECK_DIR)/no_reset.log | sed 's/^/without reset, as it must fail: /'
+
+# ARRIVAL LOOK-AHEAD
+# A checker bound into the line table compares the reader's arrival flag with the arrived bit of the head's entry
+# at every edge of every bench run. The case takes the release terms out of a run-time copy of the line table and
+# must fail.
+ARRIVAL_DIR ?= $(BUILD)/arrival-check
+ARRIVAL_CASE := $(BUILD)/arrival-check-case
+
+.PHONY: check-arrival check-arrival-cases arrival-run
+
+check-arrival:
+	$(MAKE) --no-print-directory arrival-run
+
+arrival-run:
+	$(call verilate_bench,$(ARRIVAL_DIR),biak_slu_tb,$(SIM_BENCH) tb/slu_arrival_check.sv)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	  $(DESIGN_JSON) > $(ARRIVAL_DIR)/runs.txt
+	@status=0; index=0; \
+	while read -r args; do \
+	  index=$$((index + 1)); \
+	  timeout 300 $(ARRIVAL_DIR)/obj/bench $$args +period_ns=$(SIM_PERIOD) < /dev/null > $(ARRIVAL_DIR)/run$$index.log 2>&1; \
+	  code=$$?; \
+	  checks=$$(sed -n 's/^ARRIVAL CHECKS //p' $(ARRIVAL_DIR)/run$$index.log); \
+	  if [ $$code -eq 0 ] && [ "$${checks:-0}" -gt 0 ] && grep -q '^BENCH PASS' $(ARRIVAL_DIR)/run$$index.log \
+	      && ! grep -q 'ARRIVAL MISMATCH\|%Error' $(ARRIVAL_DIR)/run$$index.log; then \
+	    echo "PASS $$args: $$checks cycles compared"; \
+	  else \
+	    echo "FAIL $$args (exit $$code): $$(grep -m 1 'ARRIVAL MISMATCH\|%Error' $(ARRIVAL_DIR)/run$$index.log)"; \
+	    status=1; \
+	  fi; \
+	done < $(ARRIVAL_DIR)/runs.txt; \
+	exit $$status
+
+check-arrival-cases:
+	mkdir -p $(ARRIVAL_CASE)
+	sed 's/ && !release_\(hold\|next\|push\);/;/' rtl/slu_line_table.sv > $(ARRIVAL_CASE)/slu_line_table.sv
+	test $$(grep -c '&& !release_' rtl/slu_line_table.sv) -eq 3
+	! grep -q '&& !release_' $(ARRIVAL_CASE)/slu_line_table.sv
+	! $(MAKE) --no-print-directory arrival-run ARRIVAL_DIR=$(ARRIVAL_CASE)/run \
+	  SIM_RTL="$(subst rtl/slu_line_table.sv,$(ARRIVAL_CASE)/slu_line_table.sv,$(SIM_RTL))" > $(ARRIVAL_CASE)/run.log 2>&1
+	grep -q '^FAIL .*ARRIVAL MISMATCH' $(ARRIVAL_CASE)/run.log
+	grep '^FAIL' $(ARRIVAL_CASE)/run.log | sed 's/^/without the release terms, as it must fail: /'

@@ -135,6 +135,10 @@ module biak_slu
   logic                                      slot_release;
 
   logic [LB_ID_BITS-1:0]                     query_id;
+  logic [LB_ID_BITS-1:0]                     query_next_id;
+  logic [LB_ID_BITS-1:0]                     query_push_id;
+  logic                                      query_take_next;
+  logic                                      query_take_push;
   logic                                      query_arrived;
   logic                                      release_valid;
   logic [LB_ID_BITS-1:0]                     release_id;
@@ -259,6 +263,10 @@ module biak_slu
     .op_write(op_write),
     .op_write_index(op_write_index),
     .query_id(query_id),
+    .query_next_id(query_next_id),
+    .query_push_id(query_push_id),
+    .query_take_next(query_take_next),
+    .query_take_push(query_take_push),
     .query_arrived(query_arrived),
     .release_valid(release_valid),
     .release_id(release_id),
@@ -314,6 +322,10 @@ module biak_slu
     .slot_rewind(slot_rewind),
     .slot_rewind_tail(slot_rewind_tail),
     .query_id(query_id),
+    .query_next_id(query_next_id),
+    .query_push_id(query_push_id),
+    .query_take_next(query_take_next),
+    .query_take_push(query_take_push),
     .query_arrived(query_arrived),
     .release_valid(release_valid),
     .release_id(release_id),

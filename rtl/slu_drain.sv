@@ -241,8 +241,9 @@ module slu_drain
     end
   end
 
+  // The skid buffer takes every word that moves, so its enable does not wait for rf_wr_ready.
   always_ff @(posedge clk) begin
-    if (stage_move && (skid_valid || !out_load)) begin
+    if (stage_move) begin
       skid_index <= stage_index;
       skid_data <= aligned;
       skid_be <= stage_be;

@@ -27,6 +27,10 @@ module slu_line_table
 
   // READER
   input  logic [LB_ID_BITS-1:0]       query_id,
+  input  logic [LB_ID_BITS-1:0]       query_next_id,
+  input  logic [LB_ID_BITS-1:0]       query_push_id,
+  input  logic                        query_take_next,
+  input  logic                        query_take_push,
   output logic                        query_arrived,
   input  logic                        release_valid,
   input  logic [LB_ID_BITS-1:0]       release_id,
@@ -124,26 +128,47 @@ module slu_line_table
     for (int i = 0; i < LB_ENTRIES; i++) begin
       if (reset) begin
         pending[i] <= 1'b0;
-        arrived[i] <= 1'b0;
         squashed[i] <= 1'b0;
       end else if (kill) begin
         if (response_valid && response_id == LB_ID_BITS'(i))
           pending[i] <= 1'b0;
-        arrived[i] <= 1'b0;
         squashed[i] <= 1'b1;
       end else if (alloc && alloc_ptr == LB_ID_BITS'(i)) begin
         pending[i] <= 1'b1;
         squashed[i] <= alloc_squash;
       end else if (response_valid && response_id == LB_ID_BITS'(i)) begin
         pending[i] <= 1'b0;
-        arrived[i] <= !squashed[i] && !faulting;
-      end else if (release_valid && release_id == LB_ID_BITS'(i)) begin
-        arrived[i] <= 1'b0;
-      end else if (squash_hit[i]) begin
-        arrived[i] <= 1'b0;
+      end else if (squash_hit[i] && !(release_valid && release_id == LB_ID_BITS'(i))) begin
         squashed[i] <= 1'b1;
       end
     end
+  end
+
+  // ARRIVAL
+  logic [LB_ENTRIES-1:0]              arrived_ahead;
+  logic [LB_ENTRIES-1:0]              arrived_next;
+  logic                               allocating;
+  logic                               responding;
+
+  always_comb begin
+    for (int i = 0; i < LB_ENTRIES; i++) begin
+      allocating = alloc && alloc_ptr == LB_ID_BITS'(i);
+      responding = response_valid && response_id == LB_ID_BITS'(i);
+      arrived_ahead[i] = arrived[i];
+      if (reset || kill)
+        arrived_ahead[i] = 1'b0;
+      else if (responding && !allocating)
+        arrived_ahead[i] = !squashed[i] && !faulting;
+      else if (squash_hit[i] && !allocating)
+        arrived_ahead[i] = 1'b0;
+      arrived_next[i] = arrived_ahead[i];
+      if (release_valid && release_id == LB_ID_BITS'(i) && !allocating && !responding)
+        arrived_next[i] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrived <= arrived_next;
   end
 
   always_ff @(posedge clk) begin
@@ -168,7 +193,28 @@ module slu_line_table
     end
   end
 
-  assign query_arrived = arrived[query_id];
+  // QUERY
+  // The state of the reader's next head line is looked up a cycle ahead, so the reader's step starts from a
+  // register. The release and the line that the head takes come last.
+  logic                               release_hold;
+  logic                               release_next;
+  logic                               release_push;
+
+  assign release_hold = release_valid && release_id == query_id && !(alloc && alloc_ptr == query_id)
+                     && !(response_valid && response_id == query_id);
+  assign release_next = release_valid && release_id == query_next_id && !(alloc && alloc_ptr == query_next_id)
+                     && !(response_valid && response_id == query_next_id);
+  assign release_push = release_valid && release_id == query_push_id && !(alloc && alloc_ptr == query_push_id)
+                     && !(response_valid && response_id == query_push_id);
+
+  always_ff @(posedge clk) begin
+    if (query_take_next)
+      query_arrived <= arrived_ahead[query_next_id] && !release_next;
+    else if (query_take_push)
+      query_arrived <= arrived_ahead[query_push_id] && !release_push;
+    else
+      query_arrived <= arrived_ahead[query_id] && !release_hold;
+  end
 
   // LOWEST FAULT OF EACH OPERATION
   always_ff @(posedge clk) begin

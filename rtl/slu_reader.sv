@@ -36,6 +36,10 @@ module slu_reader
 
   // LINE TABLE
   output logic [LB_ID_BITS-1:0]             query_id,
+  output logic [LB_ID_BITS-1:0]             query_next_id,
+  output logic [LB_ID_BITS-1:0]             query_push_id,
+  output logic                              query_take_next,
+  output logic                              query_take_push,
   input  logic                              query_arrived,
   output logic                              release_valid,
   output logic [LB_ID_BITS-1:0]             release_id,
@@ -279,8 +283,10 @@ module slu_reader
       slot_end[gen_ptr[OP_ID_BITS-1:0]] <= slot_tail + SLOT_PTR_BITS'(load_desc.slots);
   end
 
+  // A free generator loads the table entry whether or not it starts it, which keeps the slot and
+  // presence checks out of these enables. Nothing reads the state while gen_valid is low.
   always_ff @(posedge clk) begin
-    if (gen_load) begin
+    if (gen_free) begin
       gen_op <= gen_ptr;
       gen_line <= 4'd0;
       gen_last <= load_desc.lines - 4'd1;
@@ -337,6 +343,12 @@ module slu_reader
   end
 
   assign head_take = consume && (keep_next || keep_push);
+
+  // The line table looks up the arrival of the line that the head holds in the next cycle.
+  assign query_next_id = next_line.entry;
+  assign query_push_id = desc.entry;
+  assign query_take_next = consume && keep_next;
+  assign query_take_push = consume && !keep_next;
 
   always_ff @(posedge clk) begin
     if (reset || kill) begin

@@ -381,8 +381,9 @@ module slu_sequencer
     end
   end
 
+  // The skid buffer takes every request, so its enable does not wait for l1d_req_ready.
   always_ff @(posedge clk) begin
-    if (alloc && (skid_valid || !out_load)) begin
+    if (alloc) begin
       skid_addr <= walk_addr;
       skid_id <= alloc_id;
     end

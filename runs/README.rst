@@ -157,10 +157,10 @@ something has a record beside this file.
      - 012_repair_after_stitching.rst
    * - 013
      - 0bb5e77
-     - clock tree, global route (no repair)
-     - -66.0 (tree); -226.4 (GR)
-     - -0.59 (tree)
-     - +9.8 (tree); -63.8 (GR)
+     - clock tree, global route and its repair
+     - -66.0 (tree); -226.4 (GR); -50.1 (GR repair)
+     - -0.59 (tree); -0.97 (GR repair)
+     - +9.8 (tree); -63.8 (GR); -2.0 (GR repair)
      - 162 (10 rounds)
      - 
      - 

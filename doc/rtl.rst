@@ -70,16 +70,18 @@ Pipeline registers
      - ``slu_line_table``
    * - RDA
      - step register: per column valid, slot and window base, byte offsets,
-       window load
+       window load; line-buffer read enable and address
      - ``slu_reader``
+   * - LBR
+     - line-buffer banks (read); select register: one window index for
+       every output byte, per column valid and slot, window load
+     - ``slu_line_buffer``, ``slu_deinterleave``
    * - DIL
      - gathered words, per column valid and slot; the window (previous line)
      - ``slu_deinterleave``
-   * - SCH
-     - per column write enable, slot and data
-     - ``slu_pack``
    * - SBW
-     - staging macros; the reader's publish register lands in the same edge
+     - staging macros, written from the gathered words through the column
+       steering; the reader's publish register lands in the same edge
      - ``slu_staging``, ``slu_reader``
 
 The reader publishes a line's segment count and the operation's read-done
@@ -211,12 +213,18 @@ Crossbar
 --------
 
 At ``XBAR_SLICES = 4`` each of the eight lanes is one staging column, so
-``slu_pack`` only registers. With fewer slices the lanes are numbered in
-field order and ``slu_pack`` selects a lane for each column.
+``slu_pack`` only passes the words on. With fewer slices the lanes are
+numbered in field order and ``slu_pack`` selects a lane for each column.
+``slu_pack`` has no register, and the staging macros take the gathered
+words straight from the DIL register.
 
 Output byte ``b`` of a lane selects window byte ``base + off_b`` (mod 128).
-The bases come registered from the reader and the add is done in DIL,
-alongside the macro's read access. The last needed byte of every word lies
+The bases come registered from the reader, and the 64 sums are added and
+registered in LBR, while the line-buffer banks are read. The gather in DIL
+therefore starts from a register that sits beside its lane, where run 012
+had the reader's base registers drive the adders across the column
+(-127 ps at sign-off). The stage costs no cycle, because the column
+steering register that followed DIL went. The last needed byte of every word lies
 in the current line and a word spans at most 57 bytes, so byte ``b`` never
 needs a window byte below ``8*(b+1)``, and the selection is built only over
 the upper ``128 - 8*(b+1)`` bytes.

@@ -86,16 +86,17 @@ port:
      - line-buffer write, entry marked arrived, fault decode
    * - 2
      - RDA
-     - reader selects the line, word schedule, read address presented
+     - reader selects the line, word schedule, step and read address
+       registered
    * - 3
+     - LBR
+     - line-buffer read, crossbar selects added and registered
+   * - 4
      - DIL
      - read data (218 ps after the clock) through the gather crossbar
-   * - 4
-     - SCH
-     - words steered to their staging columns
    * - 5
      - SBW
-     - staging write
+     - words steered to their staging columns, staging write
 
 The limit of 8 cycles from a line's return to the staging write of the
 words that it completes is counted from the later of the line's response

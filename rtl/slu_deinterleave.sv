@@ -22,13 +22,39 @@ module slu_deinterleave
   output logic [SB_COLUMNS-1:0][LANE_BITS-1:0]     word_lane
 );
 
+  // SELECT REGISTER
+  // The selects are added while the line-buffer banks are read, so the gather starts from registers.
+  logic [XBAR_WORDS-1:0][7:0][6:0]                 select;
+  logic                                            select_window_load;
+  logic [SB_COLUMNS-1:0]                           select_valid;
+  logic [SB_COLUMNS-1:0][SB_SLOT_BITS-1:0]         select_slot;
+  logic [SB_COLUMNS-1:0][LANE_BITS-1:0]            select_lane;
+
+  always_ff @(posedge clk) begin
+    if (reset || kill) begin
+      select_valid <= '0;
+      select_window_load <= 1'b0;
+    end else begin
+      select_valid <= column_valid;
+      select_window_load <= window_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < XBAR_WORDS; lane++)
+      for (int b = 0; b < 8; b++)
+        select[lane][b] <= lane_base[lane] + byte_offset[b];
+    select_slot <= column_slot;
+    select_lane <= column_lane;
+  end
+
   // WINDOW
   // Bytes 0 to 63 are the previous line of the operation, 64 to 127 the line just read.
   logic [LINE_BITS-1:0]                            window;
   logic [2*LINE_BITS-1:0]                          window_bytes;
 
   always_ff @(posedge clk) begin
-    if (window_load)
+    if (select_window_load)
       window <= read_data;
   end
 
@@ -41,12 +67,10 @@ module slu_deinterleave
 
   for (genvar lane = 0; lane < XBAR_WORDS; lane++) begin : g_lane
     for (genvar b = 0; b < 8; b++) begin : g_byte
-      logic [6:0] select;
-      assign select = lane_base[lane] + byte_offset[b];
       always_comb begin
         gathered[lane][8*b +: 8] = '0;
         for (int index = 8 * (b + 1); index < 128; index++)
-          if (select == 7'(index))
+          if (select[lane][b] == 7'(index))
             gathered[lane][8*b +: 8] = gathered[lane][8*b +: 8] | window_bytes[8*index +: 8];
       end
     end
@@ -57,13 +81,13 @@ module slu_deinterleave
     if (reset || kill)
       word_valid <= '0;
     else
-      word_valid <= column_valid;
+      word_valid <= select_valid;
   end
 
   always_ff @(posedge clk) begin
     lane_word <= gathered;
-    word_slot <= column_slot;
-    word_lane <= column_lane;
+    word_slot <= select_slot;
+    word_lane <= select_lane;
   end
 
 endmodule

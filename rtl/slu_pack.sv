@@ -2,10 +2,6 @@
 module slu_pack
   import slu_pkg::*;
 (
-  input  logic                                     clk,
-  input  logic                                     reset,
-  input  logic                                     kill,
-
   // GATHERED WORDS
   input  logic [XBAR_WORDS-1:0][63:0]              lane_word,
   input  logic [SB_COLUMNS-1:0]                    word_valid,
@@ -30,16 +26,8 @@ module slu_pack
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset || kill)
-      write_enable <= '0;
-    else
-      write_enable <= word_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    write_address <= word_slot;
-    write_data <= steered;
-  end
+  assign write_enable = word_valid;
+  assign write_address = word_slot;
+  assign write_data = steered;
 
 endmodule

@@ -45,8 +45,8 @@ module slu_reader
   output logic [LB_ID_BITS-1:0]             release_id,
 
   // LINE BUFFER READ
-  output logic                              read_enable,
-  output logic [LB_ID_BITS-1:0]             read_address,
+  output logic                              buffer_read,
+  output logic [LB_ID_BITS-1:0]             buffer_read_id,
 
   // STEP TO THE CROSSBAR
   output logic                              step_window_load,
@@ -160,6 +160,8 @@ module slu_reader
   logic                                     consume;
   logic                                     redirect;
   logic [FIELDS-1:0][7:0]                   flush_wanted;
+  logic                                     read_enable;
+  logic [LB_ID_BITS-1:0]                    read_address;
 
   assign query_id = head.entry;
   assign arrived = query_arrived;
@@ -470,14 +472,22 @@ module slu_reader
   end
 
   // STEP REGISTER
+  // The line-buffer read leaves through this register too, so the banks are read in the cycle in which the
+  // crossbar adds its selects.
   always_ff @(posedge clk) begin
     if (reset || kill) begin
       step_column_valid <= '0;
       step_window_load <= 1'b0;
+      buffer_read <= 1'b0;
     end else begin
       step_column_valid <= column_valid;
       step_window_load <= line_done && !flushing;
+      buffer_read <= read_enable;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    buffer_read_id <= read_address;
   end
 
   always_ff @(posedge clk) begin

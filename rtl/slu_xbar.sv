@@ -44,9 +44,6 @@ module slu_xbar
   );
 
   slu_pack u_pack (
-    .clk(clk),
-    .reset(reset),
-    .kill(kill),
     .lane_word(lane_word),
     .word_valid(word_valid),
     .word_slot(word_slot),

@@ -99,6 +99,18 @@ dict for {inst_name entries} $hangs {
       set source [[[$leaf_iterm getInst] findITerm A] getNet]
     }
   }
+
+  # A line-buffer bank takes the net one buffer higher still, so it is clocked about a buffer early. Its read data
+  # crosses up to three banks to the gather and was the worst setup path at sign-off (-162 ps, run 012), while
+  # every one of its inputs comes straight from a register.
+  if {[[[$block findInst $inst_name] getMaster] getName] eq "fakeregfile_128x64"} {
+    foreach source_iterm [$source getITerms] {
+      if {[$source_iterm isOutputSignal] && [string match BUF* [[[$source_iterm getInst] getMaster] getName]]} {
+        set source [[[$source_iterm getInst] findITerm A] getNet]
+        break
+      }
+    }
+  }
   foreach entry $entries {
     set pin_iterm [lindex $entry 0]
     set pin_box [$pin_iterm getBBox]

@@ -102,7 +102,9 @@ follows:
    that leaf's buffer. Hung on the leaf itself, two register files (about
    50 fF of clock pins) left 167 ps of clock slew at TT (run 011), and one
    buffer for both pins of a macro took 100 ps, 50 ps more than a leaf
-   buffer (run 012).
+   buffer (run 012). A line-buffer bank's buffers are fed one buffer
+   higher still, because the bank's read data runs to the gather across
+   the other banks while all of its inputs come from registers.
 #. Leaf gates whose registers are mostly port registers, and more than
    30 ps after the register mean at the slow corner, move their clock pin
    up their own tree to the net whose arrival cancels the delay. In run

@@ -107,5 +107,18 @@ The worst endpoint after the step is the line table's ``hit_op`` from the
 ``l1d_rsp_id`` port (-70.6 ps before the step's last passes). Hold is left
 2 ps short, inside the 10 ps margin that the step asks for.
 
+Layer capacity
+--------------
+
+Detailed routing of run 012 left most of its markers on M2 to M4
+(end-of-line keep-out 58,011 on M2, shorts 26,087 on M2), while global
+routing used M7 at 10%. A global route of the same tree with more
+capacity held back on the low layers (M2 50%, M3 45%, M4 30%, M5 to M7 15%
+as before), to push long wires up, ran its ten extra rounds twice without
+clearing the overflow, took the non-default rules off six clock nets and
+was stopped after 23 minutes, longer than a whole global route at the
+flow's settings takes. The low layers cannot give up that much room
+at this density, so the flow keeps its settings.
+
 Not run: detailed routing and sign-off for this tree. The RTL changes of
 run 014 came first.

@@ -139,7 +139,7 @@ Pins are placed by our script, in order, each on its nearest track.
      - From the west end: ``rf_wr_valid``, ``rf_wr_ready``,
        ``rf_wr_index``. Over the column, for each byte its eight
        ``rf_wr_data`` bits followed by its ``rf_wr_be`` bit, above the
-       drain and the output register.
+       drain and the output queue.
    * - West
      - M4
      - ``clk`` at the middle of the edge. South of it ``rst_n`` and the

@@ -91,18 +91,20 @@ the earliest in the next cycle, which keeps a staging read and write of one
 address out of the same cycle.
 
 The drain has a read cycle (slot address and read enable to all eight
-columns), a de-skew cycle that rotates the eight words by the slot's skew
-and registers them into the output register, and the output register with
-one skid entry. The macros hold their read data while no read is issued,
-so the de-skew stage waits in place and needs no register of its own. A
-read is issued only when the de-skew stage is empty or can move into the
-output stage, judged from registered occupancy alone, so ``rf_wr_ready``
-only enables the output register. The skid entry is loaded with every word
-that moves and is valid only when the output register could not take it.
-Synthesis keeps the output register's enable as a mux in front of the
-flops rather than a clock gate, because a gate is clocked ahead of its
-registers and the ready input arrives 590 ps after the clock. The request
-port of the sequencer is built the same way around ``l1d_req_ready``.
+columns), a de-skew cycle that rotates the eight words by the slot's skew,
+and a two-entry output queue. The macros hold their read data while no
+read is issued, so the de-skew stage waits in place and needs no register
+of its own. A read is issued only when the de-skew stage is empty or can
+move into the queue, and an entry is written only when the queue has
+room, both judged from registered occupancy alone. ``rf_wr_ready`` moves
+only the queue's read pointer and count, and the port shows the entry
+that the read pointer selects. A ready input that arrives 590 ps after the
+clock therefore reaches a few flops, where an output register with a skid
+entry put it on the enable of 581 flops (-58 ps at the gate enable in run
+012, -62 ps on 455 mux selects in run 014). The request port of the
+sequencer keeps an output register and a skid entry. Its skid entry is
+loaded with every request, and synthesis keeps the output register's
+enable as a mux in front of its 49 flops rather than a clock gate.
 
 Setup and line walk
 -------------------
@@ -285,11 +287,11 @@ Reset and kill
 --------------
 
 ``reset_second`` resets the control registers synchronously. Handshake
-outputs are the registered valid gated by both reset stages. Payload
-outputs are not reset. A kill clears the issue queue (packets included),
+outputs are a registered valid, for the register-file port the drain's
+queue count, gated by both reset stages. Payload outputs are not reset. A kill clears the issue queue (packets included),
 the setup stages, the operation table pointers, the walk, the line
 generator and head, the publish registers, the crossbar valids, the slot
-ring, the drain, the output registers and the completion records at the
+ring, the drain, the output queue and registers and the completion records at the
 edge that ends cycle ``t + 1``. In the line table it squashes every pending
 entry and frees every arrived one. Requests already in the request port
 stay there and are presented after the kill, and their lines are freed

@@ -104,7 +104,7 @@ cycle and the cycle after the previous line of its operation was read, with
 no contention (older words waiting for columns, or a full staging buffer).
 The pipeline gives 5.
 
-The drain adds a read cycle, a de-skew cycle and the output register. The
+The drain adds a read cycle, a de-skew cycle and the output queue. The
 bound at the ports is in the interface specification, section Latency.
 
 The crossbar places ``XBAR_SLICES * 16`` bytes a cycle. With
@@ -241,8 +241,8 @@ is ``vend <= max(vstart, 64*k/E)``, is freed unwritten once its operation has
 been read to the end. This covers a truncation or an exception at
 ``vstart``, which writes nothing. The drain reads the 8 columns
 at the slot's address, rotates the words by ``σ``, computes the byte
-enables and passes the write to the output register, which has a skid
-buffer so that ``rf_wr_ready`` only enables registers. An operation
+enables and passes the write to a two-entry output queue, whose read
+pointer alone follows ``rf_wr_ready``. An operation
 completes after its last write has been accepted, or when the drain
 reaches it if it writes nothing.
 

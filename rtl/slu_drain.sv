@@ -75,9 +75,7 @@ module slu_drain
   op_desc_t                                   load_desc;
 
   logic                                       stage_valid;   // read data of the macros is pending
-  logic                                       out_valid;
-  logic                                       skid_valid;
-  logic [1:0]                                 out_count;
+  logic [1:0]                                 out_count;     // entries of the output queue in use
 
   assign finished = read_done[drain_op];
   assign vend = finished ? result_vend[drain_op] : drain_vl;
@@ -87,7 +85,6 @@ module slu_drain
   assign segments_ready = finished
                        || (progress_valid && progress_op == drain_op && {1'b0, progress_count} >= reg_end);
   assign last_slot = drain_reg == drain_reg_hi && drain_field == drain_nf_m1;
-  assign out_count = 2'(out_valid) + 2'(skid_valid);
   assign issue_room = !stage_valid || out_count != 2'd2;
   assign record_ok = !last_slot || record_room;
 
@@ -206,50 +203,46 @@ module slu_drain
       aligned[64*p +: 64] = read_data[3'(p) + stage_skew];
   end
 
-  // OUTPUT REGISTER AND SKID BUFFER
-  logic [4:0]                                 skid_index;
-  logic [LINE_BITS-1:0]                       skid_data;
-  logic [LINE_BYTES-1:0]                      skid_be;
+  // OUTPUT QUEUE
+  // Two entries in a ring. Entries are written from registered occupancy alone, and rf_wr_ready moves only
+  // the read pointer and the count, so the late ready input reaches a few flops and no wide enable.
   logic                                       out_pop;
-  logic                                       out_load;
+  logic                                       out_write;     // entry written next
+  logic                                       out_read;      // entry on the port
+  logic [1:0][4:0]                            entry_index;
+  logic [1:0][LINE_BITS-1:0]                  entry_data;
+  logic [1:0][LINE_BYTES-1:0]                 entry_be;
 
   assign out_pop = rf_wr_valid && rf_wr_ready;
-  assign out_load = !out_valid || out_pop;
   assign write_accept = out_pop;
 
   always_ff @(posedge clk) begin
     if (reset || kill) begin
-      out_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (out_load) begin
-      if (skid_valid) begin
-        out_valid <= 1'b1;
-        rf_wr_index <= skid_index;
-        rf_wr_data <= skid_data;
-        rf_wr_be <= skid_be;
-        skid_valid <= stage_move;
-      end else begin
-        out_valid <= stage_move;
-        if (stage_move) begin
-          rf_wr_index <= stage_index;
-          rf_wr_data <= aligned;
-          rf_wr_be <= stage_be;
-        end
-      end
-    end else if (stage_move) begin
-      skid_valid <= 1'b1;
+      out_count <= 2'd0;
+      out_write <= 1'b0;
+      out_read <= 1'b0;
+    end else begin
+      out_count <= out_count + 2'(stage_move) - 2'(out_pop);
+      if (stage_move)
+        out_write <= !out_write;
+      if (out_pop)
+        out_read <= !out_read;
     end
   end
 
-  // The skid buffer takes every word that moves, so its enable does not wait for rf_wr_ready.
   always_ff @(posedge clk) begin
-    if (stage_move) begin
-      skid_index <= stage_index;
-      skid_data <= aligned;
-      skid_be <= stage_be;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (stage_move && out_write == 1'(entry)) begin
+        entry_index[entry] <= stage_index;
+        entry_data[entry] <= aligned;
+        entry_be[entry] <= stage_be;
+      end
     end
   end
 
-  assign rf_wr_valid = out_valid && !reset_first && !reset_second;
+  assign rf_wr_valid = out_count != 2'd0 && !reset_first && !reset_second;
+  assign rf_wr_index = entry_index[out_read];
+  assign rf_wr_data = entry_data[out_read];
+  assign rf_wr_be = entry_be[out_read];
 
 endmodule

@@ -25,9 +25,9 @@ techmap -map $::env(LATCH_MAP_FILE)
 
 # CLOCK GATES
 # Each enable shared by enough flops becomes one ICG. Its test enable is tied low here and moved to scan_en with the scan flops.
-# The output registers of the two ready ports keep their enables as muxes, because a gate's enable would take
-# the ready input, which arrives 590 ps after the clock, to a gate clocked ahead of its registers (run 012).
-dffunmap -ce-only c:u_drain.rf_wr_* c:u_sequencer.l1d_req_*
+# The request port's output register keeps its enable as a mux, because a gate's enable would take
+# l1d_req_ready, which arrives 590 ps after the clock, to a gate clocked ahead of its registers (run 012).
+dffunmap -ce-only c:u_sequencer.l1d_req_*
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(SLU_CLOCK_GATE_MIN_FLOPS)
 
 # FLOPS

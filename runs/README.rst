@@ -166,3 +166,14 @@ something has a record beside this file.
      - 
      - 
      - 013_macro_clock_buffers.rst
+   * - 014
+     - 9e443f4
+     - synthesis to global route and its repair
+     - -3.2 (placement); -64.3 (tree); -276.1 (GR); -82.0 (GR repair)
+     - -5.94 (tree); -13.9 (GR repair)
+     - -52.7 (tree); -106.4 (GR); +0.4 (GR repair)
+     - 798 (10 rounds)
+     - 
+     - 11,409 (synthesized)
+     - 97,557 (synthesized)
+     - 014_rtl_freeze.rst

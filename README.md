@@ -27,7 +27,12 @@ clock spread are open.
 
 Figures are from the runs named in each row (see `runs/`); run 012's
 flow is commit ff45ef0, and its whole sign-off run read the configuration
-of commit 7b5dfd8.
+of commit 7b5dfd8. The RTL has changed since run 012 and is frozen at
+commit 0a3724f. Run 014 took the changes of commit 9e443f4 from synthesis
+to the repair on global-route wires: every internal path that they aimed
+at is met there, the ready and response ports miss by up to 82 ps, and
+global routing leaves 798 overflow. No layout of the frozen RTL is routed
+or signed off yet.
 
 ## Targets
 
@@ -69,6 +74,16 @@ cause. Its figures are in `runs/signoff.csv`, and the record is
 
 Closed:
 
+- **RTL freeze at commit 0a3724f.** The last changes answer the setup
+  paths of run 012's sign-off run and of run 014: the reader's arrival
+  flag is looked up a cycle ahead, the line generator loads without
+  waiting for its start decision, the crossbar adds its selects in a
+  stage of their own while the line buffer is read (the pipeline keeps its
+  depth), the register-file port has a two-entry output queue whose read
+  pointer alone follows `rf_wr_ready`, and the request port no longer puts
+  `l1d_req_ready` on a clock gate enable (record `runs/014_rtl_freeze.rst`).
+  Later RTL changes need a reason from a report, a review or a failing
+  test;
 - specification, interface specification, design review tables (three
   reviews), reference and schedule models, two Murphi protocol models;
 - full-size RTL with `XBAR_SLICES = 4`;
@@ -93,18 +108,20 @@ Open (see `signoff/pending` and `runs/`):
   run 011 (102,860), because each round takes about an hour and the
   router's memory reaches the machine's; drc, lvs (2,853 shorts) and
   routing fail on them;
-- setup misses by 162 ps at SS on the routed layout (TT and FF pass),
-  worst from the east line-buffer bank, whose own clock buffer is 50 ps
-  slower than a leaf (run 013 gives every clock pin its own buffer and
-  gains 46 ps on global-route wires; it was taken to global routing
-  only); hold misses by up to 15 ps on 8 endpoints; slew
-  fails on 149 pins; nothing is repaired on the routed layout yet;
+- setup misses by 162 ps at SS on run 012's routed layout (TT and FF
+  pass); hold misses by up to 15 ps on 8 endpoints; slew fails on 149
+  pins; nothing is repaired on the routed layout yet. On run 014's
+  global-route wires after repair, 475 endpoints miss, all but four of
+  them the `rf_wr_ready` port on the output register's enables (-61.6 ps,
+  answered by the output queue of the freeze) and the `l1d_rsp_id` port
+  on the line table's owner look-up (-82 ps);
 - port registers spread up to 106 ps from the register mean (limit 30 ps)
   and the registers 208 ps at SS: the tree builder balances the gated
   branches only coarsely, and the hold repair pays for it with about
   10,000 buffers;
 - global routing leaves 165 overflow along the pin edges of the east
-  inner macros;
+  inner macros in run 012 and 798 in run 014, whose RTL changes add about
+  8% of routing demand at placement;
 - the column's densest bin is 65.8%, over the 60% plan;
 - the line-rate goal is 0.1% over: the figure counts from the first
   register-file write, so it takes in the latency of the stream's first
@@ -118,11 +135,6 @@ Open (see `signoff/pending` and `runs/`):
   of 20 are caught, 27 and 18 by the port bench alone, which is what
   counts at a release); none of them changes what the specification
   fixes, and the verification notes give the reason for each;
-- RTL freeze is not declared: after the repair on global-route wires the
-  worst setup endpoints are the enables of two synthesized leaf gates of
-  the reader and its `gen_*` registers, ten logic levels from `gen_ptr`,
-  and the line table's owner look-up from `l1d_rsp_id`; both want an RTL
-  change (record of run 012).
 
 ## Using the repository
 

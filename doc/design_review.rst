@@ -118,7 +118,9 @@ First review
        to M7 (run 008), 479 after ten rounds on the clock-tree database,
        on M6 over the inner east macros (run 010), 163 with the channels
        open for the repair buffers and the hold buffers near their loads,
-       along the pin edges of the east inner macros (run 011), open
+       along the pin edges of the east inner macros (run 011), 165 (run
+       012), 162 (run 013), 798 with the RTL changes before the freeze,
+       which add about 8% of routing demand at placement (run 014), open
    * - B2
      - The middle band could not be less dense than the rest.
      - serious
@@ -126,7 +128,8 @@ First review
        than 60% local density.
      - floorplan check: densest column bin 59.3% in run 002, 60.8%
        after global placement in run 008, 66.2% on the routed layout of
-       run 011 (open, pending)
+       run 011, 65.8% on that of run 012, 65.1% after detailed placement
+       in run 014 (open, pending)
    * - B3
      - Same case as O2.
      - serious
@@ -151,7 +154,9 @@ First review
        99,997 and 12,649 um2 placed, 117,185 and 14,100 um2 after the
        tree and 10,774 hold buffers (run 009), 108,325 and 13,333 um2
        after the tree and 10,635 hold buffers (run 011), 13,955 um2 of
-       cells on the routed layout (sign-off, run 011)
+       cells on the routed layout (sign-off, run 011), 113,081 cells on
+       the routed layout of run 012; 97,557 cells and 11,409 um2
+       synthesized from the RTL changes before the freeze (run 014)
 
 Second review
 -------------

@@ -10,6 +10,23 @@ foreach blockage [$block getBlockages] {
 }
 utl::report "Clock tree: $removed placement keep-out pieces removed."
 
+# GROUP GATES
+# Each group gate drives the wire from the clock root at the west edge to its tree's first buffer. As an ICGx2 the
+# staging gate slewed at 191 ps into 24.6 fF, its first buffer took 193 ps, and the trees of the three groups
+# ended up to 150 ps apart at the port registers (run 015). The gates are upsized to ICGx5 in place.
+set group_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_gate_(control|read|stage)[./]u_icg$} [$inst getName]]} {
+    $inst swapMaster $group_master
+    incr upsized
+  }
+}
+if {$upsized != 3} {
+  utl::error FLW 964 "Upsized $upsized group clock gates, expected 3."
+}
+utl::report "Clock tree: $upsized group gates upsized to [$group_master getName]."
+
 # WIDE LEAF GATES
 # A leaf gate whose registers spread across the die gets a long, wire-heavy subtree, which the builder balances at
 # one corner only: the response register's gate (512 registers along the south edge) clocked them 17 ps after the

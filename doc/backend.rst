@@ -71,6 +71,12 @@ follows:
    closed, 385 hold buffers were legalized more than 30 um from their
    loads, and their wires crossed the east macros on M6 (run 010); with
    them open, 58 (run 011).
+#. The plan's three group gates are upsized from ICGx2 to ICGx5 in place.
+   Each drives the wire from the clock root at the west edge to the first
+   buffer of its tree. As ICGx2 the staging gate slewed at 191 ps into
+   24.6 fF and its first buffer took 193 ps; with ICGx5 on the same
+   placement the register skew fell from 192 to 130 ps at SS and the tree
+   needed 2,885 hold buffers instead of 6,528 (runs 015 and 016).
 #. Leaf gates with at least 128 registers spread over more than 60 um are
    cloned: each copy has the same clock, enable and test enable and drives
    one cluster of at most 64 registers within 40 um, found by cutting the

@@ -123,3 +123,28 @@ SPEF, ``func``):
 The response port's miss halves and the hold buffers fall by 3,643. The
 port registers still spread over the 30 ps limit, so the balance of the
 gated branches stays open.
+
+Global route of run 015
+-----------------------
+
+.. code-block:: text
+
+   M4              951101        651967           68.55%             4 /  0 / 788
+   M6              857286        336818           39.29%             8 /  0 / 756
+   Total          5719082       3019603           52.80%            17 /  7 / 1748
+   [INFO GRT-0018] Total wirelength: 2110836 um
+   [INFO GRT-0303] Global routing runtime = 01:23:36
+   worst slack max -450.1
+   worst slack min -93.9
+
+The overflow (1,748, against 798 in run 014 and 162 in run 013) sits on
+M4 and M6 at the pin edge of the inner north-east staging macro, along a
+strip at the column's east edge between the two east groups, and in the
+south of the column (``015_grt_congestion.png``). The east inner macros'
+pin edges have overflowed since run 008, and the RTL changes added about
+8% of routing demand. Run 015's tree carried 6,528 hold buffers, run
+016's 2,885.
+
+Not run at the time of writing: the repair on run 015's global-route
+wires, and the global route of run 016 (started, not finished). No
+detailed route was started, because global routing overflows.

@@ -177,3 +177,25 @@ something has a record beside this file.
      - 11,409 (synthesized)
      - 97,557 (synthesized)
      - 014_rtl_freeze.rst
+   * - 015
+     - 0a3724f
+     - synthesis to global route (repair not finished)
+     - -1.7 (placement); -57.8 (tree); -450.1 (GR)
+     - -0.29 (tree)
+     - +8.6 (tree); -93.9 (GR)
+     - 1,748 (10 rounds)
+     - 
+     - 11,366 (synthesized)
+     - 96,782 (synthesized)
+     - 015_frozen_rtl.rst
+   * - 016
+     - 514a7ad
+     - clock tree on run 015's placement (global route not finished)
+     - -22.4 (tree)
+     - -0.08 (tree)
+     - +9.9 (tree)
+     - 
+     - 
+     - 
+     - 
+     - 015_frozen_rtl.rst

@@ -31,8 +31,11 @@ of commit 7b5dfd8. The RTL has changed since run 012 and is frozen at
 commit 0a3724f. Run 014 took the changes of commit 9e443f4 from synthesis
 to the repair on global-route wires: every internal path that they aimed
 at is met there, the ready and response ports miss by up to 82 ps, and
-global routing leaves 798 overflow. No layout of the frozen RTL is routed
-or signed off yet.
+global routing leaves 798 overflow. Run 015 is the frozen RTL, and run 016
+its placement with the group clock gates upsized (flow commit 514a7ad):
+after the tree setup is -22.4 ps with 2,885 hold buffers (run 013: -66.0
+ps with 5,861). Global routing of run 015 leaves 1,748 overflow, so no
+layout of the frozen RTL is routed in detail or signed off yet.
 
 ## Targets
 
@@ -116,12 +119,15 @@ Open (see `signoff/pending` and `runs/`):
   answered by the output queue of the freeze) and the `l1d_rsp_id` port
   on the line table's owner look-up (-82 ps);
 - port registers spread up to 106 ps from the register mean (limit 30 ps)
-  and the registers 208 ps at SS: the tree builder balances the gated
-  branches only coarsely, and the hold repair pays for it with about
-  10,000 buffers;
+  and the registers 208 ps at SS on run 012's layout: the tree builder
+  balances the gated branches only coarsely, and the hold repair pays for
+  it with about 10,000 buffers. With the group gates upsized (run 016,
+  placement estimates) the register skew is 130 ps and the worst port
+  register 75.5 ps from the mean;
 - global routing leaves 165 overflow along the pin edges of the east
-  inner macros in run 012 and 798 in run 014, whose RTL changes add about
-  8% of routing demand at placement;
+  inner macros in run 012, 798 in run 014 and 1,748 in run 015, whose RTL
+  changes add about 8% of routing demand at placement; the nets that carry
+  it are not yet known;
 - the column's densest bin is 65.8%, over the 60% plan;
 - the line-rate goal is 0.1% over: the figure counts from the first
   register-file write, so it takes in the latency of the stream's first

@@ -164,6 +164,6 @@ sign-off. `make` builds every result from the committed files into
 | `make signoff` | GDS, bump file, `signoff run` and the project's own checks (hours; outside CI) |
 | `make check-latency` | the line pipeline and squash latency on the RTL |
 
-The test command that CI runs is `make ci`. It took 21 minutes on a
-clean clone at commit 482d16f, most of it in the flow through global
+The test command that CI runs is `make ci`. It took 22 minutes on a
+clean clone at commit 514a7ad, most of it in the flow through global
 placement.

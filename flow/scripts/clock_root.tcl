@@ -22,7 +22,10 @@ foreach row [$block getRows] {
   }
 }
 set rows [lsort -integer -index 0 $rows]
-foreach inst [lsort $gates] entry [lrange $rows 0 2] {
+# The gates are taken in name order. A sort of the object handles follows their addresses, which change from run
+# to run.
+set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+foreach inst $gates entry [lrange $rows 0 2] {
   set row [lindex $entry 1]
   $inst setOrient [$row getOrient]
   $inst setLocation $site_x [[$row getBBox] yMin]

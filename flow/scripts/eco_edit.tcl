@@ -254,8 +254,10 @@ check_placement -verbose
 
 # WIRES
 # Every net whose pins changed is routed again from scratch, and a net left without pins goes.
+# Taken in name order, because an order of object handles changes from run to run.
+set touched_nets [lsort -unique $touched_nets]
 set eco_nets {}
-foreach net [lsort -unique $touched_nets] {
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $touched_nets] {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
     puts "ECO: net [$net getName] removed"
     odb::dbNet_destroy $net

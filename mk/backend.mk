@@ -67,15 +67,16 @@ ir-map:
 # whatever its verdict, then the ECO on the frozen layout and its own run, and the target fails if any of them
 # failed.
 SIGNOFF_OUT := $(BUILD)/signoff/full
+OWN_CHECKS := check-slvt check-scan check-clock check-idle-power check-final-floorplan xcheck check-latency \
+  check-arrival selftest-slvt check-scan-cases check-clock-cases check-idle-power-cases check-latency-cases \
+  check-arrival-cases
 
 signoff: gds power-sources
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	signoff run signoff/biak_slu.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -n 1 $(SIGNOFF_OUT).log; \
-	for check in check-slvt check-scan check-clock check-idle-power check-final-floorplan xcheck check-latency \
-	    check-arrival selftest-slvt check-scan-cases check-clock-cases check-idle-power-cases check-latency-cases \
-	    check-arrival-cases; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \

@@ -95,13 +95,14 @@ eco-count-cases:
 	grep -q "^FAIL  .* does not exist" $(ECO_CASES)/missing.txt
 
 # SIGN-OFF
-# The ECO's own run, into its own folder, with the change count beside it.
+# The ECO's own run, into its own folder, with the change count beside it. SIGNOFF_FLAGS can add --release.
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
+SIGNOFF_FLAGS ?=
 
 eco-signoff: eco
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/biak_slu_eco.toml -D layout=$(LAYOUT) -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_OUT).log 2>&1 || status=1; \
+	signoff run signoff/biak_slu_eco.toml -D layout=$(LAYOUT) $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -n 1 $(ECO_SIGNOFF_OUT).log; \
 	$(MAKE) --no-print-directory eco-count eco-count-cases || status=1; \
 	exit $$status

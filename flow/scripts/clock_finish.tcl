@@ -149,10 +149,11 @@ global_connect
 # BRANCH BALANCE
 # The builder balances each gated branch on its own and joins the branches only coarsely: with the group gates
 # upsized, registers still spread over 130 ps at the slow corner and port registers up to 76 ps from the mean
-# (run 016), and hold repair paid for the spread with thousands of buffers. Each leaf gate's registers are compared
-# with the mean of all registers at the slow corner. A late branch moves its gate's clock pin up its own tree to the
-# net whose arrival cancels the delay. An early branch gets one clock buffer in front of its gate per round, for
-# up to four rounds, while it stays more than the margin early. The arrival helpers are the ones the constraints use.
+# (run 016), and hold repair paid for the spread with thousands of buffers. A branch is a leaf gate, or a leaf buffer
+# that clocks only flops straight below a group gate, where no leaf gate is. Each branch's registers are compared
+# with the mean of all registers at the slow corner. A late branch moves its clock input up its own tree to the net
+# whose arrival cancels the delay. An early gate gets one clock buffer in front of it per round, for up to four
+# rounds, while its branch stays more than the margin early. The arrival helpers are the ones the constraints use.
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -160,6 +161,19 @@ estimate_parasitics -placement
 proc slow_arrival {pin} {
   set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   return [expr {[dict get $arrival clk slow] * 1e12}]
+}
+
+proc pin_arrival {inst pin} {
+  return [slow_arrival [get_pins [get_full_name [get_cells [$inst getName]]]/$pin]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 proc clock_sinks {net} {
@@ -186,6 +200,58 @@ proc clock_sinks {net} {
   return $sinks
 }
 
+# Leaf buffers whose loads are all flops and whose buffer chain reaches a group gate without a leaf gate between.
+# The builder's dummy loads (cells whose output drives nothing) are passed over.
+proc group_leaves {block} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set flops 0
+    set others 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr flops
+      } else {
+        foreach pin [$load getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            incr others
+          }
+        }
+      }
+    }
+    if {!$flops || $others} {
+      continue
+    }
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+    if {$driver ne "" && [string match u_gate_* [$driver getName]]} {
+      lappend leaves [list $inst $output]
+    }
+  }
+  return $leaves
+}
+
+proc branches {block} {
+  return [concat [leaf_gates $block] [group_leaves $block]]
+}
+
+proc clock_input {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
 proc register_mean {} {
   set values {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
@@ -197,7 +263,7 @@ proc register_mean {} {
 proc branch_offset {sinks mean} {
   set total 0.0
   foreach sink $sinks {
-    set total [expr {$total + [slow_arrival [get_pins [get_full_name [get_cells [$sink getName]]]/CLK]]}]
+    set total [expr {$total + [pin_arrival $sink CLK]}]
   }
   return [expr {$total / [llength $sinks] - $mean}]
 }
@@ -206,8 +272,9 @@ source [file join [file dirname [info script]] clock_gates.tcl]
 set margin 12.0
 set mean [register_mean]
 set moved 0
-foreach entry [leaf_gates $block] {
-  lassign $entry gate output
+set landed {}
+foreach entry [branches $block] {
+  lassign $entry branch output
   set sinks [clock_sinks $output]
   if {![llength $sinks]} {
     continue
@@ -217,25 +284,20 @@ foreach entry [leaf_gates $block] {
     continue
   }
 
-  # Walk up through clock buffers, never past another gate, to the net nearest the wanted arrival.
-  set clock_iterm [$gate findITerm CLK]
-  set here [slow_arrival [get_pins [get_full_name [get_cells [$gate getName]]]/CLK]]
-  set wanted [expr {$here - $late}]
+  # Walk up through clock buffers, never past a gate, to the net nearest the wanted arrival.
+  set input [clock_input $branch]
+  set clock_iterm [$branch findITerm $input]
+  set wanted [expr {[pin_arrival $branch $input] - $late}]
   set best [$clock_iterm getNet]
   set best_error [expr {abs($late)}]
   set net $best
   while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
       break
     }
     set net [[$driver findITerm A] getNet]
-    set arrival [slow_arrival [get_pins [get_full_name [get_cells [$driver getName]]]/A]]
+    set arrival [pin_arrival $driver A]
     if {abs($arrival - $wanted) < $best_error} {
       set best $net
       set best_error [expr {abs($arrival - $wanted)}]
@@ -244,12 +306,66 @@ foreach entry [leaf_gates $block] {
   if {$best ne [$clock_iterm getNet]} {
     $clock_iterm disconnect
     $clock_iterm connect $best
+    dict set landed [$best getName] 1
     incr moved
   }
 }
-utl::report "Clock tree: $moved late gates moved up their tree."
+utl::report "Clock tree: $moved late branches moved up their tree."
 estimate_parasitics -placement
 
+# LATE BRANCHES SHARING A NET
+# Branches moved up together can load their new net so much that they stay late. On run 020's tree 20 copies of the
+# output queue's gates landed on one BUFx12 net, which then had 34 loads over 78 um, and 400 of their registers on
+# ports stayed 31 to 44 ps late. The branches still late on a net that the move loaded get a BUFx12 of their own at
+# their centre, fed from the net above that net's driver. The early rounds below take up a gate's overshoot.
+set mean [register_mean]
+set crowds {}
+foreach entry [branches $block] {
+  lassign $entry branch output
+  set sinks [clock_sinks $output]
+  set net [[$branch findITerm [clock_input $branch]] getNet]
+  if {[dict exists $landed [$net getName]] && [llength $sinks] && [branch_offset $sinks $mean] > $margin} {
+    dict lappend crowds $net $branch
+  }
+}
+set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set split 0
+while {[$block findInst clock_split_buffer_$split] ne "NULL"} {
+  incr split
+}
+set first_split $split
+set rehung 0
+dict for {net late_branches} $crowds {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach branch $late_branches {
+    set box [$branch getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set iterms [lmap branch $late_branches {$branch findITerm [clock_input $branch]}]
+  insert_clock_buffer $split_master clock_split_buffer_$split clock_split_net_$split [[$driver findITerm A] getNet] \
+    [lindex $iterms 0] $x $y
+  set split_net [$block findNet clock_split_net_$split]
+  foreach iterm [lrange $iterms 1 end] {
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  incr split
+  incr rehung [llength $late_branches]
+}
+utl::report "Clock tree: $rehung late branches hung on [expr {$split - $first_split}] buffers of their own."
+estimate_parasitics -placement
+
+# Early leaf buffers below the group gates are not delayed. On run 020's tree 137 of them were more than 12 ps early,
+# with 1,991 registers but only 2 port registers. A trial that delayed them as well used 330 delay buffers instead
+# of 84 and raised the register mean from 550 to 561 ps (run 026).
 # Numbering continues after the delay buffers of an earlier balance, so that the step can be run again.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set delayed 0

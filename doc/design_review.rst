@@ -502,8 +502,13 @@ finding is kept here with the run that answers it. Open items stand in
        tree, early gates get delay buffers. The own clock report estimates
        clock wires as the flow does.
      - run 019: every port register within 30 ps at SS and FF right after
-       the step. Open: after the hold repair 407 of 1,964 are over 30 ps
-       (worst +44 ps, run 020), spread inside the branches, and the routed
+       the step. Run 020's 407 over 30 ps were there before the hold
+       repair, in whole branches that the late move had hung on one net
+       and below the staging gate without a leaf gate. Leaf buffers below
+       the group gates now move too, and crowded branches get a buffer of
+       their own: none over 30 ps at SS or FF on run 020's tree (run 026,
+       placement estimates), at 21 ps worse setup after the repair. Open:
+       a tree of a new placement with the step in the flow, and the routed
        layout
    * - C5
      - The worst routed setup path ran from line-buffer bank 7 across three

@@ -298,3 +298,14 @@ something has a record beside this file.
      - 36,252 (die)
      - 113,081 (routed)
      - 025_release.rst
+   * - 026
+     - 990ec4f
+     - tree step with the leaf-level balance on run 020's database before repair, and the repair (trial outside the flow, 4 threads)
+     - -45.8 (tree)
+     - -0.13 (tree)
+     - +9.9 (tree)
+     - 
+     - 
+     - 
+     - 6,648 hold buffers
+     - 026_leaf_balance.rst

@@ -44,17 +44,19 @@ passes the frozen, equivalence, RTL and bench checks on that database, and
 fails only on what run 012 already had (2,854 LVS shorts against run 012's
 2,853).
 
-The release is made by these commands, each reading the cached run-012
-database, which the committed files cannot rebuild (it is of an older
-RTL and flow; `make signoff` on a clean checkout stops at the global-route
-check):
+The committed files rebuild release 1.0. `make release-layout` rebuilds
+run 012's database with the make of run 012's own commit (ff45ef0, copied
+with `git archive`, one patch that restores run 012's order of the group
+clock gates, 8 threads, one detailed-routing round; back-end notes,
+Release database), and `make release` then runs both `--release`
+sign-off runs, the own checks, the ECO and the hand-off of both designs:
 
 ```
-signoff run signoff/biak_slu.toml -D layout=build/flow012/results/asap7/biak_slu/base --release --out build/signoff/release012
-make eco LAYOUT=build/flow012/results/asap7/biak_slu/base ECO_BASE_COMMIT=ba67690
-signoff run signoff/biak_slu_eco.toml -D layout=build/flow012/results/asap7/biak_slu/base --release --out build/signoff/release_eco012
-make handoff LAYOUT=build/flow012/results/asap7/biak_slu/base ECO_BASE_COMMIT=ba67690
+make release-layout     # run 012's database, about 4 hours at 8 threads
+make release            # sign-off of both designs, own checks, ECO, hand-off
 ```
+
+REBUILD_RESULT
 
 The hand-off folders `build/handoff/biak_slu` and `build/handoff/biak_slu_eco`
 hold the database, GDS, abstract LEF, netlist, SPEF and a Liberty timing
@@ -76,7 +78,7 @@ routed layout, from the runs named.
 | Hold at SS, TT and FF | slack >= 0 | -6.4 ps at SS (7 endpoints), -3.0 ps at TT, -14.8 ps at FF (1 endpoint). Frozen netlist after the tree: +8.3 ps with 6,537 hold buffers | -6.4 ps at SS, -3.0 ps at TT, -14.8 ps at FF | run 025; run 020 |
 | The ECO's changed register (`response_status[1]`) | slack >= 0 | | setup +262.7 ps, hold +123.5 ps at SS | run 024 |
 | Port budgets | issue 590 ps, line return 530 ps, register-file write 470 ps, L1D request 530 ps | set in the SDC as the limits give (sign-off `sdc` passes); the port paths are in the slack above | as the frozen design | run 025 |
-| Port-register spread | 58.8 ps (sign-off), 30 ps (plan) | 105.8 ps at SS (383 of 1,386 over 58.8 ps), 71.8 ps at TT, 67.8 ps at FF. Frozen netlist after the tree and hold repair: 407 of 1,964 over 30 ps at SS (worst +44.1 ps) | 105.8 ps at SS (383 over), the tree unchanged | run 025; run 020 |
+| Port-register spread | 58.8 ps (sign-off), 30 ps (plan) | 105.8 ps at SS (383 of 1,386 over 58.8 ps), 71.8 ps at TT, 67.8 ps at FF. Frozen netlist's tree with the leaf-level balance: none of 1,967 over 30 ps at SS (worst +21.1 ps) or FF (+23.0 ps), placement estimates | 105.8 ps at SS (383 over), the tree unchanged | run 025; run 026 (990ec4f) |
 | Clock-pin slew | at most 60 ps at TT | 111.4 ps on 5 pins | 111.4 ps on 5 pins | run 025 |
 | Slew and load | 320 ps, 23 fF | 149 pins over the slew limit at SS, none over the load limit | 149 pins over at SS | run 025 |
 | Routing, DRC, LVS | no marker, no error | 209,168 markers after one round; 20 DRC rules broken in the sampled windows; 2,853 LVS shorts | run 012's markers; 2,854 LVS shorts, one on the ECO's nets; 12 markers on the four ECO nets after its window route (36 before) | run 025 |
@@ -158,14 +160,17 @@ Open (see `signoff/pending` and `runs/`):
   specification. Detailed routing starts only without overflow, so no
   layout of the frozen RTL is routed and nothing of it is signed off;
 - release 1.0 is made from run 012's database, of the RTL before the
-  freeze, and `make signoff` and `make handoff` on a clean checkout stop
-  at the global-route check of the frozen flow;
+  freeze. `make signoff` and `make handoff` of the frozen design stop at
+  its global-route check on a clean checkout, and `make release` rebuilds
+  the release instead;
 - the calibration is checked only against run 012's round; a round 0 at
   the new capacities waits for a global route without overflow;
-- after the hold repair that follows the branch balance, 407 of 1,964
-  port registers lie more than 30 ps from the mean at SS, the spread lying
-  inside the branches below the gates (run 020), and the repair added
-  6,537 hold buffers;
+- the port-register spread of the frozen netlist's tree is closed only
+  on placement estimates: with leaf buffers below the group gates balanced
+  too, none of 1,967 port registers is over 30 ps at SS or FF on run 020's
+  tree (run 026, against 410 and 326), but setup after the repair is
+  21 ps worse (-45.8 ps, for a cause not yet found), SS register skew is
+  8 ps worse, and the step has not run in a full flow;
 - on run 012's routed layout, and so in both released designs, setup
   misses by 162 ps at SS, hold by up to 15 ps, slew on 149 pins, and the
   port registers spread up to 106 ps; drc, lvs and routing fail on its
@@ -203,6 +208,7 @@ sign-off. `make` builds every result from the committed files into
 | `make place` | synthesis, floorplan and placement |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | the back end, stage by stage |
 | `make layout-image` | `doc/layout.png` from the final GDS |
+| `make release-layout`, `make release` | run 012's routed database rebuilt from its own commit, then release 1.0: both `--release` sign-off runs, the own checks, the ECO and the hand-off of both designs (hours; outside CI) |
 | `make handoff` | the views of both designs (database, GDS, abstract LEF, netlist, SPEF and timing model for SS, TT and FF, SDC of each mode) in `build/handoff/biak_slu` and `build/handoff/biak_slu_eco`; `LAYOUT=` names another routed database |
 | `make ir-map` | the drop of each rail from the whole sign-off run, with the bump feed points |
 | `make signoff` | GDS, bump file, `signoff run` and the project's own checks, then the ECO and its own run (hours; outside CI) |

@@ -56,7 +56,9 @@ make release-layout     # run 012's database, about 4 hours at 8 threads
 make release            # sign-off of both designs, own checks, ECO, hand-off
 ```
 
-REBUILD_RESULT
+The first rebuild (run 027, at commit 5c9fd93) gave run 012's netlist,
+floorplan, placement, tree and global route again, compared instance by
+instance and net by net with run 012's databases.
 
 The hand-off folders `build/handoff/biak_slu` and `build/handoff/biak_slu_eco`
 hold the database, GDS, abstract LEF, netlist, SPEF and a Liberty timing

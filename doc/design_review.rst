@@ -507,9 +507,10 @@ finding is kept here with the run that answers it. Open items stand in
        and below the staging gate without a leaf gate. Leaf buffers below
        the group gates now move too, and crowded branches get a buffer of
        their own: none over 30 ps at SS or FF on run 020's tree (run 026,
-       placement estimates), at 21 ps worse setup after the repair. Open:
-       a tree of a new placement with the step in the flow, and the routed
-       layout
+       placement estimates), at 21 ps worse setup after the repair. In the
+       flow on run 021's placement 71 of 1,969 stay over 30 ps at SS (worst
+       +33.5 ps), none at FF, setup -0.8 ps with 3,980 hold buffers (run
+       028). Open: the last 3.5 ps at SS, and the routed layout
    * - C5
      - The worst routed setup path ran from line-buffer bank 7 across three
        macros into the gather (-162 ps, run 012).

@@ -309,3 +309,14 @@ something has a record beside this file.
      - 
      - 6,648 hold buffers
      - 026_leaf_balance.rst
+   * - 028
+     - 6645b29
+     - tree step with the leaf-level balance in the flow, on run 021's placement of the frozen netlist
+     - -0.8 (tree)
+     - -0.002 (tree)
+     - +3.3 (tree)
+     - 
+     - 
+     - 
+     - 3,980 hold buffers
+     - 028_tree_frozen_placement.rst

@@ -80,7 +80,7 @@ routed layout, from the runs named.
 | Hold at SS, TT and FF | slack >= 0 | -6.4 ps at SS (7 endpoints), -3.0 ps at TT, -14.8 ps at FF (1 endpoint). Frozen netlist after the tree: +8.3 ps with 6,537 hold buffers | -6.4 ps at SS, -3.0 ps at TT, -14.8 ps at FF | run 025; run 020 |
 | The ECO's changed register (`response_status[1]`) | slack >= 0 | | setup +262.7 ps, hold +123.5 ps at SS | run 024 |
 | Port budgets | issue 590 ps, line return 530 ps, register-file write 470 ps, L1D request 530 ps | set in the SDC as the limits give (sign-off `sdc` passes); the port paths are in the slack above | as the frozen design | run 025 |
-| Port-register spread | 58.8 ps (sign-off), 30 ps (plan) | 105.8 ps at SS (383 of 1,386 over 58.8 ps), 71.8 ps at TT, 67.8 ps at FF. Frozen netlist's tree with the leaf-level balance: none of 1,967 over 30 ps at SS (worst +21.1 ps) or FF (+23.0 ps), placement estimates | 105.8 ps at SS (383 over), the tree unchanged | run 025; run 026 (990ec4f) |
+| Port-register spread | 58.8 ps (sign-off), 30 ps (plan) | 105.8 ps at SS (383 of 1,386 over 58.8 ps), 71.8 ps at TT, 67.8 ps at FF. Frozen netlist's tree with the leaf-level balance on run 021's placement: 71 of 1,969 over 30 ps at SS (worst +33.5 ps), none at FF, placement estimates | 105.8 ps at SS (383 over), the tree unchanged | run 025; run 028 (6645b29) |
 | Clock-pin slew | at most 60 ps at TT | 111.4 ps on 5 pins | 111.4 ps on 5 pins | run 025 |
 | Slew and load | 320 ps, 23 fF | 149 pins over the slew limit at SS, none over the load limit | 149 pins over at SS | run 025 |
 | Routing, DRC, LVS | no marker, no error | 209,168 markers after one round; 20 DRC rules broken in the sampled windows; 2,853 LVS shorts | run 012's markers; 2,854 LVS shorts, one on the ECO's nets; 12 markers on the four ECO nets after its window route (36 before) | run 025 |
@@ -167,12 +167,13 @@ Open (see `signoff/pending` and `runs/`):
   the release instead;
 - the calibration is checked only against run 012's round; a round 0 at
   the new capacities waits for a global route without overflow;
-- the port-register spread of the frozen netlist's tree is closed only
-  on placement estimates: with leaf buffers below the group gates balanced
-  too, none of 1,967 port registers is over 30 ps at SS or FF on run 020's
-  tree (run 026, against 410 and 326), but setup after the repair is
-  21 ps worse (-45.8 ps, for a cause not yet found), SS register skew is
-  8 ps worse, and the step has not run in a full flow;
+- the port-register spread of the frozen netlist's tree is within
+  sign-off's 58.8 ps but not yet the plan's 30 ps: with leaf buffers below
+  the group gates balanced too, the flow's tree on run 021's placement
+  leaves 71 of 1,969 port registers over 30 ps at SS (worst +33.5 ps) and
+  none at FF, with setup at -0.8 ps and 3,980 hold buffers (run 028;
+  placement estimates). On run 020's tree the same step left none over
+  but setup 21 ps worse after the repair (run 026);
 - on run 012's routed layout, and so in both released designs, setup
   misses by 162 ps at SS, hold by up to 15 ps, slew on 149 pins, and the
   port registers spread up to 106 ps; drc, lvs and routing fail on its

@@ -60,5 +60,18 @@ from different placements, so the table does not separate the step's
 gain from the placement's. Hold ends at +3.3 ps, under the repair's own
 10 ps margin, and the setup loss of run 026 did not recur here.
 
+The 71 late registers are the line buffer's response data registers below
+one of the eight copies of its response gate (``_179851__clone_1``, 64
+registers, all of them port registers), whose clock pin sits behind one
+of the balance's delay buffers, and 7 registers below the staging group
+31 ps early. The gate was delayed while it was early, and the rounds
+raised the register mean after it. A trial (run 029, same placement and
+threads) took the delay buffer out again in front of every gate still more
+than 12 ps late after the rounds. It removed 15 buffers, but not this
+gate's, whose branch the step still measured within its margin, and the
+report gave 72 over 30 ps (worst +34.1 ps). Why the step's measure and
+the report's differ by about 20 ps on this branch was not found, and the
+trial was not kept.
+
 Not run: global routing of this tree (its placement already overflows at
 the calibrated capacities), extraction and sign-off.

@@ -284,6 +284,68 @@ activity into OpenSTA with the extracted parasitics at the typical corner,
 and compares its standard-cell power with that of sign-off's power check,
 which runs the workload of the testbench. Macro power is left out of both.
 
+Release database
+----------------
+
+No layout of the frozen RTL routes, so release 1.0 is made from run 012's
+routed database, whose netlist is of the RTL at ba67690. ``make
+release-layout`` rebuilds that database from the committed history. It
+copies commit ff45ef0, whose flow made run 012, into
+``build/release/src`` with ``git archive`` and runs the copy's own ``make
+gds`` at 8 threads with ``DETAILED_ROUTE_END_ITERATION=0``, the single
+routing round of run 012.
+
+One patch, ``flow/release/run012.patch``, is applied to the copy. The
+clock-root script of that commit took the three group gates in the order
+of a sort of their object handles, which follows their addresses, and a
+first rebuild put each gate one row away from where run 012 has it. The
+patch names run 012's order. The flow's own script now takes the gates in
+name order, and the ECO edit its nets likewise.
+
+The rebuild with the patch (run 027) gave run 012's database again at
+every stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Compared with run 012
+     - Result
+   * - Synthesis
+     - netlist text without the source attributes
+     - the same
+   * - Floorplan
+     - master, location and orientation of the 103,698 instances, pin
+       count of the 99,444 nets
+     - the same
+   * - Placement
+     - ``3_place.odb``
+     - the same file
+   * - Tree and repair
+     - the same for 116,162 instances and 111,386 nets, and every pin of
+       every net
+     - the same
+   * - Global route and repair
+     - the same for 118,992 instances and 114,216 nets, overflow, hold
+       buffers, slack
+     - the same (165 overflow, 2,439 hold buffers, setup -86.4 ps)
+   * - Detailed route, round 0
+     - markers, wire length
+     - the same (209,168 markers, 1,633,982 um)
+   * - Final layout
+     - ``6_final.def``, ``6_final.v``, SPEF, GDS
+     - DEF and netlist the same files, SPEF and GDS the same but for
+       their dates
+
+It took about 3 hours 45 minutes at 8 threads, of which detailed
+routing took 67 minutes and peaked at 43.3 GB.
+
+``make release`` then runs, on the rebuilt database, the sign-off of both
+levels with ``--release``, our own checks with ``FLOW_RESULTS`` set to it,
+the ECO with ``ECO_BASE_COMMIT=ba67690`` and its sign-off, and the hand-off
+of both designs. The checks of the RTL itself (four-state run, latency,
+arrival) run on the frozen RTL, as in the frozen design's sign-off.
+
 ECO
 ---
 

@@ -93,12 +93,14 @@ The scan chain order stays in ``scan_chains.txt`` in the results folder.
 No layout of the frozen RTL is routed, so neither folder holds views of
 the frozen RTL yet. Release 1.0's views were made from run 012's routed
 layout and from the ECO applied to it, and describe the RTL at ba67690
-with and without the ECO:
+with and without the ECO. ``make release`` rebuilds that database from
+run 012's own commit and makes both folders from it, together with the
+sign-off runs (Biak-SLU back end, Release database). On a database that
+is already routed the views alone are made by:
 
 .. code-block:: text
 
-   make eco LAYOUT=build/flow012/results/asap7/biak_slu/base ECO_BASE_COMMIT=ba67690
-   make handoff LAYOUT=build/flow012/results/asap7/biak_slu/base ECO_BASE_COMMIT=ba67690
+   make handoff LAYOUT=build/release/src/build/flow/results/asap7/biak_slu/base ECO_BASE_COMMIT=ba67690
 
 Each folder took 12 to 13 minutes at four threads, and both passed the
 check.

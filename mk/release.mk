@@ -27,9 +27,12 @@ $(RELEASE_DIR)/commit.txt: $(RELEASE_PATCH)
 	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(RELEASE_DIR) -i $(CURDIR)/$(RELEASE_PATCH)
 	git rev-parse --short $(RELEASE_COMMIT) > $@
 
-# The copy's files carry the commit's date, so its make rebuilds only what is missing.
+# The copy's files carry the commit's date, so its make rebuilds only what is missing. The own checks run with
+# FLOW_RESULTS set to the copy's folder, where the flow's own rule names the same file.
+ifneq ($(abspath $(FLOW_RESULTS)),$(abspath $(RELEASE_LAYOUT)))
 $(RELEASE_LAYOUT)/6_final.gds: $(RELEASE_DIR)/commit.txt
 	$(MAKE) -C $(RELEASE_DIR) --no-print-directory NUM_CORES=$(RELEASE_CORES) DETAILED_ROUTE_END_ITERATION=0 gds
+endif
 
 # Both designs with --release, the own checks on the release layout, and the hand-off views of both. The checks
 # on the RTL (four-state run, latency, arrival) run on the frozen RTL, as in the frozen design's sign-off.

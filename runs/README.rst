@@ -320,3 +320,25 @@ something has a record beside this file.
      - 
      - 3,980 hold buffers
      - 028_tree_frozen_placement.rst
+   * - 027
+     - 5c9fd93 (flow of ff45ef0)
+     - run 012's database rebuilt from its own commit by ``make release-layout``, to GDS
+     - -86.4 (GR, repaired)
+     - -1.89 (GR)
+     - +0.1 (GR)
+     - 165
+     - 209,168 (round 0)
+     - 36,252 (die)
+     - 118,992 instances
+     - 027_release_rebuild.rst
+   * - 029
+     - 2b47b32 with a trial change, not kept
+     - as run 028, with delay buffers taken out again in front of late gates
+     - -0.8 (tree)
+     - -0.002 (tree)
+     - +3.3 (tree)
+     - 
+     - 
+     - 
+     - 4,005 hold buffers
+     - 028_tree_frozen_placement.rst

@@ -56,9 +56,10 @@ make release-layout     # run 012's database, about 4 hours at 8 threads
 make release            # sign-off of both designs, own checks, ECO, hand-off
 ```
 
-The first rebuild (run 027, at commit 5c9fd93) gave run 012's netlist,
-floorplan, placement, tree and global route again, compared instance by
-instance and net by net with run 012's databases.
+The first rebuild (run 027, at commit 5c9fd93) gave run 012's database
+again at every stage: its final DEF and netlist are the same files as run
+012's, and its SPEF and GDS differ only in their dates. The release
+figures below therefore hold for the rebuilt database.
 
 The hand-off folders `build/handoff/biak_slu` and `build/handoff/biak_slu_eco`
 hold the database, GDS, abstract LEF, netlist, SPEF and a Liberty timing
@@ -223,5 +224,6 @@ The test command that CI runs is `make ci`. Its steps run side by side:
 the sign-off function checks of `biak_slu` and of `biak_slu_eco` (with the
 ECO's early check on its synthesized netlist), the model tests and the
 flow through global placement with its checks. On a clean clone at commit
-d70f357 it took 19 minutes (1,130 s), with an 8-thread sign-off run on the
-machine, most of it in the flow through global placement.
+2b47b32 it took 25 minutes (1,501 s), with an 8-thread detailed route and
+a 6-thread tree run beside it (19 minutes at d70f357, beside a sign-off
+run), most of it in the flow through global placement.

@@ -35,9 +35,12 @@ $(RELEASE_LAYOUT)/6_final.gds: $(RELEASE_DIR)/commit.txt
 endif
 
 # Both designs with --release, the own checks on the release layout, and the hand-off views of both. The checks
-# on the RTL (four-state run, latency, arrival) run on the frozen RTL, as in the frozen design's sign-off.
+# on the RTL (four-state run, latency, arrival) run on the frozen RTL, as in the frozen design's sign-off. Every
+# make below gets the base commit, because a make without it rewrites the ECO's base record and the next one with
+# it builds the whole ECO again (run 027).
 RELEASE_ON := LAYOUT=$(RELEASE_LAYOUT) ECO_BASE_COMMIT=$(RELEASE_RTL_COMMIT)
 
+# The recipe calls make, so a dry run (make -n) runs it.
 release: $(RELEASE_LAYOUT)/6_final.gds
 	mkdir -p $(BUILD)/signoff
 	status=0; \
@@ -45,8 +48,8 @@ release: $(RELEASE_LAYOUT)/6_final.gds
 	  > $(RELEASE_OUT).log 2>&1 || status=1; \
 	tail -n 1 $(RELEASE_OUT).log; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check FLOW_RESULTS=$(RELEASE_LAYOUT) FINAL_DEF=$(RELEASE_LAYOUT)/6_final.def \
-	    SIGNOFF_OUT=$(RELEASE_OUT) || status=1; \
+	  $(MAKE) --no-print-directory $$check $(RELEASE_ON) FLOW_RESULTS=$(RELEASE_LAYOUT) \
+	    FINAL_DEF=$(RELEASE_LAYOUT)/6_final.def SIGNOFF_OUT=$(RELEASE_OUT) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco-signoff $(RELEASE_ON) SIGNOFF_FLAGS=--release ECO_SIGNOFF_OUT=$(RELEASE_ECO_OUT) \
 	  || status=1; \

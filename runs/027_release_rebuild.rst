@@ -87,5 +87,83 @@ comparison does not read.
 Not done
 --------
 
-The release steps of ``make release`` on the rebuilt database are
-recorded below as they finish.
+Release steps on the rebuilt database
+-------------------------------------
+
+The steps of ``make release`` were run on the rebuilt database as
+separate commands, side by side to fit the session, each with the
+variables that the target passes:
+
+.. code-block:: text
+
+   signoff run signoff/biak_slu.toml -D layout=build/release/src/build/flow/results/asap7/biak_slu/base \
+     --release -j 6 --out build/signoff/release                                (32 min)
+   make <each own check> LAYOUT=... ECO_BASE_COMMIT=ba67690 FLOW_RESULTS=... FINAL_DEF=... SIGNOFF_OUT=...
+   make eco eco-count LAYOUT=... ECO_BASE_COMMIT=ba67690 NUM_CORES=3                      (33 min)
+   make eco-signoff LAYOUT=... ECO_BASE_COMMIT=ba67690 SIGNOFF_FLAGS=--release ECO_SIGNOFF_OUT=build/signoff/release_eco
+   make handoff-base LAYOUT=... ECO_BASE_COMMIT=ba67690 NUM_CORES=4
+   make handoff-eco handoff-cases LAYOUT=... ECO_BASE_COMMIT=ba67690 ECO_LAYOUT=<the ECO folder by its full path>
+
+.. code-block:: text
+
+   SIGNOFF FAIL biak_slu (not signed off): 22 passed; failed: rtl, routing, drc, lvs, slack, clocks, electrical;
+     not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+
+The verdict is run 025's, and ``record`` finds every figure equal to run
+012's in ``runs/signoff.csv``. A dry run (``make -n release``) later ran
+the same sign-off again at 8 threads, because the target's recipe calls
+make and a dry run executes such a recipe. It gave the same verdict into
+the same folder and was stopped after it, before its other steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result on the rebuilt database
+   * - ``check-slvt``, ``check-scan``
+     - pass: 4.7% (5,287 of 113,081 cells); 16 chains, 9,324 flops
+   * - ``check-clock``
+     - fail: 803 of 1,275 port registers over 30 ps at SS (worst
+       +105.8 ps), 321 at FF, as run 012 (pending ``clock_port_skew``)
+   * - ``check-final-floorplan``
+     - open: densest column bin 65.8% (pending ``column_density``)
+   * - ``xcheck``, ``check-latency``, ``check-arrival``
+     - pass, on the frozen RTL
+   * - ``check-idle-power``
+     - pass: 0.390 mW idle against 53.281 mW (0.7%)
+   * - failing cases of every check
+     - each fails as it must
+   * - ECO and change count
+     - the base netlist matches the layout's; 2 new cells, 3 fillers
+       taken out, 4 nets routed again; 6 of 118,992 instances touched,
+       outline, pins, macros and grid unchanged, as run 024
+   * - ``biak_slu_eco`` with ``--release``
+     - ``SIGNOFF FAIL``, 24 passed (frozen, equiv, rtl, bench, gatesim,
+       mutants and record among them); routing, drc, lvs, slack, clocks
+       and electrical fail as in run 025 (2,854 LVS shorts); 34 min
+   * - Hand-off
+     - ``build/handoff/biak_slu``: 12 of 12 views pass the check;
+       ``build/handoff/biak_slu_eco``: 12 of 12; ``handoff-cases``
+       fails the damaged copy on exactly its two views
+
+The ECO's base record
+---------------------
+
+The ECO keeps its base commit in a record file that every make rewrites
+when the commit differs. The own checks were first started without
+``ECO_BASE_COMMIT``, so they wrote an empty record while the ECO's sign-off
+and the hand-off started with it. The ECO was then built a second time,
+and the hand-off's make would have built it beside the sign-off's in the
+same folder, so that make was stopped and run again in two parts, the
+ECO's part on the ECO folder named by its full path, which no rule builds.
+The release target now passes the base commit to every make it calls,
+the own checks included.
+
+Not done
+--------
+
+- ``make release`` as one command from a clean checkout. Its steps ran on
+  the rebuilt database as listed above, not as one target from an empty
+  build folder.
+- A sign-off of the frozen RTL, which has no routed layout.

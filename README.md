@@ -19,9 +19,11 @@ the routed cells. It is drawn from a layout with 209,168 routing markers.
 
 ## Release 1.0
 
-Release 1.0 is commit d913be7 of `main`; this note was added to it in the
-commit that follows and changes nothing else. **Release 1.0 is not signed
-off.** The RTL is frozen at commit 0a3724f,
+Release 1.0 is commit 22398b9 of `main`, the first commit whose files
+rebuild it (`make release`); the commits after it add only this note and
+run records. The layouts and figures are those of the first release
+commit, d913be7, whose database the committed files could not yet
+rebuild. **Release 1.0 is not signed off.** The RTL is frozen at commit 0a3724f,
 but no layout of the frozen RTL is routed: at the global-route capacities
 calibrated on detailed routing, its placement leaves 28,515 overflow at
 best (run 021), and three different attempts (the macro arrangements and
@@ -35,8 +37,8 @@ commit ba67690, three RTL commits before the freeze.
 
 | Design | Layout | Sign-off at release (`--release`) | Run, commit |
 |---|---|---|---|
-| `biak_slu` | run 012 (RTL ba67690) | `SIGNOFF FAIL`: 22 checks pass; rtl, routing, drc, lvs, slack, clocks and electrical fail, each on a row of `signoff/pending` | run 025 (7338dd0) |
-| `biak_slu_eco` | the ECO on run 012 (run 024) | `SIGNOFF FAIL`: 24 checks pass, among them frozen, equiv, rtl, bench, gatesim and record; routing, drc, lvs, slack, clocks and electrical fail, each on a row of `signoff/pending` | run 025 (e3be1f1) |
+| `biak_slu` | run 012 (RTL ba67690), rebuilt by `make release-layout` (run 027) | `SIGNOFF FAIL`: 22 checks pass; rtl, routing, drc, lvs, slack, clocks and electrical fail, each on a row of `signoff/pending` | run 025 (7338dd0); run 027 on the rebuilt database (22398b9) |
+| `biak_slu_eco` | the ECO on run 012 (run 024), made again on the rebuilt database (run 027) | `SIGNOFF FAIL`: 24 checks pass, among them frozen, equiv, rtl, bench, gatesim and record; routing, drc, lvs, slack, clocks and electrical fail, each on a row of `signoff/pending` | run 025 (e3be1f1); run 027 on the rebuilt database (22398b9) |
 
 The `rtl` check of `biak_slu` fails because run 012's netlist is not the
 frozen RTL's. Every other failure is one of run 012's own misses. The ECO
@@ -58,8 +60,12 @@ make release            # sign-off of both designs, own checks, ECO, hand-off
 
 The first rebuild (run 027, at commit 5c9fd93) gave run 012's database
 again at every stage: its final DEF and netlist are the same files as run
-012's, and its SPEF and GDS differ only in their dates. The release
-figures below therefore hold for the rebuilt database.
+012's, and its SPEF and GDS differ only in their dates. On it the release
+steps gave run 025's verdicts again (the sign-off's `record` check found
+every figure equal to run 012's), the own checks run 025's results, the
+ECO the same 6 touched instances, and the hand-off folders passed their
+check. The steps ran as separate commands side by side, not yet as one
+`make release` from an empty build folder.
 
 The hand-off folders `build/handoff/biak_slu` and `build/handoff/biak_slu_eco`
 hold the database, GDS, abstract LEF, netlist, SPEF and a Liberty timing
@@ -224,6 +230,5 @@ The test command that CI runs is `make ci`. Its steps run side by side:
 the sign-off function checks of `biak_slu` and of `biak_slu_eco` (with the
 ECO's early check on its synthesized netlist), the model tests and the
 flow through global placement with its checks. On a clean clone at commit
-2b47b32 it took 25 minutes (1,501 s), with an 8-thread detailed route and
-a 6-thread tree run beside it (19 minutes at d70f357, beside a sign-off
-run), most of it in the flow through global placement.
+22398b9 it took 18 minutes (1,104 s), with a 6-thread sign-off run and a
+hand-off run beside it, most of it in the flow through global placement.

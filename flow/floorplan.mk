@@ -13,6 +13,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/scripts/check_layout.tcl
 # the 0.432 um grid (10.6 um at the least), and the halo is four rows.
 export SLU_UTILIZATION = 0.47
 export SLU_ASPECT = 1.6
+# The die-area goal locks the core of the frozen netlist at 47% and 1.6:1. The rotating gather is 5% larger
+# than the one it replaced, so the core stays that size rather than following the netlist (run 036 record).
+export SLU_CORE ?= 235.008 147.150
 export SLU_CHANNEL = 10.8
 export SLU_STRIP = 10.8
 export SLU_HALO = 1.08

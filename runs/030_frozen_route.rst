@@ -220,17 +220,17 @@ tree its global route needs about 42,000 more tracks than the calibrated
 capacities give, almost all horizontal, in the block where the gather
 sits. The gather's select terms set that demand. Each output byte ``b``
 of a lane selects from window bytes ``8(b+1)`` to 127, which is 736 terms
-for a lane, 224 of them in the window half. A word takes at most 7 bytes
-of the previous line; the window half reaches further back only because
-a word that found no free column is gathered in the next cycle from the
-held line. If the reader kept such a line for one more cycle, in the way
-a truncation already reads the held read data, the window half would
-need only bytes 57 to 63, and a lane 561 terms (24% fewer). This is an
-estimate from the select ranges, not a synthesized or placed result, and
-it is an RTL change after the freeze, which needs this record as its
-reason. Shapes whose lines complete more words than a cycle places (nf of
-3, 5, 6 and 7) would lose a cycle on such lines; the sustained workload
-of full registers of nf 2, 4 and 8 would not.
+for a lane, 224 of them in the window half.
+
+An earlier version of this record estimated that a reader which held a
+line for one more cycle would let the window half shrink to bytes 57 to
+63 (561 terms a lane). That estimate was wrong. A word takes at most 7
+bytes of the previous line, but at a stride of ``nf`` elements: a byte
+word of nf 8 that ends at byte 64 starts at byte 8, so byte ``b`` of a
+word can come from as far back as ``8(b+1)``, which is the range the
+gather has now (the reference model's notes say the same of the window
+register). The bound is set by words that cross the line boundary, not
+by words that wait for a column.
 
 Round 0 at the calibrated capacities
 ------------------------------------

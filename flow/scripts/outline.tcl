@@ -20,11 +20,15 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core is sized to the target utilization and aspect ratio. Its width is rounded to 0.432 um, where
-# the site, M3 and M5 pitches meet, and its height to whole rows.
-set core_area [expr {($cell_area + $macro_area) / $::env(SLU_UTILIZATION)}]
-set core_width [expr {round(sqrt($core_area * $::env(SLU_ASPECT)) / 0.432) * 0.432}]
-set core_height [expr {round($core_area / $core_width / 0.27) * 0.27}]
+# The core is sized to the target utilization and aspect ratio, unless SLU_CORE fixes it. Its width is
+# rounded to 0.432 um, where the site, M3 and M5 pitches meet, and its height to whole rows.
+if {[info exists ::env(SLU_CORE)] && $::env(SLU_CORE) ne ""} {
+  lassign $::env(SLU_CORE) core_width core_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $::env(SLU_UTILIZATION)}]
+  set core_width [expr {round(sqrt($core_area * $::env(SLU_ASPECT)) / 0.432) * 0.432}]
+  set core_height [expr {round($core_area / $core_width / 0.27) * 0.27}]
+}
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

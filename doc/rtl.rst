@@ -73,8 +73,9 @@ Pipeline registers
        window load; line-buffer read enable and address
      - ``slu_reader``
    * - LBR
-     - line-buffer banks (read); select register: one window index for
-       every output byte, per column valid and slot, window load
+     - line-buffer banks (read); select register: the base of every lane,
+       the byte offsets, one bit for each output byte whose window index lies
+       at or above ``8*(b+1)``, per column valid and slot, window load
      - ``slu_line_buffer``, ``slu_deinterleave``
    * - DIL
      - gathered words, per column valid and slot; the window (previous line)
@@ -220,16 +221,24 @@ numbered in field order and ``slu_pack`` selects a lane for each column.
 ``slu_pack`` has no register, and the staging macros take the gathered
 words straight from the DIL register.
 
-Output byte ``b`` of a lane selects window byte ``base + off_b`` (mod 128).
-The bases come registered from the reader, and the 64 sums are added and
-registered in LBR, while the line-buffer banks are read. The gather in DIL
-therefore starts from a register that sits beside its lane, where run 012
-had the reader's base registers drive the adders across the column
-(-127 ps at sign-off). The stage costs no cycle, because the column
-steering register that followed DIL went. The last needed byte of every word lies
-in the current line and a word spans at most 57 bytes, so byte ``b`` never
-needs a window byte below ``8*(b+1)``, and the selection is built only over
-the upper ``128 - 8*(b+1)`` bytes.
+Output byte ``b`` of a lane takes window byte ``base + off_b`` (mod 128).
+The bases and offsets come registered from the reader and are registered
+again in LBR, while the line-buffer banks are read, together with one bit
+for each lane and byte that tells whether the index lies at or above
+``8*(b+1)``. The last needed byte of every word lies in the current line
+and a word spans at most 57 bytes, so byte ``b`` never needs a window byte
+below ``8*(b+1)``, and such a byte reads as zero.
+
+In DIL each lane rotates the 128-byte window right by its base, in seven
+stages of 2:1 byte selections, and byte ``b`` then takes the rotated byte at
+``off_b``. The offset is always the stride offset of the line's shape, so
+byte ``b`` chooses among the offsets that some ``nf`` and ``eew`` give (1
+for byte 0, 18 for byte 7). Until run 036 each byte was a selection of up to
+120 window bytes by the sum, which fanned every window and read-data bit out
+to up to 64 selects. Its global route overflowed at the locked die by 28,515
+tracks before the tree and 42,119 after it, and the rotating form left no
+overflow with half the wirelength (run 036 record). ``make check-gather``
+runs both forms side by side through every shape and base.
 
 Tables
 ------

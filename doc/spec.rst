@@ -191,9 +191,12 @@ current line. Byte ``b`` of word ``w`` of field ``f`` sits at window index
 
 ``(8*w*nf + f*E - R + 64 + (b / E)*S + (b mod E)) mod 128``
 
-where ``R`` is the current line's address minus ``A``. The line's segment
-phase is folded into these selects, so there is no rotator and no per-field
-byte carry. The window register is the carry.
+where ``R`` is the current line's address minus ``A``. The window register
+is the carry, so there is no per-field byte carry. The index is the word's
+base (the index of its byte 0) plus the byte's offset within the word, and
+the offset depends only on the line's shape. Each lane therefore rotates the
+window by its word's base, and each output byte takes the rotated byte at
+its offset, which is one of at most 18 values for a byte.
 
 The reader keeps the end of the current line, ``R + 64``, as a quotient
 ``Q`` and remainder by ``S``, and steps it by ``64 / S`` and ``64 mod S`` per

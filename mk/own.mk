@@ -23,3 +23,37 @@ MAPS_OUT ?= $(BUILD)/maps
 place-maps:
 	mkdir -p $(MAPS_OUT)
 	openroad -python -exit scripts/place_maps.py $(MAPS_ODB) $(MAPS_CONGESTION) $(MAPS_OUT)
+
+# GATHER EQUIVALENCE
+# The rotating gather against the frozen RTL's gather (tests/cases/gather), through every line shape and word
+# base in every lane with random line data. The case builds a copy without the 64-byte rotation stage, which
+# must fail. gather-reference writes the frozen gather again from its commit.
+GATHER_WORK := $(BUILD)/gather
+GATHER_BENCH := tests/cases/gather/slu_deinterleave_frozen.sv tests/cases/gather/gather_miter.sv \
+  tests/cases/gather/gather_sim.sv
+GATHER_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module gather_sim -j 4
+
+.PHONY: check-gather check-gather-cases gather-reference
+
+check-gather:
+	mkdir -p $(GATHER_WORK)
+	$(GATHER_VERILATOR) -Mdir $(GATHER_WORK)/rtl rtl/slu_pkg.sv rtl/slu_deinterleave.sv $(GATHER_BENCH) \
+	  > $(GATHER_WORK)/rtl_build.log 2>&1
+	$(GATHER_WORK)/rtl/Vgather_sim > $(GATHER_WORK)/rtl.log
+	grep "gather check" $(GATHER_WORK)/rtl.log
+	grep -q "^GATHER PASS" $(GATHER_WORK)/rtl.log
+
+check-gather-cases:
+	mkdir -p $(GATHER_WORK)/case
+	sed 's/int stage = 6;/int stage = 5;/' rtl/slu_deinterleave.sv > $(GATHER_WORK)/case/slu_deinterleave.sv
+	! cmp -s rtl/slu_deinterleave.sv $(GATHER_WORK)/case/slu_deinterleave.sv
+	$(GATHER_VERILATOR) -Mdir $(GATHER_WORK)/case/obj rtl/slu_pkg.sv $(GATHER_WORK)/case/slu_deinterleave.sv \
+	  $(GATHER_BENCH) > $(GATHER_WORK)/case/build.log 2>&1
+	$(GATHER_WORK)/case/obj/Vgather_sim > $(GATHER_WORK)/case/run.log
+	grep "gather check" $(GATHER_WORK)/case/run.log
+	grep -q "^GATHER FAIL" $(GATHER_WORK)/case/run.log
+
+gather-reference:
+	(echo "// The gather of the frozen RTL (commit 0a3724f), renamed, as the reference of the gather check (make gather-reference)."; \
+	  git show 0a3724f:rtl/slu_deinterleave.sv | tail -n +2 | sed 's/^module slu_deinterleave$$/module slu_deinterleave_frozen/') \
+	  > tests/cases/gather/slu_deinterleave_frozen.sv

@@ -1,0 +1,146 @@
+Gather structure against the global-route overflow (runs 036 to 041)
+====================================================================
+
+The frozen netlist's global route overflowed at the locked die in every
+floorplan and placer setting (runs 018 to 023, 28,515 at best), and 57.5%
+of the overflow lay on the gather's data inputs. Runs 036 to 040 change only
+``slu_deinterleave`` and take the design through synthesis, placement and a
+global route at the calibrated capacities (``global_route_place.tcl``, the
+measure of run 018), each from its own worktree at 4 threads, with the core
+held at the frozen netlist's 235.008 x 147.150 um. Runs 036, 037, 039 and
+040 are trials of the wiring only: their gathers are not the design's
+function, and none of them was simulated.
+
+Trials
+------
+
+- Run 036, current line only: each byte selects from window bytes 64 to
+  127, so the window register and the window half of the selects are gone.
+  This bounds what any change to the previous line's bytes can gain.
+- Run 037, current line and a lane carry: as run 036, with one 64-bit
+  register per lane that feeds back into its own lane.
+- Run 038, rotate then select: each lane rotates the 128-byte window right
+  by its word base in seven stages of 2:1 byte selections, and output byte
+  ``b`` then takes the rotated byte at its offset in the word, which is one
+  of the stride offsets of the 32 line shapes (1 for byte 0, 18 for byte 7).
+  The select register holds the bases and offsets instead of 64 sums. This is
+  the design's function apart from the bytes below ``8*(b+1)``, which run
+  041 adds.
+- Runs 039 and 040, the frozen gather with a copy of the window register
+  for each lane (039) or for each half of the lanes (040), kept apart in
+  synthesis, so that window bits fan out inside a lane.
+
+.. list-table:: Placed design, global route at the calibrated capacities
+   :header-rows: 1
+
+   * - Run
+     - Cells
+     - Flops (synthesis)
+     - Utilization
+     - Overflow
+     - Use M2 to M7
+     - Wirelength
+     - WNS (GR)
+     - Route time
+   * - 018, frozen gather
+     - 96,782
+     - 9,272
+     - 47.0%
+     - 29,189
+     - 
+     - 1.985 m
+     - 
+     - 
+   * - 021, frozen gather, capacities in the placer
+     - 96,782
+     - 9,272
+     - 47.0%
+     - 28,515
+     - 74, 70, 74, 58, 65, 37%
+     - 1.989 m
+     - -645.8 ps
+     - 19 min
+   * - 036, current line only
+     - 80,012
+     - 8,822
+     - 42.1%
+     - 0
+     - 52, 46, 49, 34, 41, 20%
+     - 1.254 m
+     - -97.5 ps
+     - 3 min
+   * - 037, current line and lane carry
+     - 80,165
+     - 8,822
+     - 42.2%
+     - 1
+     - 51, 48, 51, 36, 41, 20%
+     - 1.284 m
+     - -105.0 ps
+     - 4 min
+   * - 038, rotate then select
+     - 108,869
+     - 8,993
+     - 48.7%
+     - 0
+     - 59, 43, 49, 18, 34, 2%
+     - 1.061 m
+     - -79.5 ps
+     - 1 min
+   * - 039, window copy per lane
+     - 102,827
+     - 12,920
+     - 51.0%
+     - 8,319
+     - 70, 66, 70, 53, 63, 31%
+     - 1.865 m
+     - -328.4 ps
+     - 20 min
+   * - 040, window copy per half
+     - 97,550
+     - 9,848
+     - 47.6%
+     - 34,460
+     - 75, 69, 75, 57, 67, 35%
+     - 1.988 m
+     - -665.9 ps
+     - 23 min
+
+What the trials show
+--------------------
+
+- The overflow is the window half of the gather. Without it (run 036) the
+  route is clean with 37% less wire, and a register that feeds only its own
+  lane (run 037) costs nothing.
+- Copies of the window register do not cure it. A copy per lane takes
+  3,648 more flops and still leaves 8,319 overflow, because every read-data
+  bit still feeds up to 64 selects spread over the whole gather.
+- Rotating first cuts the fan-out of every window and read-data bit from
+  up to 64 selects to two multiplexers in each lane, and each lane's
+  rotator sits as one block. Run 038 has 12,000 more cells than the frozen
+  netlist (5% more cell area), but the shortest wire of all the trials, no
+  overflow, and M5 to M7 nearly empty.
+
+Run 038's form is the new gather (commit f4a6133). It keeps the frozen
+gather's output in every cycle: the bytes below ``8*(b+1)`` read as zero
+through one registered bit for each lane and byte, and the rotation wraps
+modulo 128 as the frozen sum did. ``make check-gather`` runs the new and the
+frozen gather side by side through all 32 shapes, every base in every lane
+and random line data, 32,768 cycles with no mismatch, and its case (a copy
+without the 64-byte stage) fails on every cycle. It is a simulation, not a
+proof. The bench, coverage and mutants checks pass on the new RTL with the
+same figures as before (``kib_cycles`` 16, the nf 3 to 7 line rates 1.476,
+1.532, 1.397 and 1.279, 28 of 30 mutants caught, the same survivors).
+
+The core stays at the frozen netlist's size (``SLU_CORE``), which the
+die-area goal locks, so the netlist fills 48.7% of it where the plan
+started from 47%.
+
+Not run
+-------
+
+- A detailed route of any trial. Run 041 takes the new gather through the
+  whole flow.
+- A formal proof of the new gather against the frozen one. Yosys's SAT
+  solver did not finish a three-cycle proof of the two gathers in 30
+  minutes (4.0 million variables).

@@ -57,3 +57,28 @@ gather-reference:
 	(echo "// The gather of the frozen RTL (commit 0a3724f), renamed, as the reference of the gather check (make gather-reference)."; \
 	  git show 0a3724f:rtl/slu_deinterleave.sv | tail -n +2 | sed 's/^module slu_deinterleave$$/module slu_deinterleave_frozen/') \
 	  > tests/cases/gather/slu_deinterleave_frozen.sv
+
+# GATHER PROOF
+# The same two gathers as one sequential miter, from a common start of zeros with free inputs in every cycle,
+# proved by property-directed reachability in Yosys's ABC (about 5 minutes). The case proves the copy without
+# the 64-byte stage and must end with a counterexample.
+GATHER_AIG = read_slang rtl/slu_pkg.sv $(1) tests/cases/gather/slu_deinterleave_frozen.sv \
+  tests/cases/gather/gather_miter.sv --top gather_miter; hierarchy -top gather_miter; proc; setundef -zero -init; \
+  flatten; opt -fast -nosdff -nodffe; dffunmap; async2sync; techmap; opt -fast -nosdff -nodffe; dffunmap; \
+  abc -g AND; opt_clean; setundef -zero; aigmap; write_aiger -zinit $(2)
+
+.PHONY: prove-gather prove-gather-cases
+
+prove-gather:
+	mkdir -p $(GATHER_WORK)
+	yosys -q -l $(GATHER_WORK)/aig.log -p "$(call GATHER_AIG,rtl/slu_deinterleave.sv,$(GATHER_WORK)/miter.aig)" > /dev/null
+	timeout 1800 yosys-abc -c "read_aiger $(GATHER_WORK)/miter.aig; strash; pdr" > $(GATHER_WORK)/proof.log
+	grep "Property proved" $(GATHER_WORK)/proof.log
+
+prove-gather-cases:
+	mkdir -p $(GATHER_WORK)/case
+	sed 's/int stage = 6;/int stage = 5;/' rtl/slu_deinterleave.sv > $(GATHER_WORK)/case/slu_deinterleave.sv
+	yosys -q -l $(GATHER_WORK)/case/aig.log \
+	  -p "$(call GATHER_AIG,$(GATHER_WORK)/case/slu_deinterleave.sv,$(GATHER_WORK)/case/miter.aig)" > /dev/null
+	timeout 1800 yosys-abc -c "read_aiger $(GATHER_WORK)/case/miter.aig; strash; pdr" > $(GATHER_WORK)/case/proof.log
+	grep "was asserted in frame" $(GATHER_WORK)/case/proof.log

@@ -127,8 +127,18 @@ through one registered bit for each lane and byte, and the rotation wraps
 modulo 128 as the frozen sum did. ``make check-gather`` runs the new and the
 frozen gather side by side through all 32 shapes, every base in every lane
 and random line data, 32,768 cycles with no mismatch, and its case (a copy
-without the 64-byte stage) fails on every cycle. It is a simulation, not a
-proof. The bench, coverage and mutants checks pass on the new RTL with the
+without the 64-byte stage) fails on every cycle. ``make prove-gather``
+proves the same two gathers equal as one sequential miter, by
+property-directed reachability in Yosys's ABC, from a common start of zeros
+with free inputs in every cycle, the byte offsets given by the reader's own
+expression for any shape:
+
+.. code-block:: text
+
+   Property proved.  Time =   310.01 sec
+
+Its case, the copy without the 64-byte stage, ends with a counterexample
+(``Output 0 of miter ... was asserted in frame 2``). The bench, coverage and mutants checks pass on the new RTL with the
 same figures as before (``kib_cycles`` 16, the nf 3 to 7 line rates 1.476,
 1.532, 1.397 and 1.279, 28 of 30 mutants caught, the same survivors).
 
@@ -141,6 +151,6 @@ Not run
 
 - A detailed route of any trial. Run 041 takes the new gather through the
   whole flow.
-- A formal proof of the new gather against the frozen one. Yosys's SAT
-  solver did not finish a three-cycle proof of the two gathers in 30
-  minutes (4.0 million variables).
+- Yosys's own SAT solver did not finish a three-cycle check of the two
+  gathers in 30 minutes (4.0 million variables), and ABC's ``dprove`` left
+  them undecided after 10 minutes. The proof above uses ``pdr``.

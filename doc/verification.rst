@@ -384,6 +384,27 @@ three runs (shapes seed 1, faults seed 1, latency). In each, the entry
 that the reader releases is the one that its next, not yet valid, head
 names, and the flag stays set.
 
+Gather equivalence
+------------------
+
+The gather rotates the window by each lane's word base and then takes each
+byte at its stride offset (RTL notes, Crossbar). It replaced a gather that
+selected each byte by the sum of base and offset, and it must give the same
+word in every cycle. The frozen RTL's gather is kept under
+``tests/cases/gather`` (``make gather-reference`` writes it again from its
+commit), and a miter drives both with the byte offsets of the reader's own
+expression.
+
+- ``make check-gather`` simulates the miter through all 32 line shapes,
+  every base in every lane and random line data, with random window loads,
+  kills and column fields (32,768 compared cycles). ``make
+  check-gather-cases`` builds a copy without the 64-byte rotation stage,
+  which must mismatch. Both run in CI.
+- ``make prove-gather`` proves the miter's mismatch output never rises, from
+  a common start of zeros with free inputs in every cycle (ABC's ``pdr``,
+  about 5 minutes). ``make prove-gather-cases`` must end with a
+  counterexample for the same broken copy.
+
 Results
 -------
 

@@ -475,9 +475,9 @@ finding is kept here with the run that answers it. Open items stand in
        same markers per cell against use as run 012's, so the calibration
        holds on a second placement. From run 034's route at the new
        values, with 42,119 overflow, round 0 left 252,496 markers against
-       run 035's 300,531: fewer on M2, more on M5 to M7. Open: a round 0 at the new values from
-       a global route without overflow, which no placement of the frozen
-       netlist has given (42,119 after the tree, run 034)
+       run 035's 300,531: fewer on M2, more on M5 to M7. With the rotating
+       gather the route after the tree leaves no overflow at the new values
+       (run 041: M2 64%, M4 57%, M7 3%)
    * - C2
      - M5 to M7 sat nearly idle (47%, 37%, 10% in run 011) while M2 to M4
        carried 63% to 65%.
@@ -494,11 +494,15 @@ finding is kept here with the run that answers it. Open items stand in
        side. Edge rows with every pin edge facing open rows were tried
        and reviewed (F1 to F4). On the 1.6:1 outline they overflowed more
        (44,851) than the corner groups (29,189), so the corner groups stay.
-     - run 018. Open: every arrangement on the 1.6:1 outline overflows at
-       the calibrated capacities, the corner groups least (28,515 in run
-       021). 57.5% of that overflow lies on the gather's data inputs,
-       which need about twice the room the column gives them, and the
-       placer did not spread them (runs 021 to 023)
+     - run 018. Every arrangement of the frozen gather on the 1.6:1
+       outline overflowed at the calibrated capacities, the corner groups
+       least (28,515 in run 021), 57.5% of it on the gather's data inputs.
+       Trials of the gather alone (runs 036 to 040) showed that the window
+       half of its selects made the whole overflow. The gather now rotates
+       the window in each lane and then selects by stride offset, which
+       cuts each data bit's fan-out from up to 64 selects to two
+       multiplexers a lane: no overflow before the tree (run 038) or after
+       it (run 041), on the corner groups and the locked die
    * - C4
      - Registers spread over 130 ps at SS (run 016) and port registers up
        to 106 ps from the mean on the routed layout (run 012).

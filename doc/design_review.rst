@@ -445,6 +445,70 @@ the arrangement. Those held, apart from the findings below.
      - Withdrawn with the edge rows (F1). The corner text stands.
      - physical and back-end notes
 
+Review of the rotating gather
+-----------------------------
+
+The gather was changed from a selection of each byte by the sum of word
+base and offset to a rotation of the window in each lane followed by a
+selection by stride offset (run 036). A reviewer with no part in the change
+worked cases through the specification, the RTL notes, the physical notes
+and the two RTL forms: every shape and base against the old gather in a
+testbench of its own (23,791 cycles, no mismatch), the wrap modulo 128,
+byte 0, the flipped window half of a truncation and invalid columns, the
+candidate offsets of every byte against the reader's expression, the
+pipeline's cycle count, and standalone syntheses and placements of both
+forms. Those held, apart from the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``select_base[lane][6]`` selects the first rotation stage and drives
+       about 1,700 gate inputs in a lane, where no select of the old gather
+       drove more than about 120. Placed alone with ideal clocks, the
+       rotating gather missed DIL by 97.8 ps on the path from that register,
+       which the stage table did not budget.
+     - serious
+     - In the flow the tree step and the repair on the global-route wires
+       buffer these nets: setup is -0.3 ps after the tree and -12.0 ps after
+       the repair (run 041). A copy of the base register for each group of
+       rotation outputs is the fix if the routed layout misses on these
+       paths. The stage table now names the bases in DIL.
+     - run 041. Open: the routed layout
+   * - G2
+     - The rotating gather is about a third larger than the old one, and
+       the locked core no longer gives 47% utilization.
+     - serious
+     - Confirmed in the flow: 124,016 cells and 53.5% of the core (run 041,
+       run 038's trial 48.7%). The die-area goal keeps the core, so the
+       utilization stays open in ``signoff/pending``. Merging the two
+       largest rotation stages into one 4:1 selection, and G3, are the
+       candidates to shrink it.
+     - ``scripts/check_floorplan.py`` (utilization, open)
+   * - G3
+     - The bit that zeroes bytes below ``8*(b+1)`` only clears bytes that
+       are never written (a truncation's bytes past the end, which have no
+       byte enable).
+     - minor
+     - Kept for now, because it makes the new gather equal to the frozen
+       one in every cycle, which is what ``make prove-gather`` proves. Its
+       64 flops and 64 adders go with the area work of G2, with the
+       comparison then limited to bytes at or above ``8*(b+1)``.
+     - ``make check-gather``, ``make prove-gather``
+   * - G4
+     - The stage table, the physical notes' outline and the design review
+       still described the old gather.
+     - minor
+     - Updated: stage table (LBR and DIL rows), physical notes (Outline,
+       with both netlists), RTL notes (Crossbar), this table.
+     - documents
+
 Findings from the runs
 ----------------------
 

@@ -10,31 +10,43 @@ placement.
 Outline
 -------
 
-The outline is sized from the synthesized netlist when the floorplan
-starts. We count every standard cell at its synthesized size, except that
-each flop counts at the size of the scan flop that replaces it, and add the
-16 macros. The core is that area over 47% utilization, 1.6 times as wide as
+The outline was sized from the frozen netlist when its floorplan started.
+We count every standard cell at its synthesized size, except that each
+flop counts at the size of the scan flop that replaces it, and add the 16
+macros. The core is that area over 47% utilization, 1.6 times as wide as
 high. Its width is rounded to 0.432 um, where the site, M3 and M5 pitches
 meet, and its height to whole rows. The die adds a 2.16 um margin on every
 side for the pin escapes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20
+   :widths: 50 20 20
 
    * - Item
-     - Value
+     - Frozen netlist
+     - Rotating gather
    * - Standard cells, flops at scan size
-     - 12,140 um2
+     - 12,126 um2
+     - 14,372 um2
    * - Macros (8 x 280.9 um2 + 8 x 234.1 um2)
      - 4,120 um2
-   * - Core at 47%
-     - 235.44 x 146.88 um
+     - 4,120 um2
+   * - Core
+     - 235.008 x 147.150 um
+     - 235.008 x 147.150 um
+   * - Utilization
+     - 47.0%
+     - 53.5%
    * - Die
-     - 239.76 x 151.20 um
+     - 239.328 x 151.470 um
+     - 239.328 x 151.470 um
 
-The figures are those of the placement run in the run records. The script
-recomputes them at every floorplan, so they follow the RTL.
+The die-area goal locks that die (36,300 um2 at most), so ``SLU_CORE``
+holds the core at the frozen netlist's size, and the script sizes the
+outline from the netlist only when ``SLU_CORE`` is empty. The rotating
+gather (RTL notes, Crossbar) is larger than the one it replaced, and its
+netlist fills 53.5% of the core (run 041), which stays open against the
+plan's 47%.
 
 Macro groups
 ------------

@@ -90,10 +90,12 @@ port:
        registered
    * - 3
      - LBR
-     - line-buffer read, crossbar selects added and registered
+     - line-buffer read, word bases and byte offsets registered for the
+       crossbar
    * - 4
      - DIL
-     - read data (218 ps after the clock) through the gather crossbar
+     - read data (218 ps after the clock) and the registered bases through
+       the rotation and byte selection of the gather crossbar
    * - 5
      - SBW
      - words steered to their staging columns, staging write

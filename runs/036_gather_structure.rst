@@ -146,11 +146,62 @@ The core stays at the frozen netlist's size (``SLU_CORE``), which the
 die-area goal locks, so the netlist fills 48.7% of it where the plan
 started from 47%.
 
+Run 041, the rotating gather through the flow
+---------------------------------------------
+
+Run 041 builds commit f4a6133 from synthesis on, at 8 threads and 6 for
+detailed routing, with the flow as it stood for the frozen netlist (tree
+fixed in place after its balance, clock rules dropped before global
+routing, repair on the global-route wires).
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              462018        296686           64.22%             0 /  0 /  0
+   M4              852995        487546           57.16%             0 /  0 /  0
+   M7              735751         24668            3.35%             0 /  0 /  0
+   Total          4592317       1827427           39.79%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 00:04:38
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Frozen gather (runs 033, 034)
+     - Rotating gather (run 041)
+   * - Synthesis
+     - 96,782 cells, 47.0%
+     - 124,016 cells, 53.5%
+   * - After the tree
+     - setup -0.8 ps, hold +8.5 ps, 3,966 hold buffers
+     - setup -0.3 ps, hold +9.8 ps, 6,558 hold buffers
+   * - Port registers over 30 ps (SS / FF)
+     - 0 of 1,969 / 0
+     - 0 of 1,708 / 0 (worst +28.2 ps)
+   * - Global route after the tree
+     - 42,119 overflow, 2.13 m, 18 minutes
+     - no overflow, 1.30 m, 5 minutes
+   * - Setup on its wires, before and after the repair
+     - -729.5 ps, -545.8 ps
+     - -119.8 ps, -12.0 ps (TNS -0.22 ns)
+   * - Hold after the repair
+     - -149.0 ps
+     - +0.8 ps (693 more buffers)
+   * - Detailed route round 0 (6 threads)
+     - 252,496 markers, 57 minutes, 43.0 GB
+     - 42,435 markers, 32 minutes, 37.2 GB
+   * - Detailed route to the end
+     - not run
+     - RUN041_DR
+
+The repair on the global-route wires spent most of its 20 minutes on the
+path from the stage-6 base register into ``lane_word`` (design review G1),
+which it left at -48 ps before the worst fifth was mended to -12 ps.
+
 Not run
 -------
 
-- A detailed route of any trial. Run 041 takes the new gather through the
-  whole flow.
+- A detailed route of any trial (runs 036 to 040).
 - Yosys's own SAT solver did not finish a three-cycle check of the two
   gathers in 30 minutes (4.0 million variables), and ABC's ``dprove`` left
   them undecided after 10 minutes. The proof above uses ``pdr``.

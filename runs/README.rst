@@ -419,3 +419,69 @@ something has a record beside this file.
      - 
      - 458 hold buffers (GR repair)
      - 030_frozen_route.rst
+   * - 036
+     - 3e02a1f with a trial gather (current line only)
+     - global route of the placement
+     - -97.5 (GR)
+     -
+     -
+     - 0
+     -
+     - 10,452 (cells)
+     - 80,012
+     - 036_gather_structure.rst
+   * - 037
+     - 3e02a1f with a trial gather (current line, lane carry)
+     - global route of the placement
+     - -105.0 (GR)
+     -
+     -
+     - 1
+     -
+     - 10,490 (cells)
+     - 80,165
+     - 036_gather_structure.rst
+   * - 038
+     - 3e02a1f with a trial gather (shift, then stride select)
+     - global route of the placement
+     - -79.5 (GR)
+     -
+     -
+     - 0
+     -
+     - 12,728 (cells)
+     - 108,869
+     - 036_gather_structure.rst
+   * - 039
+     - 3e02a1f with a window copy per lane
+     - global route of the placement
+     - -328.4 (GR)
+     -
+     -
+     - 8,319
+     -
+     - 13,525 (cells)
+     - 102,827
+     - 036_gather_structure.rst
+   * - 040
+     - 3e02a1f with a window copy per half
+     - global route of the placement
+     - -665.9 (GR)
+     -
+     -
+     - 34,460
+     -
+     - 12,327 (cells)
+     - 97,550
+     - 036_gather_structure.rst
+   * - 041
+     - f4a6133
+     - tree, global route, repair, detailed route
+     - -0.3 (tree); -119.8 (GR); -12.0 (GR repair)
+     - -0.22 (GR repair)
+     - +9.8 (tree); +0.8 (GR repair)
+     - 0
+     - 42,435 (round 0)
+     - 14,372 (cells)
+     - 124,016 (synthesis)
+     - 036_gather_structure.rst

@@ -17,6 +17,34 @@ platform's layer colours): the 16 macros in four corner groups (their
 views are empty boxes in the kit), the data-path column between them, and
 the routed cells. It is drawn from a layout with 209,168 routing markers.
 
+## Current RTL: the rotating gather
+
+The frozen RTL (commit 0a3724f) never routed: its gather selected every
+output byte from the 128-byte window by the sum of word base and offset, so
+each window and read-data bit fed up to 64 selects, and its global route
+overflowed at the locked die in every floorplan tried (28,515 at best).
+Trials of the gather alone (run 036 record) showed that the window half of
+those selects made the whole overflow. Since commit f4a6133 each lane
+rotates the window by its word base and each byte then takes the rotated
+byte at its stride offset. The new gather gives the frozen gather's words
+in every cycle: `make prove-gather` proves the two equal as a sequential
+miter (ABC `pdr`, 310 s), and `make check-gather`, in CI, simulates both
+through every shape and base. Bench, coverage and mutants pass with the
+figures they had.
+
+Run 041 takes this RTL through the whole flow on the locked die (core
+235.008 x 147.150 um, corner groups):
+
+| Stage | Result |
+|---|---|
+| Synthesis | 124,016 cells, 53.5% of the core (plan 47%, open) |
+| Clock tree | setup -0.3 ps, hold +9.8 ps, 6,558 hold buffers; none of 1,708 port registers over 30 ps at SS or FF (worst +28.2 ps), placement estimates |
+| Global route at the calibrated capacities | no overflow (M2 64%, M3 49%, M4 57%, M5 26%, M6 47%, M7 3%), 1.30 m |
+| Repair on the global-route wires | setup -12.0 ps (TNS -0.22 ns), hold +0.8 ps |
+| Detailed route, 6 threads | round 0: 42,435 markers in 32 minutes, 37.2 GB peak (run 012: 209,168) |
+
+RUN041_STATUS
+
 ## Release 1.0
 
 Release 1.0 is commit 22398b9 of `main`, the first commit whose files
@@ -80,20 +108,20 @@ latency, power and bumps, reset and scan, and the ECO.
 
 SS is 0.63 V, 100 C. Timing figures before routing use placement or
 global-route parasitics. Figures of the released layouts come from the
-release runs (run 025); figures of the frozen netlist, which has no
-routed layout, from the runs named.
+release runs (run 025). Figures of the current RTL, with the rotating
+gather, come from run 041 at commit f4a6133, at the stage named.
 
-| Target | Limit | `biak_slu`: run 012's layout / frozen netlist | `biak_slu_eco` on run 012 | Run, commit |
+| Target | Limit | `biak_slu`: run 012's layout / current RTL | `biak_slu_eco` on run 012 | Run, commit |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps | -162.4 ps (680 endpoints, TNS -23.5 ns), from line-buffer bank 7 into the gather; TT and FF pass. Frozen netlist after the tree: -0.8 ps (placement estimate); on the global-route wires after their repair -545.8 ps at calibrated capacities, -602.0 ps at the old ones | -162.4 ps (680 endpoints), the same path | run 025; run 033 (7ec5db0); runs 034, 035 (3e5413c) |
-| Hold at SS, TT and FF | slack >= 0 | -6.4 ps at SS (7 endpoints), -3.0 ps at TT, -14.8 ps at FF (1 endpoint). Frozen netlist after the tree: +8.5 ps with 3,966 hold buffers | -6.4 ps at SS, -3.0 ps at TT, -14.8 ps at FF | run 025; run 033 |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps | -162.4 ps (680 endpoints, TNS -23.5 ns), from line-buffer bank 7 into the gather; TT and FF pass. Current RTL: -0.3 ps after the tree (placement estimate), -12.0 ps after the repair on the global-route wires (the frozen gather: -545.8 ps there) | -162.4 ps (680 endpoints), the same path | run 025; run 041 (f4a6133); run 034 |
+| Hold at SS, TT and FF | slack >= 0 | -6.4 ps at SS (7 endpoints), -3.0 ps at TT, -14.8 ps at FF (1 endpoint). Current RTL: +9.8 ps after the tree with 6,558 hold buffers, +0.8 ps after the repair on the global-route wires (693 more) | -6.4 ps at SS, -3.0 ps at TT, -14.8 ps at FF | run 025; run 041 |
 | The ECO's changed register (`response_status[1]`) | slack >= 0 | | setup +262.7 ps, hold +123.5 ps at SS | run 024 |
 | Port budgets | issue 590 ps, line return 530 ps, register-file write 470 ps, L1D request 530 ps | set in the SDC as the limits give (sign-off `sdc` passes); the port paths are in the slack above | as the frozen design | run 025 |
-| Port-register spread | 58.8 ps (sign-off), 30 ps (plan) | 105.8 ps at SS (383 of 1,386 over 58.8 ps), 71.8 ps at TT, 67.8 ps at FF. Frozen netlist's tree, fixed in place after its balance: none of 1,969 over 30 ps at SS or FF (worst +29.9 ps at SS), placement estimates | 105.8 ps at SS (383 over), the tree unchanged | run 025; run 033 (7ec5db0) |
+| Port-register spread | 58.8 ps (sign-off), 30 ps (plan) | 105.8 ps at SS (383 of 1,386 over 58.8 ps), 71.8 ps at TT, 67.8 ps at FF. Current RTL's tree: none of 1,708 over 30 ps at SS or FF (worst +28.2 ps at SS, +23.9 ps at FF), placement estimates | 105.8 ps at SS (383 over), the tree unchanged | run 025; run 041 |
 | Clock-pin slew | at most 60 ps at TT | 111.4 ps on 5 pins | 111.4 ps on 5 pins | run 025 |
 | Slew and load | 320 ps, 23 fF | 149 pins over the slew limit at SS, none over the load limit | 149 pins over at SS | run 025 |
-| Routing, DRC, LVS | no marker, no error | 209,168 markers after one round; 20 DRC rules broken in the sampled windows; 2,853 LVS shorts. Frozen netlist, round 0 only, not signed off: 252,496 markers from the calibrated global route (42,119 overflow), 300,531 from one at the old capacities (1,035) | run 012's markers; 2,854 LVS shorts, one on the ECO's nets; 12 markers on the four ECO nets after its window route (36 before) | run 025; runs 034, 035 |
-| Global-route overflow | none | frozen netlist at calibrated capacities: 28,515 before the tree (corner groups, run 021), 42,119 after it (run 034), 29,189 (run 018), 44,851 (edge rows); at the old capacities 1,035 after the tree (run 035); run 012: 165 at the old capacities | its four nets routed again in a window around them (16 markers left in the window) | runs 021 (d7ef38e), 034, 035 (3e5413c), 018 (81296a6), 024 |
+| Routing, DRC, LVS | no marker, no error | 209,168 markers after one round; 20 DRC rules broken in the sampled windows; 2,853 LVS shorts. Current RTL: RUN041_ROUTING (the frozen gather: 252,496 and 300,531 markers after round 0, runs 034 and 035) | run 012's markers; 2,854 LVS shorts, one on the ECO's nets; 12 markers on the four ECO nets after its window route (36 before) | run 025; run 041 |
+| Global-route overflow | none | current RTL at calibrated capacities: none before the tree (run 038's trial) or after it (run 041). Frozen gather at calibrated capacities: 28,515 before the tree (corner groups, run 021), 42,119 after it (run 034), 29,189 (run 018), 44,851 (edge rows); at the old capacities 1,035 after the tree (run 035); run 012: 165 at the old capacities | its four nets routed again in a window around them (16 markers left in the window) | runs 038, 041 (f4a6133); 021 (d7ef38e), 034, 035 (3e5413c), 018 (81296a6), 024 |
 | Change count of the ECO | under 2% of instances; outline, pins, macros and grid unchanged | | 6 of 118,992 instances (0.005%), all unchanged (`make eco-count`) | run 024 |
 | Static IR drop | at most 3% per rail | passes (sign-off `ir`) | passes | run 025 |
 | Power on the sustained workload | reported | 151.8 mW at TT | 151.8 mW at TT | run 025 |
@@ -104,10 +132,10 @@ routed layout, from the runs named.
 | Idle power | at most 15% of full-load power | 0.7%: standard cells 0.390 mW idle at TT against 53.281 mW on the sign-off workload (`make check-idle-power`) | not run | run 012 at d70f357 |
 | Scan shift, 16 chains | every chain shifts | 16 chains, 9,324 flops, each shifts through its `scan_out` (`make check-scan`) | 16 chains, 9,324 flops, with run 012's chain order | run 012 at d70f357 |
 | Four-state run after reset | no unknown control output | no unknown control output after reset, 11 writes and 4 completions (`make xcheck`, Icarus) | not run | run 012 at d70f357 |
-| Utilization, aspect | 47% at 1.6:1 | 47.0%, core 235.44 x 146.88 um; frozen netlist 47.0%, core 235.01 x 147.15 um | as run 012 | runs 012, 015 |
+| Utilization, aspect | 47% at 1.6:1 | 47.0%, core 235.44 x 146.88 um; frozen netlist 47.0%, core 235.01 x 147.15 um; current RTL 53.5% of the same core, open | as run 012 | runs 012, 015, 041 |
 | Die area | at most 36,300 um2 | 36,252 um2 (239.76 x 151.20 um); frozen netlist 36,251 um2 | as run 012 | run 025; run 015 |
 | Column density | at most 60% in any bin | 65.8% in the densest 14.7 um bin, open (48.2% over the whole column, `make check-final-floorplan`) | not run | run 012 at d70f357 |
-| Cells | 100,000 in the locked limits | 96,733 synthesized, 113,081 routed with the hold and repair buffers; frozen netlist 96,782 synthesized | 96,955 synthesized (RTL ba67690 with the patch) | run 025; run 015 |
+| Cells | 100,000 in the locked limits | 96,733 synthesized, 113,081 routed with the hold and repair buffers; frozen netlist 96,782 synthesized; current RTL 124,016 synthesized | 96,955 synthesized (RTL ba67690 with the patch) | run 025; runs 015, 041 |
 
 ## Status
 
@@ -115,9 +143,10 @@ Closed:
 
 - **RTL freeze at commit 0a3724f.** Later RTL changes need a reason from
   a report, a review or a failing test (record `runs/014_rtl_freeze.rst`);
-- specification, interface specification, design review tables (five
-  reviews: the plan twice, the changed data path, the ECO plan and the
-  edge-row floorplan, and the findings of runs 008 to 016, C1 to C8),
+- specification, interface specification, design review tables (six
+  reviews: the plan twice, the changed data path, the ECO plan, the
+  edge-row floorplan and the rotating gather, and the findings of runs
+  008 to 016, C1 to C8),
   reference and schedule models, two Murphi protocol models;
 - full-size RTL with `XBAR_SLICES = 4`;
 - testbench: ten runs pass, and three runs of a probe bench on the clock
@@ -136,13 +165,22 @@ Closed:
   of which feeds up to 64 select terms (`scripts/congestion_nets.py`, run
   021), and the cause of the east–west difference at the inner macros,
   the control units in the west that push the crossbar east (run 018);
+- the rotating gather (commit f4a6133): trials of the gather alone showed
+  that the window half of its selects made the whole overflow, and a
+  rotation in each lane followed by a stride-offset selection routes
+  with no overflow before the tree (run 038) and after it (run 041), at
+  the calibrated capacities on the locked die. It is proved equal to the
+  frozen gather (`make prove-gather`), checked against it in CI (`make
+  check-gather`, with a failing case), and reviewed (design review,
+  G1 to G4);
 - a balance step for the gated clock branches after the tree (run 019),
   leaf buffers balanced below the group gates (runs 026, 028), and the
   tree fixed in place before the hold repair, whose legalization had
   moved its delay buffers apart: on the frozen netlist every port
   register lies within the plan's 30 ps at SS and FF (worst +29.9 ps),
-  with setup at -0.8 ps and hold at +8.5 ps (run 033, placement
-  estimates; not yet on a routed layout);
+  with setup at -0.8 ps and hold at +8.5 ps (run 033), and on the
+  rotating gather's tree none of 1,708 is over (worst +28.2 ps, run 041),
+  both placement estimates;
 - the calibration checked on a second placement: round 0 on the frozen
   netlist's tree (run 035) gave the same markers per routing cell
   against use as run 012's round;
@@ -170,39 +208,27 @@ Closed:
 
 Open (see `signoff/pending` and `runs/`):
 
-- global routing of the frozen netlist overflows at the calibrated
-  capacities in every arrangement and placement tried on the 1.6:1
-  outline, 28,515 at best before the tree (run 021) and 42,119 after it
-  (run 034), with the tree's clock nets and hold buffers in the same
-  column. The CUGR router of this OpenROAD left far more (run 031). At
-  the capacities before the calibration the tree leaves 1,035, and round
-  0 from there left 300,531 markers (run 035), against 252,496 from the
-  calibrated route with its overflow (run 034). The placer cannot give the gather
-  more room, because the standard cells already fill 53% of the area left
-  by the macros. What would close it is an RTL change of the gather that
-  gives each data bit fewer select terms, for which run 021's record is
-  the reason; a larger die or signals on M8 are ruled out by the
-  specification. Detailed routing starts only without overflow, so no
-  layout of the frozen RTL is routed and nothing of it is signed off;
+- no layout of the current RTL is signed off yet. RUN041_OPEN The ECO,
+  the hand-off and release 1.0 still stand on run 012's database;
 - release 1.0 is made from run 012's database, of the RTL before the
-  freeze. `make signoff` and `make handoff` of the frozen design stop at
-  its global-route check on a clean checkout, and `make release` rebuilds
-  the release instead;
-- a round 0 at the calibrated capacities waits for a global route
-  without overflow;
-- the repair on the global-route wires of the frozen netlist does not
-  hold: its legalization moved cells up to 32 um in the full column, now
-  that the tree is fixed in place, and the moved hold and repair buffers
-  then drove long wires, so setup fell to -546 ps and -602 ps after the
-  incremental route (runs 034 and 035);
+  freeze. `make signoff` and `make handoff` now pass the global-route
+  check on the current RTL, but neither has run from a clean checkout;
+- the rotating gather is larger than the plan allows for: 124,016 cells
+  fill 53.5% of the locked core against the plan's 47% (design review
+  G2), and its zero mask only clears bytes that are never written (G3).
+  Run 038's trial, which shifted in zeros and had no mask, filled 48.7%;
+- the select of the first rotation stage drives about 1,700 gate inputs
+  in a lane (design review G1); the flow's repair buffers it, and the
+  routed layout will show whether a copy of the base register is needed;
 - on run 012's routed layout, and so in both released designs, setup
   misses by 162 ps at SS, hold by up to 15 ps, slew on 149 pins, and the
   port registers spread up to 106 ps; drc, lvs and routing fail on its
   209,168 markers;
 - the column's densest bin is over the 60% plan (65.8% on run 012, 65.1%
   on the frozen netlist's placement);
-- the cell count is about twice the plan's estimate, because the gather
-  selects from a 128-byte window (see the specification, Word gather);
+- the cell count is over twice the plan's estimate, because the gather
+  rotates a 128-byte window in each of eight lanes (see the specification,
+  Word gather);
 - `nf` of 3, 5, 6 and 7 run at 1.28 to 1.54 cycles a line, not one,
   because such a line completes more words than the crossbar places in a
   cycle, or its fields' words meet in one staging column (specification,

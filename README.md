@@ -43,7 +43,7 @@ Run 041 takes this RTL through the whole flow on the locked die (core
 | Repair on the global-route wires | setup -12.0 ps (TNS -0.22 ns), hold +0.8 ps |
 | Detailed route, 6 threads | round 0: 42,435 markers in 32 minutes, 37.2 GB peak (run 012: 209,168) |
 
-RUN041_STATUS
+Detailed routing of run 041 was still in its rounds when this was written, so no layout of the current RTL is extracted or signed off, and the layout picture above is still run 012's.
 
 ## Release 1.0
 
@@ -120,7 +120,7 @@ gather, come from run 041 at commit f4a6133, at the stage named.
 | Port-register spread | 58.8 ps (sign-off), 30 ps (plan) | 105.8 ps at SS (383 of 1,386 over 58.8 ps), 71.8 ps at TT, 67.8 ps at FF. Current RTL's tree: none of 1,708 over 30 ps at SS or FF (worst +28.2 ps at SS, +23.9 ps at FF), placement estimates | 105.8 ps at SS (383 over), the tree unchanged | run 025; run 041 |
 | Clock-pin slew | at most 60 ps at TT | 111.4 ps on 5 pins | 111.4 ps on 5 pins | run 025 |
 | Slew and load | 320 ps, 23 fF | 149 pins over the slew limit at SS, none over the load limit | 149 pins over at SS | run 025 |
-| Routing, DRC, LVS | no marker, no error | 209,168 markers after one round; 20 DRC rules broken in the sampled windows; 2,853 LVS shorts. Current RTL: RUN041_ROUTING (the frozen gather: 252,496 and 300,531 markers after round 0, runs 034 and 035) | run 012's markers; 2,854 LVS shorts, one on the ECO's nets; 12 markers on the four ECO nets after its window route (36 before) | run 025; run 041 |
+| Routing, DRC, LVS | no marker, no error | 209,168 markers after one round; 20 DRC rules broken in the sampled windows; 2,853 LVS shorts. Current RTL: 42,435 markers after round 0 of run 041, rounds still running (the frozen gather: 252,496 and 300,531 markers after round 0, runs 034 and 035) | run 012's markers; 2,854 LVS shorts, one on the ECO's nets; 12 markers on the four ECO nets after its window route (36 before) | run 025; run 041 |
 | Global-route overflow | none | current RTL at calibrated capacities: none before the tree (run 038's trial) or after it (run 041). Frozen gather at calibrated capacities: 28,515 before the tree (corner groups, run 021), 42,119 after it (run 034), 29,189 (run 018), 44,851 (edge rows); at the old capacities 1,035 after the tree (run 035); run 012: 165 at the old capacities | its four nets routed again in a window around them (16 markers left in the window) | runs 038, 041 (f4a6133); 021 (d7ef38e), 034, 035 (3e5413c), 018 (81296a6), 024 |
 | Change count of the ECO | under 2% of instances; outline, pins, macros and grid unchanged | | 6 of 118,992 instances (0.005%), all unchanged (`make eco-count`) | run 024 |
 | Static IR drop | at most 3% per rail | passes (sign-off `ir`) | passes | run 025 |
@@ -208,7 +208,7 @@ Closed:
 
 Open (see `signoff/pending` and `runs/`):
 
-- no layout of the current RTL is signed off yet. RUN041_OPEN The ECO,
+- no layout of the current RTL is signed off yet. Run 041's detailed route was still in its rounds when this was written. The ECO,
   the hand-off and release 1.0 still stand on run 012's database;
 - release 1.0 is made from run 012's database, of the RTL before the
   freeze. `make signoff` and `make handoff` now pass the global-route

@@ -198,6 +198,37 @@ The repair on the global-route wires spent most of its 20 minutes on the
 path from the stage-6 base register into ``lane_word`` (design review G1),
 which it left at -48 ps before the worst fifth was mended to -12 ps.
 
+Area of the rotating gather
+---------------------------
+
+Run 041's netlist is 15,000 cells larger than run 038's trial. Yosys and
+ABC on ``slu_deinterleave`` alone (RVT SS libraries, 1,176 ps), with the
+module changed one step at a time from the committed form:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Cells
+   * - frozen gather (sum and 128-way select)
+     - 40,439
+   * - committed: rotation, zero mask, select over the 32 shapes
+     - 57,414
+   * - without the zero mask
+     - 56,254
+   * - shift in zeros instead of rotating, with the mask
+     - 52,507
+   * - shift, no mask
+     - 51,391
+   * - run 038's trial: shift, no mask, select over the list of distinct offsets
+     - 43,169
+
+So the rotation's wrap costs about 5,000 cells, the mask about 1,000, and
+the way the stride select is written about 8,000. A select written as an
+OR over the distinct offsets, but with the rotation and the mask, gave
+57,247, so the form of the list alone does not explain the last step. This
+is the area work of design review G2.
+
 Not run
 -------
 

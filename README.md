@@ -251,7 +251,7 @@ sign-off. `make` builds every result from the committed files into
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI tests: sign-off function checks, model tests, flow through global placement with its checks |
+| `make ci` | the CI tests: sign-off function checks, model tests, the gather check, flow through global placement with its checks |
 | `make rtl-sim` | every bench run with Verilator |
 | `make model` | the Murphi protocol models |
 | `make schedule-report` | the word-schedule model over every shape |
@@ -265,13 +265,15 @@ sign-off. `make` builds every result from the committed files into
 | `make eco-sources`, `make eco-rtl-sim` | the patched RTL and bench under `build/eco`, and the ECO bench runs |
 | `make eco`, `make eco-count`, `make eco-signoff` | the ECO stage on the frozen routed database (or on `LAYOUT`, with `ECO_BASE_COMMIT` for a database of an older RTL), the change count against it, and `signoff run signoff/biak_slu_eco.toml` |
 | `make check-latency` | the line pipeline and squash latency on the RTL |
+| `make check-gather`, `make prove-gather` | the gather against the frozen RTL's gather, by simulation (in CI) and by proof, each with its failing case |
 
 The test command that CI runs is `make ci`. Its steps run side by side:
 the sign-off function checks of `biak_slu` and of `biak_slu_eco` (with the
-ECO's early check on its synthesized netlist), the model tests and the
-flow through global placement with its checks. On a clean clone at commit
+ECO's early check on its synthesized netlist), the model tests, the
+gather check and the flow through global placement with its checks. On a clean clone at commit
 22398b9 it took 18 minutes (1,104 s), with a 6-thread sign-off run and a
 hand-off run beside it, most of it in the flow through global placement.
-At commit a32c754, the last that changes a file CI runs, it took 22
-minutes (1,329 s), beside two repair runs on the global-route wires and
-the start of a detailed-routing round.
+At commit a32c754 it took 22 minutes (1,329 s), beside two repair runs on
+the global-route wires and the start of a detailed-routing round. At commit
+3283836, the last that changes a file CI runs, it took 28 minutes (1,698
+s), beside run 041's 6-thread detailed route.

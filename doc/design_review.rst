@@ -606,8 +606,10 @@ finding is kept here with the run that answers it. Open items stand in
      - flow settings. Run 035's round 0 at 6 threads took 67 minutes and
        peaked at 43.0 GB, near run 027's 43.3 GB at 8 threads on run
        012's database (which carried fewer markers), so 6 threads did not
-       keep the peak well under the machine's 47 GB. Open: no global
-       route is free of overflow yet
+       keep the peak well under the machine's 47 GB. From run 041's route
+       without overflow, round 0 took 32 minutes (42,435 markers) and
+       round 1 39 minutes (6,460), with a peak of 39.6 GB. Open: the
+       rounds to the end, which did not finish within the session
    * - C7
      - The layout had no spare cells for the ECO.
      - moderate

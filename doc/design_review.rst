@@ -541,7 +541,8 @@ finding is kept here with the run that answers it. Open items stand in
        values, with 42,119 overflow, round 0 left 252,496 markers against
        run 035's 300,531: fewer on M2, more on M5 to M7. With the rotating
        gather the route after the tree leaves no overflow at the new values
-       (run 041: M2 64%, M4 57%, M7 3%)
+       (run 041: M2 64%, M4 57%, M7 3%), and detailed routing from it
+       ends without a marker after four rounds (run 041)
    * - C2
      - M5 to M7 sat nearly idle (47%, 37%, 10% in run 011) while M2 to M4
        carried 63% to 65%.
@@ -607,9 +608,9 @@ finding is kept here with the run that answers it. Open items stand in
        peaked at 43.0 GB, near run 027's 43.3 GB at 8 threads on run
        012's database (which carried fewer markers), so 6 threads did not
        keep the peak well under the machine's 47 GB. From run 041's route
-       without overflow, round 0 took 32 minutes (42,435 markers) and
-       round 1 39 minutes (6,460), with a peak of 39.6 GB. Open: the
-       rounds to the end, which did not finish within the session
+       without overflow, round 0 took 32 minutes (42,435 markers), round 1
+       39 minutes (6,460) and round 2 28 minutes (5,020), and round 3 left
+       no marker: 2 hours 2 minutes in all, with a peak of 39.6 GB
    * - C7
      - The layout had no spare cells for the ECO.
      - moderate

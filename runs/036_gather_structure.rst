@@ -192,7 +192,7 @@ routing, repair on the global-route wires).
      - 42,435 markers, 32 minutes, 37.2 GB
    * - Detailed route to the end
      - not run
-     - still running when this was written
+     - 5,020 markers after round 2, none after round 3; 2 hours 2 minutes, 39.6 GB peak
 
 The repair on the global-route wires spent most of its 20 minutes on the
 path from the stage-6 base register into ``lane_word`` (design review G1),

@@ -10,12 +10,12 @@ registers with byte enables. It is one flat ASAP7 block, `biak_slu`, at
 850 MHz at the slow corner, with 16 two-port macros. The poisoned-line ECO
 is the level `biak_slu_eco`, with the same top cell.
 
-![Routed layout, run 012](doc/layout.png)
+![Routed layout, run 041](doc/layout.png)
 
-The picture is the GDS of run 012 (`make layout-image`, KLayout with the
-platform's layer colours): the 16 macros in four corner groups (their
-views are empty boxes in the kit), the data-path column between them, and
-the routed cells. It is drawn from a layout with 209,168 routing markers.
+The picture is the GDS of run 041 (commit f4a6133, `make layout-image`,
+KLayout with the platform's layer colours): the 16 macros in four corner
+groups (their views are empty boxes in the kit), the data-path column
+between them, and the routed cells. Its detailed route left no marker.
 
 ## Current RTL: the rotating gather
 
@@ -41,9 +41,24 @@ Run 041 takes this RTL through the whole flow on the locked die (core
 | Clock tree | setup -0.3 ps, hold +9.8 ps, 6,558 hold buffers; none of 1,708 port registers over 30 ps at SS or FF (worst +28.2 ps), placement estimates |
 | Global route at the calibrated capacities | no overflow (M2 64%, M3 49%, M4 57%, M5 26%, M6 47%, M7 3%), 1.30 m |
 | Repair on the global-route wires | setup -12.0 ps (TNS -0.22 ns), hold +0.8 ps |
-| Detailed route, 6 threads | round 0: 42,435 markers in 32 minutes, 37.2 GB peak (run 012: 209,168) |
+| Detailed route, 6 threads | 42,435 markers after round 0 (run 012: 209,168), 6,460 after round 1, 5,020 after round 2, none after round 3; 2 hours 2 minutes in all, 39.6 GB peak |
 
-Detailed routing of run 041 was still in its rounds when this was written, so no layout of the current RTL is extracted or signed off, and the layout picture above is still run 012's.
+A partial sign-off run on run 041's final layout (`signoff run
+signoff/biak_slu.toml -D layout=... --only size,structure,placement,equiv,parasitics,corners,slack,electrical,clocks`)
+passed size, structure, placement, equivalence, parasitics and corners,
+and gave:
+
+| Check | Run 041, extracted | Run 012 (release) |
+|---|---|---|
+| Setup at SS | -56.4 ps, 129 of 19,633 endpoints, TNS -2.23 ns, worst from `select_base[5]` into `lane_word[31]` (design review G1) | -162.4 ps, 680 endpoints |
+| Hold | +4.6 ps at SS, +10.2 ps at TT, -1.1 ps at FF on one line-buffer write-data pin | -6.4 ps at SS, -14.8 ps at FF |
+| Slew | 77 pins over 320 ps at SS (74 at TT, 101 at FF), worst 456 ps on a cloned gate | 149 pins at SS |
+| Port-register spread (`make check-clock`) | 50 of 1,707 over the plan's 30 ps at SS (worst +42.6 ps, under sign-off's 58.8 ps), 1 at FF | 105.8 ps |
+| Routing markers | none | 209,168 |
+
+RUN041_CLOCKS The layout picture above is run 041's GDS. LVS, DRC, the
+routing check, IR drop, power, gatesim, the RTL check and the own checks
+other than the clock report have not run on it.
 
 ## Release 1.0
 
@@ -113,14 +128,14 @@ gather, come from run 041 at commit f4a6133, at the stage named.
 
 | Target | Limit | `biak_slu`: run 012's layout / current RTL | `biak_slu_eco` on run 012 | Run, commit |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps | -162.4 ps (680 endpoints, TNS -23.5 ns), from line-buffer bank 7 into the gather; TT and FF pass. Current RTL: -0.3 ps after the tree (placement estimate), -12.0 ps after the repair on the global-route wires (the frozen gather: -545.8 ps there) | -162.4 ps (680 endpoints), the same path | run 025; run 041 (f4a6133); run 034 |
-| Hold at SS, TT and FF | slack >= 0 | -6.4 ps at SS (7 endpoints), -3.0 ps at TT, -14.8 ps at FF (1 endpoint). Current RTL: +9.8 ps after the tree with 6,558 hold buffers, +0.8 ps after the repair on the global-route wires (693 more) | -6.4 ps at SS, -3.0 ps at TT, -14.8 ps at FF | run 025; run 041 |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps | -162.4 ps (680 endpoints, TNS -23.5 ns), from line-buffer bank 7 into the gather; TT and FF pass. Current RTL: -0.3 ps after the tree (placement estimate), -12.0 ps after the repair on the global-route wires (the frozen gather: -545.8 ps there), -56.4 ps routed and extracted (129 endpoints, TNS -2.23 ns, from `select_base[5]`) | -162.4 ps (680 endpoints), the same path | run 025; run 041 (f4a6133); run 034 |
+| Hold at SS, TT and FF | slack >= 0 | -6.4 ps at SS (7 endpoints), -3.0 ps at TT, -14.8 ps at FF (1 endpoint). Current RTL: +9.8 ps after the tree with 6,558 hold buffers, +0.8 ps after the repair on the global-route wires (693 more); routed +4.6 ps at SS, +10.2 ps at TT, -1.1 ps at FF (1 endpoint) | -6.4 ps at SS, -3.0 ps at TT, -14.8 ps at FF | run 025; run 041 |
 | The ECO's changed register (`response_status[1]`) | slack >= 0 | | setup +262.7 ps, hold +123.5 ps at SS | run 024 |
 | Port budgets | issue 590 ps, line return 530 ps, register-file write 470 ps, L1D request 530 ps | set in the SDC as the limits give (sign-off `sdc` passes); the port paths are in the slack above | as the frozen design | run 025 |
-| Port-register spread | 58.8 ps (sign-off), 30 ps (plan) | 105.8 ps at SS (383 of 1,386 over 58.8 ps), 71.8 ps at TT, 67.8 ps at FF. Current RTL's tree: none of 1,708 over 30 ps at SS or FF (worst +28.2 ps at SS, +23.9 ps at FF), placement estimates | 105.8 ps at SS (383 over), the tree unchanged | run 025; run 041 |
+| Port-register spread | 58.8 ps (sign-off), 30 ps (plan) | 105.8 ps at SS (383 of 1,386 over 58.8 ps), 71.8 ps at TT, 67.8 ps at FF. Current RTL's tree: none of 1,708 over 30 ps at SS or FF (worst +28.2 ps at SS, +23.9 ps at FF), placement estimates; routed and extracted 50 of 1,707 over 30 ps at SS (worst +42.6 ps), 1 at FF (`make check-clock`) | 105.8 ps at SS (383 over), the tree unchanged | run 025; run 041 |
 | Clock-pin slew | at most 60 ps at TT | 111.4 ps on 5 pins | 111.4 ps on 5 pins | run 025 |
-| Slew and load | 320 ps, 23 fF | 149 pins over the slew limit at SS, none over the load limit | 149 pins over at SS | run 025 |
-| Routing, DRC, LVS | no marker, no error | 209,168 markers after one round; 20 DRC rules broken in the sampled windows; 2,853 LVS shorts. Current RTL: 42,435 markers after round 0 of run 041, rounds still running (the frozen gather: 252,496 and 300,531 markers after round 0, runs 034 and 035) | run 012's markers; 2,854 LVS shorts, one on the ECO's nets; 12 markers on the four ECO nets after its window route (36 before) | run 025; run 041 |
+| Slew and load | 320 ps, 23 fF | 149 pins over the slew limit at SS, none over the load limit. Current RTL routed: 77 pins over at SS, 74 at TT, 101 at FF (worst 456 ps) | 149 pins over at SS | run 025 |
+| Routing, DRC, LVS | no marker, no error | 209,168 markers after one round; 20 DRC rules broken in the sampled windows; 2,853 LVS shorts. Current RTL: no routing marker after four rounds of run 041 (42,435 after round 0) (the frozen gather: 252,496 and 300,531 markers after round 0, runs 034 and 035) | run 012's markers; 2,854 LVS shorts, one on the ECO's nets; 12 markers on the four ECO nets after its window route (36 before) | run 025; run 041 |
 | Global-route overflow | none | current RTL at calibrated capacities: none before the tree (run 038's trial) or after it (run 041). Frozen gather at calibrated capacities: 28,515 before the tree (corner groups, run 021), 42,119 after it (run 034), 29,189 (run 018), 44,851 (edge rows); at the old capacities 1,035 after the tree (run 035); run 012: 165 at the old capacities | its four nets routed again in a window around them (16 markers left in the window) | runs 038, 041 (f4a6133); 021 (d7ef38e), 034, 035 (3e5413c), 018 (81296a6), 024 |
 | Change count of the ECO | under 2% of instances; outline, pins, macros and grid unchanged | | 6 of 118,992 instances (0.005%), all unchanged (`make eco-count`) | run 024 |
 | Static IR drop | at most 3% per rail | passes (sign-off `ir`) | passes | run 025 |
@@ -208,7 +223,7 @@ Closed:
 
 Open (see `signoff/pending` and `runs/`):
 
-- no layout of the current RTL is signed off yet. Run 041's detailed route was still in its rounds when this was written. The ECO,
+- no layout of the current RTL is signed off yet. Run 041 is routed without a marker, but setup misses by 56 ps, hold by 1 ps at FF and slew on 77 pins, and the rest of its sign-off has not run. The ECO,
   the hand-off and release 1.0 still stand on run 012's database;
 - release 1.0 is made from run 012's database, of the RTL before the
   freeze. `make signoff` and `make handoff` now pass the global-route

@@ -480,7 +480,9 @@ forms. Those held, apart from the findings below.
        the repair (run 041). A copy of the base register for each group of
        rotation outputs is the fix if the routed layout misses on these
        paths. The stage table now names the bases in DIL.
-     - run 041. Open: the routed layout
+     - run 041. Open: on the routed layout setup misses by 56.4 ps from
+       ``select_base[5]`` into ``lane_word`` (129 endpoints), so the copies
+       are needed
    * - G2
      - The rotating gather is about a third larger than the old one, and
        the locked core no longer gives 47% utilization.

@@ -198,6 +198,30 @@ The repair on the global-route wires spent most of its 20 minutes on the
 path from the stage-6 base register into ``lane_word`` (design review G1),
 which it left at -48 ps before the worst fifth was mended to -12 ps.
 
+Sign-off on run 041's layout
+----------------------------
+
+A partial run of the sign-off command on run 041's final layout (size,
+structure, placement, equivalence, parasitics, corners, slack,
+electrical, clocks) passed the first six. The rest, LVS, DRC, the routing
+check, IR drop, power, gatesim, the RTL check and the own checks other than
+the clock report, did not run in the session.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.056422 ns (at least 0), u_xbar.u_deinterleave.select_base[5]$_DFF_P_/QN
+        to u_xbar.u_deinterleave.lane_word[31]$_SDFF_PN0_/D; 129 of 19633 endpoints miss, by 2.228 ns in all
+   fail hold/func/FF: -0.001115 ns (at least 0), u_line_buffer.response_data[10]$_DFFE_PP_/QN
+        to u_line_buffer.g_bank[0].u_ram.u_macro/wdata_in[10]; 1 of 19633 endpoints miss
+   fail slew/func/SS: 77 pins over; worst clone51987/A 0.4562 ns (at most 0.32)
+
+The worst setup paths start at the rotation's base registers, as design
+review G1 expected, so a copy of the base register for each group of
+rotation outputs is the next change. ``make check-clock`` on the extracted
+layout put 50 of 1,707 port registers more than 30 ps from the mean at SS
+(worst +42.6 ps at ``u_sequencer.op_table[401]``) and 1 at FF (+35.2 ps),
+against none on the placement estimate after the tree.
+
 Area of the rotating gather
 ---------------------------
 

@@ -203,9 +203,11 @@ Sign-off on run 041's layout
 
 A partial run of the sign-off command on run 041's final layout (size,
 structure, placement, equivalence, parasitics, corners, slack,
-electrical, clocks) passed the first six. The rest, LVS, DRC, the routing
-check, IR drop, power, gatesim, the RTL check and the own checks other than
-the clock report, did not run in the session.
+electrical, clocks) passed the first six. A second (LVS, grid, macros)
+passed grid and macros, and LVS found no short; its only failed item is the
+pending row for LVS, which describes run 012's 2,853 shorts. DRC, the
+routing check, IR drop, power, gatesim, the RTL check and the own checks
+other than the clock report did not run in the session.
 
 .. code-block:: text
 

@@ -55,10 +55,12 @@ and gave:
 | Slew | 77 pins over 320 ps at SS (74 at TT, 101 at FF), worst 456 ps on a cloned gate | 149 pins at SS |
 | Port-register spread (`make check-clock`) | 50 of 1,707 over the plan's 30 ps at SS (worst +42.6 ps, under sign-off's 58.8 ps), 1 at FF | 105.8 ps |
 | Routing markers | none | 209,168 |
+| LVS, grid, macros (a second partial run) | pass: the GDS's metal and vias trace to the cells' pins with no short; the only failed item is `signoff/pending`'s LVS row, which describes run 012 | 2,853 shorts |
 
-RUN041_CLOCKS The layout picture above is run 041's GDS. LVS, DRC, the
-routing check, IR drop, power, gatesim, the RTL check and the own checks
-other than the clock report have not run on it.
+The layout picture above is run 041's GDS. DRC, the routing check, IR
+drop, power, gatesim, the RTL check and the own checks other than the clock
+report have not run on it, and `signoff/pending` still describes run 012's
+release layout.
 
 ## Release 1.0
 

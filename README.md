@@ -292,5 +292,5 @@ gather check and the flow through global placement with its checks. On a clean c
 hand-off run beside it, most of it in the flow through global placement.
 At commit a32c754 it took 22 minutes (1,329 s), beside two repair runs on
 the global-route wires and the start of a detailed-routing round. At commit
-3283836, the last that changes a file CI runs, it took 28 minutes (1,698
-s), beside run 041's 6-thread detailed route.
+80d2919, after the last change to a file that CI reads, it took 28 minutes
+(1,681 s), beside run 041's 6-thread detailed route.

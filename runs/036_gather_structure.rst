@@ -203,11 +203,14 @@ Sign-off on run 041's layout
 
 A partial run of the sign-off command on run 041's final layout (size,
 structure, placement, equivalence, parasitics, corners, slack,
-electrical, clocks) passed the first six. A second (LVS, grid, macros)
-passed grid and macros, and LVS found no short; its only failed item is the
-pending row for LVS, which describes run 012's 2,853 shorts. DRC, the
-routing check, IR drop, power, gatesim, the RTL check and the own checks
-other than the clock report did not run in the session.
+electrical, clocks) passed the first six, and clocks failed only on
+clock-pin slew (61.7 ps at TT on 3 of 9,057 pins, limit 60 ps). A second
+(LVS, DRC, grid, macros) passed grid and macros. LVS found no short, and the
+deck found nothing outside the 18 rules that stock blocks break too (77 of
+384 windows). Their only failed items are the pending rows for LVS and DRC,
+which describe run 012's layout. The routing check, IR drop, power,
+gatesim, the RTL check and the own checks other than the clock report did
+not run in the session.
 
 .. code-block:: text
 

@@ -55,12 +55,13 @@ and gave:
 | Slew | 77 pins over 320 ps at SS (74 at TT, 101 at FF), worst 456 ps on a cloned gate | 149 pins at SS |
 | Port-register spread (`make check-clock`) | 50 of 1,707 over the plan's 30 ps at SS (worst +42.6 ps, under sign-off's 58.8 ps), 1 at FF | 105.8 ps |
 | Routing markers | none | 209,168 |
-| LVS, grid, macros (a second partial run) | pass: the GDS's metal and vias trace to the cells' pins with no short; the only failed item is `signoff/pending`'s LVS row, which describes run 012 | 2,853 shorts |
+| Clocks | port-register spread within sign-off's limit; clock-pin slew 61.7 ps at TT on 3 of 9,057 pins (limit 60 ps) | 105.8 ps spread, 111.4 ps slew on 5 pins |
+| LVS, DRC, grid, macros (a second partial run) | pass: LVS traces the GDS's metal and vias to the cells' pins with no short, and the deck finds nothing outside the 18 rules that stock blocks break too (77 of 384 windows); the only failed items are `signoff/pending`'s LVS and DRC rows, which describe run 012 | 2,853 shorts, 20 rules broken |
 
-The layout picture above is run 041's GDS. DRC, the routing check, IR
-drop, power, gatesim, the RTL check and the own checks other than the clock
-report have not run on it, and `signoff/pending` still describes run 012's
-release layout.
+The layout picture above is run 041's GDS. The routing check, IR drop,
+power, gatesim, the RTL check and the own checks other than the clock report
+have not run on it, and `signoff/pending` still describes run 012's release
+layout.
 
 ## Release 1.0
 
@@ -135,9 +136,9 @@ gather, come from run 041 at commit f4a6133, at the stage named.
 | The ECO's changed register (`response_status[1]`) | slack >= 0 | | setup +262.7 ps, hold +123.5 ps at SS | run 024 |
 | Port budgets | issue 590 ps, line return 530 ps, register-file write 470 ps, L1D request 530 ps | set in the SDC as the limits give (sign-off `sdc` passes); the port paths are in the slack above | as the frozen design | run 025 |
 | Port-register spread | 58.8 ps (sign-off), 30 ps (plan) | 105.8 ps at SS (383 of 1,386 over 58.8 ps), 71.8 ps at TT, 67.8 ps at FF. Current RTL's tree: none of 1,708 over 30 ps at SS or FF (worst +28.2 ps at SS, +23.9 ps at FF), placement estimates; routed and extracted 50 of 1,707 over 30 ps at SS (worst +42.6 ps), 1 at FF (`make check-clock`) | 105.8 ps at SS (383 over), the tree unchanged | run 025; run 041 |
-| Clock-pin slew | at most 60 ps at TT | 111.4 ps on 5 pins | 111.4 ps on 5 pins | run 025 |
+| Clock-pin slew | at most 60 ps at TT | 111.4 ps on 5 pins. Current RTL routed: 61.7 ps on 3 pins | 111.4 ps on 5 pins | run 025 |
 | Slew and load | 320 ps, 23 fF | 149 pins over the slew limit at SS, none over the load limit. Current RTL routed: 77 pins over at SS, 74 at TT, 101 at FF (worst 456 ps) | 149 pins over at SS | run 025 |
-| Routing, DRC, LVS | no marker, no error | 209,168 markers after one round; 20 DRC rules broken in the sampled windows; 2,853 LVS shorts. Current RTL: no routing marker after four rounds of run 041 (42,435 after round 0) (the frozen gather: 252,496 and 300,531 markers after round 0, runs 034 and 035) | run 012's markers; 2,854 LVS shorts, one on the ECO's nets; 12 markers on the four ECO nets after its window route (36 before) | run 025; run 041 |
+| Routing, DRC, LVS | no marker, no error | 209,168 markers after one round; 20 DRC rules broken in the sampled windows; 2,853 LVS shorts. Current RTL: no routing marker after four rounds of run 041 (42,435 after round 0), no LVS short, DRC clean outside the rules that stock blocks break (the frozen gather: 252,496 and 300,531 markers after round 0, runs 034 and 035) | run 012's markers; 2,854 LVS shorts, one on the ECO's nets; 12 markers on the four ECO nets after its window route (36 before) | run 025; run 041 |
 | Global-route overflow | none | current RTL at calibrated capacities: none before the tree (run 038's trial) or after it (run 041). Frozen gather at calibrated capacities: 28,515 before the tree (corner groups, run 021), 42,119 after it (run 034), 29,189 (run 018), 44,851 (edge rows); at the old capacities 1,035 after the tree (run 035); run 012: 165 at the old capacities | its four nets routed again in a window around them (16 markers left in the window) | runs 038, 041 (f4a6133); 021 (d7ef38e), 034, 035 (3e5413c), 018 (81296a6), 024 |
 | Change count of the ECO | under 2% of instances; outline, pins, macros and grid unchanged | | 6 of 118,992 instances (0.005%), all unchanged (`make eco-count`) | run 024 |
 | Static IR drop | at most 3% per rail | passes (sign-off `ir`) | passes | run 025 |
@@ -225,7 +226,7 @@ Closed:
 
 Open (see `signoff/pending` and `runs/`):
 
-- no layout of the current RTL is signed off yet. Run 041 is routed without a marker, but setup misses by 56 ps, hold by 1 ps at FF and slew on 77 pins, and the rest of its sign-off has not run. The ECO,
+- no layout of the current RTL is signed off yet. Run 041 is routed without a marker and passes LVS and DRC, but setup misses by 56 ps, hold by 1 ps at FF, slew on 77 pins and clock-pin slew on 3, and the rest of its sign-off has not run. The ECO,
   the hand-off and release 1.0 still stand on run 012's database;
 - release 1.0 is made from run 012's database, of the RTL before the
   freeze. `make signoff` and `make handoff` now pass the global-route

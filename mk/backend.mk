@@ -4,7 +4,8 @@ FLOW_RESULTS ?= $(BUILD)/flow/results/asap7/biak_slu/base
 BACKEND_SCRIPTS := flow/scripts/scan_chains.tcl flow/scripts/clock_gates.tcl flow/scripts/clock_prepare.tcl flow/scripts/clock_finish.tcl
 
 .PHONY: cts cts-repair grt route final gds power-sources layout-image ir-map signoff-run check-scan check-scan-cases \
-  check-clock check-clock-cases check-idle-power check-idle-power-cases check-final-floorplan route-apply-cases
+  check-clock check-clock-cases check-idle-power check-idle-power-cases check-final-floorplan route-apply-cases \
+  route-cleanup-cases
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
@@ -51,14 +52,115 @@ $(FLOW_RESULTS)/clock_slew.tcl: $(FLOW_RESULTS)/5_3_fillcell.odb flow/scripts/ro
 
 $(FLOW_RESULTS)/route_swaps.txt: $(FLOW_RESULTS)/clock_slew.tcl flow/scripts/route_repair.tcl \
     flow/scripts/route_extract.tcl
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair \
+	  ROUTE_REPAIR_ODB=5_3_fillcell.odb ROUTE_REPAIR_SWAPS=route_swaps.txt
+
+# SLEW_REPAIR = 1 adds the slew repair with buffers below after the swaps; by default the swapped database is the
+# route (5_route.odb), as in run 043. In run 046 the repair's window routes did not come clean (9 markers left by
+# the first pass beside line-buffer bank 5's pins, 40 by the second), so it stays off until they do.
+SLEW_REPAIR ?= 0
+ifeq ($(SLEW_REPAIR),1)
+ROUTE_SWAPPED := $(FLOW_RESULTS)/5_5_swapped.odb
+else ifeq ($(SLEW_REPAIR),0)
+ROUTE_SWAPPED := $(FLOW_RESULTS)/5_route.odb
+else
+$(error SLEW_REPAIR is $(SLEW_REPAIR), not 0 or 1)
+endif
 
 # The swaps are made with the database alone, because the global router's watcher in a timing session takes the
 # wires off the nets of a swapped cell.
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/route_swaps.txt flow/scripts/route_apply.py
-	openroad -python -exit flow/scripts/route_apply.py $(FLOW_RESULTS) > $(FLOW_LOGS)/5_5_route_apply.log 2>&1 \
-	  || { tail -n 20 $(FLOW_LOGS)/5_5_route_apply.log; exit 1; }
+$(ROUTE_SWAPPED): $(FLOW_RESULTS)/route_swaps.txt flow/scripts/route_apply.py
+	openroad -python -exit flow/scripts/route_apply.py $(FLOW_RESULTS) $(FLOW_RESULTS)/route_swaps.txt $@ \
+	  > $(FLOW_LOGS)/5_5_route_apply.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/5_5_route_apply.log; exit 1; }
 	tail -n 1 $(FLOW_LOGS)/5_5_route_apply.log
+
+# WINDOW ROUTES
+# $(1) is the flow command, $(2) its results folder, $(3) the log stem, $(4) more variables, $(5) the pass's tag
+# (ECO_TAG). The first run lists the windows (eco_windows$(5).txt) and routes the first; each other window is
+# routed in a run of its own.
+define route_windows
+	rm -f $(2)/eco_windows$(5).txt $(2)/eco_wires$(5)_*.json $(2)/eco_windows$(5).done
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.py RUN_LOG_NAME_STEM=$(3)_0 ECO_WINDOW=0 ECO_TAG=$(5) \
+	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) $(4)
+	count=$$$$(grep -vc '^#' $(2)/eco_windows$(5).txt) || exit 1; \
+	for index in $$$$(seq 1 $$$$((count - 1))); do \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.py RUN_LOG_NAME_STEM=$(3)_$$$$index ECO_WINDOW=$$$$index \
+	    ECO_TAG=$(5) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) $(4) || exit 1; \
+	done
+	touch $(2)/eco_windows$(5).done
+endef
+
+ifeq ($(SLEW_REPAIR),1)
+# SLEW REPAIR WITH BUFFERS
+# The wire-bound slew that no swap mends is buffered on the swapped database (route_slew.tcl): nets with a pin
+# over SLEW_REPAIR_LIMIT ps at the slow or fast corner, repaired to the limit less SLEW_REPAIR_MARGIN percent on
+# the new wires' estimate. The other nets' wires over the new and moved cells are taken off (route_conflicts.py).
+# All those nets are routed in windows (eco_route.py) and spliced in (eco_splice.py), as the ECO's are;
+# SLEW_LIMIT is the library's limit, which the constraints do not tighten.
+SLEW_REPAIR_LIMIT ?= 300
+SLEW_REPAIR_MARGIN ?= 40
+SLEW_LIMIT := 320
+$(FLOW_RESULTS)/5_6_slew_edit.odb: $(FLOW_RESULTS)/5_5_swapped.odb flow/scripts/route_slew.tcl \
+    flow/scripts/eco_place.tcl flow/scripts/route_extract.tcl flow/scripts/global_route_layers.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_slew.tcl RUN_LOG_NAME_STEM=5_6_route_slew \
+	  SLEW_REPAIR_LIMIT=$(SLEW_REPAIR_LIMIT) SLEW_REPAIR_MARGIN=$(SLEW_REPAIR_MARGIN) SLEW_LIMIT=$(SLEW_LIMIT)
+
+$(FLOW_RESULTS)/5_6_slew.odb: $(FLOW_RESULTS)/5_6_slew_edit.odb flow/scripts/route_conflicts.py \
+    flow/scripts/wire_shapes.py
+	openroad -python -exit flow/scripts/route_conflicts.py $(FLOW_RESULTS) > $(FLOW_LOGS)/5_6_route_conflicts.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/5_6_route_conflicts.log; exit 1; }
+	tail -n 1 $(FLOW_LOGS)/5_6_route_conflicts.log
+
+# First pass: the repaired nets and the nets over the new cells, spliced into 5_7_spliced.odb.
+ROUTE_WINDOW_SCRIPTS := flow/scripts/eco_route.py flow/scripts/eco_design.py flow/scripts/wire_shapes.py
+$(FLOW_RESULTS)/eco_windows.done: $(FLOW_RESULTS)/5_6_slew.odb $(ROUTE_WINDOW_SCRIPTS)
+	$(call route_windows,$(ORFS),$(FLOW_RESULTS),5_7_route_window,ECO_EDIT_ODB=5_6_slew.odb,)
+
+$(FLOW_RESULTS)/5_7_spliced.odb: $(FLOW_RESULTS)/eco_windows.done flow/scripts/eco_splice.py
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_splice.py RUN_LOG_NAME_STEM=5_7_route_splice \
+	  ECO_EDIT_ODB=5_6_slew.odb ECO_FILLER_PREFIX=SLEW_FILLER_ ECO_SPLICE_ODB=5_7_spliced.odb \
+	  ECO_WINDOW_CHECK=none
+
+# Second pass: the nets at the markers that the first pass's window routers left (route_cleanup.py), in windows
+# of their own, whose routers must then leave none. The router's rule check on the full database does not fit in
+# the machine (eco_splice.py), so the spliced layout's rules are judged by the sign-off's routing and drc checks.
+$(FLOW_RESULTS)/5_8_cleanup.odb: $(FLOW_RESULTS)/5_7_spliced.odb flow/scripts/route_cleanup.py
+	openroad -python -exit flow/scripts/route_cleanup.py $(FLOW_RESULTS) $(FLOW_REPORTS) \
+	  > $(FLOW_LOGS)/5_8_route_cleanup.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/5_8_route_cleanup.log; exit 1; }
+	tail -n 1 $(FLOW_LOGS)/5_8_route_cleanup.log
+
+$(FLOW_RESULTS)/5_9_slew_route.odb: $(FLOW_RESULTS)/5_8_cleanup.odb $(ROUTE_WINDOW_SCRIPTS) flow/scripts/eco_splice.py
+	if [ -s $(FLOW_RESULTS)/eco_nets_cleanup.txt ]; then \
+	  $(MAKE) --no-print-directory route-cleanup-windows && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_splice.py RUN_LOG_NAME_STEM=5_9_route_splice \
+	    ECO_EDIT_ODB=5_8_cleanup.odb ECO_TAG=_cleanup ECO_FILLER_PREFIX=SLEW_FILLER_CLEANUP_ ECO_WINDOW_CHECK=none \
+	    ECO_SPLICE_ODB=5_9_slew_route.odb && \
+	  if grep -l "violation type" $(FLOW_REPORTS)/5_eco_route_drc_cleanup_*.rpt; then \
+	    echo "the second pass left markers"; exit 1; fi; \
+	else \
+	  cp $(FLOW_RESULTS)/5_8_cleanup.odb $@; \
+	fi
+
+# SECOND SWAP PASS
+# The new buffers sit on the select-base paths, whose setup the repair judged on estimated wires; the routed and
+# extracted result is repaired again by threshold swaps in place (route_repair.tcl, route_apply.py), which move no
+# wire. Run 046's first route after the slew repair read -16.8 ps at SS in the flow's final report.
+$(FLOW_RESULTS)/route_swaps_slew.txt: $(FLOW_RESULTS)/5_9_slew_route.odb flow/scripts/route_repair.tcl \
+    flow/scripts/route_extract.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_10_route_repair \
+	  ROUTE_REPAIR_ODB=5_9_slew_route.odb ROUTE_REPAIR_SWAPS=route_swaps_slew.txt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/route_swaps_slew.txt flow/scripts/route_apply.py
+	openroad -python -exit flow/scripts/route_apply.py $(FLOW_RESULTS) $(FLOW_RESULTS)/route_swaps_slew.txt $@ \
+	  $(FLOW_RESULTS)/5_9_slew_route.odb > $(FLOW_LOGS)/5_10_route_apply.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/5_10_route_apply.log; exit 1; }
+	tail -n 1 $(FLOW_LOGS)/5_10_route_apply.log
+
+.PHONY: route-cleanup-windows
+route-cleanup-windows:
+	$(call route_windows,$(ORFS),$(FLOW_RESULTS),5_9_route_window,ECO_EDIT_ODB=5_8_cleanup.odb,_cleanup)
+
+endif
 
 # A list that swaps a clock buffer to a larger size, which moves its pins, must stop the step.
 ROUTE_CASES := $(BUILD)/route_cases
@@ -68,6 +170,15 @@ route-apply-cases: $(FLOW_RESULTS)/5_3_fillcell.odb
 	  $(ROUTE_CASES)/size_swap.odb > $(ROUTE_CASES)/size_swap.log 2>&1
 	grep -q "^SWAP: clkbuf_0_clk to BUFx16f_ASAP7_75t_R is not a flavour swap" $(ROUTE_CASES)/size_swap.log
 	test ! -e $(ROUTE_CASES)/size_swap.odb
+
+# A window report whose marker has no readable box must stop the second pass's net list (route_cleanup.py).
+route-cleanup-cases:
+	rm -rf $(ROUTE_CASES)/cleanup && mkdir -p $(ROUTE_CASES)/cleanup
+	printf '# case\n0 0 0 1 1 net1\n' > $(ROUTE_CASES)/cleanup/eco_windows.txt
+	cp tests/cases/route/bad_marker.rpt $(ROUTE_CASES)/cleanup/5_eco_route_drc_0.rpt
+	! openroad -python -exit flow/scripts/route_cleanup.py $(ROUTE_CASES)/cleanup $(ROUTE_CASES)/cleanup \
+	  > $(ROUTE_CASES)/cleanup.log 2>&1
+	grep -q "^CLEANUP: unread marker" $(ROUTE_CASES)/cleanup.log
 
 # FINAL
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb flow/finish.mk flow/scripts/final_prepare.tcl
@@ -99,7 +210,7 @@ ir-map:
 SIGNOFF_OUT := $(BUILD)/signoff/full
 OWN_CHECKS := check-slvt check-scan check-clock check-idle-power check-final-floorplan xcheck check-latency \
   check-arrival selftest-slvt check-scan-cases check-clock-cases check-idle-power-cases check-latency-cases \
-  check-arrival-cases route-apply-cases check-macro-model-cases
+  check-arrival-cases route-apply-cases route-cleanup-cases check-macro-model-cases
 
 signoff: gds power-sources
 	mkdir -p $(BUILD)/signoff

@@ -49,17 +49,18 @@ $(ECO_RESULTS)/eco_patch.tcl: $(ECO_FROZEN_RTLIL) $(ECO_FROZEN_SYNTH) $(ECO_FROZ
 ECO_ROUTE_END_ITERATION ?= 20
 
 $(ECO_RESULTS)/5_1_eco.odb: $(ECO_FROZEN_ODB) $(ECO_RESULTS)/eco_patch.tcl flow/scripts/eco_edit.tcl \
-    flow/scripts/global_route_layers.tcl
+    flow/scripts/eco_place.tcl flow/scripts/global_route_layers.tcl
 	ln -sf $(abspath $(ECO_FROZEN_ODB)) $(ECO_RESULTS)/eco_start.odb
 	ln -sf $(abspath $(ECO_FROZEN_SDC)) $(ECO_RESULTS)/eco_start.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_edit.tcl RUN_LOG_NAME_STEM=5_1_eco_edit
 
-$(ECO_RESULTS)/eco_wires.json: $(ECO_RESULTS)/5_1_eco.odb flow/scripts/eco_route.py
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.py RUN_LOG_NAME_STEM=5_2_eco_route \
-	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)
+$(ECO_RESULTS)/eco_windows.done: $(ECO_RESULTS)/5_1_eco.odb flow/scripts/eco_route.py flow/scripts/eco_design.py \
+    flow/scripts/wire_shapes.py
+	$(call route_windows,$(ECO_ORFS),$(ECO_RESULTS),5_2_eco_route,,)
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_wires.json flow/scripts/eco_splice.py
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_splice.py RUN_LOG_NAME_STEM=5_3_eco_splice
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_windows.done flow/scripts/eco_splice.py
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_splice.py RUN_LOG_NAME_STEM=5_3_eco_splice \
+	  ECO_FILLER_PREFIX=ECO_FILLER_ ECO_WINDOW_CHECK=drt
 	cp $(ECO_RESULTS)/5_1_eco.sdc $(ECO_RESULTS)/5_route.sdc
 
 # FINAL

@@ -2,6 +2,7 @@
 
 FLOW_RESULTS := $(BUILD)/flow/results/asap7/biak_slu/base
 FLOW_LOGS := $(BUILD)/flow/logs/asap7/biak_slu/base
+FLOW_REPORTS := $(BUILD)/flow/reports/asap7/biak_slu/base
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*

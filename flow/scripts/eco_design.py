@@ -7,7 +7,11 @@ results = os.environ["RESULTS_DIR"]
 reports = os.environ["REPORTS_DIR"]
 tech = openroad.Tech()
 design = openroad.Design(tech)
-design.readDb(os.path.join(results, "5_1_eco.odb"))
+# The edited database: the ECO's by default, the slew repair's (route_slew.tcl) or its clean-up pass
+# (route_cleanup.py) in the main flow. ECO_TAG names the files of a pass, so that a second pass keeps the first
+# pass's windows and reports.
+design.readDb(os.path.join(results, os.environ.get("ECO_EDIT_ODB", "5_1_eco.odb")))
+tag = os.environ.get("ECO_TAG", "")
 
 
 def tcl(command):
@@ -15,21 +19,5 @@ def tcl(command):
         raise SystemExit("ECO: {} failed: {}".format(command.split()[0], design.evalTclString("set eco_message")))
 
 
-# Every shape of a routed wire as its layer and box, vias by their cuts and enclosures.
-def wire_shapes(wire):
-    shapes = []
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    piece = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(piece):
-            shape = piece.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                x, y = piece.point.x(), piece.point.y()
-                shapes += [(box.getTechLayer(), odb.Rect(box.xMin() + x, box.yMin() + y, box.xMax() + x,
-                                                         box.yMax() + y)) for box in via.getBoxes()]
-            else:
-                shapes.append((shape.getTechLayer(), shape.getBox()))
-    return shapes
+# Every shape of a routed wire (wire_shapes.py), for the scripts that import this module.
+from wire_shapes import wire_shapes  # noqa: E402,F401

@@ -66,6 +66,7 @@ foreach inst [$block getInsts] {
 }
 
 set new_cells {}
+set anchors {}
 set eco_insts {}
 set spare_nets {}
 foreach cell $eco_cells {
@@ -108,6 +109,7 @@ foreach cell $eco_cells {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend new_cells $inst
+    dict set anchors $name $register
     puts "ECO: $name ($master_name, $source in the patched netlist) is new, beside [$anchor getName]"
   }
   dict set eco_insts $name $inst
@@ -164,90 +166,13 @@ while {[llength $dead_nets] > 0} {
 }
 
 # PLACEMENT
-# Each new cell takes the nearest run of fillers that is wide enough for it, within 20 um of its register. The
-# fillers under it go, and the gaps beside it are filled again after routing. The legalizer then runs with every
-# other cell locked, to confirm the places.
-set reach [expr {20 * $dbu}]
-set site [[[lindex [$block getRows] 0] getSite] getWidth]
-set filler_rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} {
-    set box [$inst getBBox]
-    dict lappend filler_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-}
-dict for {row_y row} $filler_rows {
-  dict set filler_rows $row_y [lsort -integer -index 0 $row]
-}
-
-set removed_fillers 0
+# Each new cell goes into a run of fillers within 20 um of its register (eco_place.tcl).
+source [file join [file dirname [info script]] eco_place.tcl]
+set placements {}
 foreach inst $new_cells {
-  lassign [$inst getLocation] x y
-  set width [[$inst getMaster] getWidth]
-  set best {}
-  dict for {row_y row} $filler_rows {
-    if {abs($row_y - $y) > $reach} {
-      continue
-    }
-    set run_start -1
-    set run_end -1
-    foreach filler [concat $row {{-1 -1 NULL}}] {
-      lassign $filler filler_x filler_end
-      if {$filler_x == $run_end} {
-        set run_end $filler_end
-        continue
-      }
-      if {$run_end - $run_start >= $width} {
-        set start [expr {min(max($x, $run_start), $run_end - $width)}]
-        set start [expr {$run_start + ($start - $run_start) / $site * $site}]
-        set distance [expr {abs($start - $x) + abs($row_y - $y)}]
-        if {$distance <= $reach && ($best == {} || $distance < [lindex $best 0])} {
-          set best [list $distance $start $row_y]
-        }
-      }
-      set run_start $filler_x
-      set run_end $filler_end
-    }
-  }
-  if {$best == {}} {
-    error "ECO: no room for [$inst getName] within 20 um of its register"
-  }
-  lassign $best distance start row_y
-  set kept {}
-  set orient {}
-  foreach filler [dict get $filler_rows $row_y] {
-    lassign $filler filler_x filler_end filler
-    if {$filler_end > $start && $filler_x < $start + $width} {
-      set orient [$filler getOrient]
-      puts "ECO: filler [$filler getName] is under [$inst getName]"
-      odb::dbInst_destroy $filler
-      incr removed_fillers
-    } else {
-      lappend kept [list $filler_x $filler_end $filler]
-    }
-  }
-  dict set filler_rows $row_y $kept
-  $inst setOrient $orient
-  $inst setLocation $start $row_y
-  puts "ECO: [$inst getName] at [expr {$start / double($dbu)}] [expr {$row_y / double($dbu)}],\
-    [expr {$distance / double($dbu)}] um from its register"
+  lappend placements [list $inst {*}[[$block findInst [dict get $anchors [$inst getName]]] getLocation]]
 }
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] == "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set places [lmap inst $new_cells {$inst getLocation}]
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-if {[lmap inst $new_cells {$inst getLocation}] != $places} {
-  error "ECO: the legalizer moved a new cell"
-}
+set removed_fillers [place_in_fillers $placements 20 register]
 puts "ECO: [llength $new_cells] new cells placed, $removed_fillers fillers taken out, $removed_cells cells removed"
 global_connect
 check_placement -verbose

@@ -2,7 +2,8 @@
 # Makes the threshold flavour swaps that route_repair.tcl listed on the detailed route (5_3_fillcell.odb) with the
 # database alone, and writes 5_route.odb. Each swap must keep the cell's function and size, every net must keep its
 # wires, and nothing else may change. Arguments: the results folder, and optionally another swap list and another
-# output database (the failing case of make route-apply-cases).
+# output database (the failing case of make route-apply-cases), and another routed database to start from (the
+# second swap pass after the slew repair).
 import os
 import re
 import shutil
@@ -14,7 +15,7 @@ results = sys.argv[1]
 swap_list = sys.argv[2] if len(sys.argv) > 2 else os.path.join(results, "route_swaps.txt")
 output = sys.argv[3] if len(sys.argv) > 3 else os.path.join(results, "5_route.odb")
 db = odb.dbDatabase.create()
-odb.read_db(db, os.path.join(results, "5_3_fillcell.odb"))
+odb.read_db(db, sys.argv[4] if len(sys.argv) > 4 else os.path.join(results, "5_3_fillcell.odb"))
 block = db.getChip().getBlock()
 
 

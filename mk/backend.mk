@@ -55,10 +55,9 @@ $(FLOW_RESULTS)/route_swaps.txt: $(FLOW_RESULTS)/clock_slew.tcl flow/scripts/rou
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair \
 	  ROUTE_REPAIR_ODB=5_3_fillcell.odb ROUTE_REPAIR_SWAPS=route_swaps.txt
 
-# SLEW_REPAIR = 1 adds the slew repair with buffers below after the swaps; by default the swapped database is the
-# route (5_route.odb), as in run 043. In run 046 the repair's window routes did not come clean (9 markers left by
-# the first pass beside line-buffer bank 5's pins, 40 by the second), so it stays off until they do.
-SLEW_REPAIR ?= 0
+# SLEW_REPAIR = 1 (the default) adds the slew repair with buffers below after the swaps (runs 046 to 048); with 0
+# the swapped database is the route (5_route.odb), as in run 043, the layout of release 1.0.
+SLEW_REPAIR ?= 1
 ifeq ($(SLEW_REPAIR),1)
 ROUTE_SWAPPED := $(FLOW_RESULTS)/5_5_swapped.odb
 else ifeq ($(SLEW_REPAIR),0)
@@ -82,9 +81,9 @@ define route_windows
 	rm -f $(2)/eco_windows$(5).txt $(2)/eco_wires$(5)_*.json $(2)/eco_windows$(5).done
 	$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.py RUN_LOG_NAME_STEM=$(3)_0 ECO_WINDOW=0 ECO_TAG=$(5) \
 	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) $(4)
-	count=$$$$(grep -vc '^#' $(2)/eco_windows$(5).txt) || exit 1; \
-	for index in $$$$(seq 1 $$$$((count - 1))); do \
-	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.py RUN_LOG_NAME_STEM=$(3)_$$$$index ECO_WINDOW=$$$$index \
+	count=$$(grep -vc '^#' $(2)/eco_windows$(5).txt) || exit 1; \
+	for index in $$(seq 1 $$((count - 1))); do \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.py RUN_LOG_NAME_STEM=$(3)_$$index ECO_WINDOW=$$index \
 	    ECO_TAG=$(5) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) $(4) || exit 1; \
 	done
 	touch $(2)/eco_windows$(5).done
@@ -129,17 +128,24 @@ $(FLOW_RESULTS)/5_8_cleanup.odb: $(FLOW_RESULTS)/5_7_spliced.odb flow/scripts/ro
 	  > $(FLOW_LOGS)/5_8_route_cleanup.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/5_8_route_cleanup.log; exit 1; }
 	tail -n 1 $(FLOW_LOGS)/5_8_route_cleanup.log
 
-$(FLOW_RESULTS)/5_9_slew_route.odb: $(FLOW_RESULTS)/5_8_cleanup.odb $(ROUTE_WINDOW_SCRIPTS) flow/scripts/eco_splice.py
+$(FLOW_RESULTS)/5_9_slew_spliced.odb: $(FLOW_RESULTS)/5_8_cleanup.odb $(ROUTE_WINDOW_SCRIPTS) flow/scripts/eco_splice.py
 	if [ -s $(FLOW_RESULTS)/eco_nets_cleanup.txt ]; then \
 	  $(MAKE) --no-print-directory route-cleanup-windows && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_splice.py RUN_LOG_NAME_STEM=5_9_route_splice \
 	    ECO_EDIT_ODB=5_8_cleanup.odb ECO_TAG=_cleanup ECO_FILLER_PREFIX=SLEW_FILLER_CLEANUP_ ECO_WINDOW_CHECK=none \
-	    ECO_SPLICE_ODB=5_9_slew_route.odb && \
+	    ECO_SPLICE_ODB=5_9_slew_spliced.odb && \
 	  if grep -l "violation type" $(FLOW_REPORTS)/5_eco_route_drc_cleanup_*.rpt; then \
 	    echo "the second pass left markers"; exit 1; fi; \
 	else \
 	  cp $(FLOW_RESULTS)/5_8_cleanup.odb $@; \
 	fi
+
+# The timing session of route_slew.tcl wrote the wires of nets that it never touched in more pieces, which the
+# GDS stream then joined differently (run 046); route_restore.py gives them back their swapped wires.
+$(FLOW_RESULTS)/5_9_slew_route.odb: $(FLOW_RESULTS)/5_9_slew_spliced.odb flow/scripts/route_restore.py
+	openroad -python -exit flow/scripts/route_restore.py $(FLOW_RESULTS) > $(FLOW_LOGS)/5_9_route_restore.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/5_9_route_restore.log; exit 1; }
+	tail -n 1 $(FLOW_LOGS)/5_9_route_restore.log
 
 # SECOND SWAP PASS
 # The new buffers sit on the select-base paths, whose setup the repair judged on estimated wires; the routed and

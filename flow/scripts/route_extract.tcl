@@ -9,3 +9,17 @@ proc extract_route {name} {
   read_spef $spef
   file delete $spef
 }
+
+# The worst setup and hold slack and their totals at the slow and fast corners, and the count of limit misses,
+# as one line each, tagged with the step's name.
+proc timing_summary {step tag} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s %s: setup %.1f ps, hold %.1f ps, setup TNS %.1f ps, hold TNS %.1f ps" $step $tag $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+  puts [format "%s %s: %d slew, %d capacitance violations" $step $tag [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}

@@ -16,18 +16,7 @@ set block [ord::get_db_block]
 source [file join [file dirname [info script]] route_extract.tcl]
 extract_route 5_4_route_repair
 
-proc timing_summary {tag} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "REPAIR %s %s: setup %.1f ps, hold %.1f ps, setup TNS %.1f ps, hold TNS %.1f ps" $tag $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
-  }
-  puts [format "REPAIR %s: %d slew, %d capacitance violations" $tag [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count]]
-}
-timing_summary before
+timing_summary REPAIR before
 
 # SNAPSHOT
 # Each cell's master, place and orientation before any change.
@@ -138,7 +127,7 @@ foreach path $hold_paths {
   }
   swap_faster $buffer $why
 }
-timing_summary "after repair"
+timing_summary REPAIR "after repair"
 report_check_types -max_slew -max_capacitance -violators
 
 # SWAPS

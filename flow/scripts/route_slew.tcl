@@ -25,16 +25,6 @@ set margin $::env(SLEW_REPAIR_MARGIN)
 source [file join [file dirname [info script]] route_extract.tcl]
 extract_route 5_6_route_slew
 
-proc timing_summary {tag} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "SLEW %s %s: setup %.1f ps, hold %.1f ps" $tag $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
-  }
-  puts [format "SLEW %s: %d slew, %d capacitance violations of the limits" $tag [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count]]
-}
-
 # The nets with a pin over the repair's limit at either corner, each with its count of such pins, in name order.
 proc slew_nets {limit} {
   set_max_transition $limit [current_design]
@@ -65,7 +55,7 @@ proc slew_nets {limit} {
   return [lsort -stride 2 -index 0 $nets]
 }
 
-timing_summary before
+timing_summary SLEW before
 set nets [slew_nets $limit]
 puts "SLEW: [llength [dict keys $nets]] nets with pins over $limit ps: $nets"
 
@@ -140,7 +130,7 @@ check_placement -verbose
 foreach name [dict keys $touched_nets] {
   est::estimate_parasitic_net [get_nets $name]
 }
-timing_summary "after repair (new wires estimated)"
+timing_summary SLEW "after repair (new wires estimated)"
 set left [slew_nets $limit]
 puts "SLEW: [llength [dict keys $left]] nets with pins over $limit ps after the repair (new wires estimated): $left"
 

@@ -231,6 +231,53 @@ On run 041's extraction the flow's own timing gave the sign-off's worst
 setup slack to the picosecond (-56.4 ps at SS), so the repair works on the
 figures that the sign-off judges.
 
+Slew repair with buffers
+------------------------
+
+With ``SLEW_REPAIR = 1`` the swapped database is not yet the route. The
+wire-bound slew that no flavour swap mends (run 043: 74 pins at SS, all on
+five long, high-fanout nets of the select-base copies) is buffered and the
+changed nets are routed in windows, in these steps (record
+``runs/046_slew_buffers.rst``):
+
+#. ``route_slew.tcl`` extracts the swapped route, lists the nets with a pin
+   over ``SLEW_REPAIR_LIMIT`` (300 ps) at the slow or fast corner, and
+   repairs each alone with the resizer's net repair at a 40% slew margin
+   on the estimated new wires. New and resized cells go into runs of
+   fillers near the repair's points (``eco_place.tcl``, shared with the
+   ECO), every other cell locked, and their nets get a global route.
+#. ``route_conflicts.py`` takes the wires off every other net with an M1,
+   V1 or M2 shape over a new or moved cell, which the window router could
+   not otherwise move.
+#. ``eco_route.py`` routes the nets in copies of the database cut to
+   windows (nets whose boxes overlap share one), where only corridors of
+   3 um around the nets' guides and pins keep their cells and obstructions;
+   ``eco_splice.py`` puts the wires into the full database.
+#. ``route_cleanup.py`` takes the wires off the nets at the markers that
+   the first windows' routers left, and a second pass of windows routes
+   them; its routers must leave no marker.
+#. ``route_restore.py`` gives every net that was not routed again its wire
+   from the swapped database: the timing session of the first step writes
+   the wires of untouched nets in another encoding, which the GDS stream
+   joins differently (run 046).
+#. ``route_repair.tcl`` and ``route_apply.py`` run again on the result:
+   threshold swaps in place for the setup of the paths through the new
+   buffers (run 046: -16.8 ps at SS before, +10.0 ps after).
+
+The detailed router's memory follows the window's area, about 2 MB a
+square micron on this block: 32.8 GB for a window over 46% of the die,
+under 14 GB for the others. Its rule check on the full database
+(``drt::check_drc``) loads the whole block and does not fit in the
+machine's 47 GB, so the main flow's splice leaves it out
+(``ECO_WINDOW_CHECK = none``) and the sign-off's drc, lvs and routing
+checks judge the result; the ECO keeps it.
+
+On run 048 that result passed electrical and slack, and failed the
+sign-off's routing check on 44 router-rule violations between window-routed
+nets and their neighbours, which the window copies held as obstructions,
+and the drc check on 2 markers of M4.S.2. The default is therefore
+``SLEW_REPAIR = 0``, run 043's route.
+
 Final layout
 ------------
 

@@ -484,7 +484,11 @@ forms. Those held, apart from the findings below.
        ``select_base[5]`` into ``lane_word`` (129 endpoints). Closed
        without the copies by the repair on the routed database, which
        made 756 cells a faster threshold flavour in place: setup +9.3 ps at
-       SS in the whole sign-off run (run 043)
+       SS in the whole sign-off run (run 043). The buffered copies of these
+       nets also carried run 043's 74 slew pins; the slew repair with
+       buffers mended them, and a second swap pass the setup of its new
+       buffers: slew and setup pass in run 048's sign-off, whose window
+       routes leave 44 router-rule violations (open)
    * - G2
      - The rotating gather is about a third larger than the old one, and
        the locked core no longer gives 47% utilization.
@@ -624,7 +628,10 @@ finding is kept here with the run that answers it. Open items stand in
        second detailed route on the routed block, for the nets of a repair
        that adds cells, passed 46 GB in its first round however few nets
        were left to route (run 042), so the last repair changes threshold
-       flavours in place and routes nothing (run 043)
+       flavours in place and routes nothing (run 043). The slew repair's
+       nets are routed in windows of the database instead, whose router
+       grows with the window's area (32.8 GB for 46% of the die, under
+       14 GB for the others, runs 046 to 048)
    * - C7
      - The layout had no spare cells for the ECO.
      - moderate

@@ -55,9 +55,11 @@ $(FLOW_RESULTS)/route_swaps.txt: $(FLOW_RESULTS)/clock_slew.tcl flow/scripts/rou
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair \
 	  ROUTE_REPAIR_ODB=5_3_fillcell.odb ROUTE_REPAIR_SWAPS=route_swaps.txt
 
-# SLEW_REPAIR = 1 (the default) adds the slew repair with buffers below after the swaps (runs 046 to 048); with 0
-# the swapped database is the route (5_route.odb), as in run 043, the layout of release 1.0.
-SLEW_REPAIR ?= 1
+# SLEW_REPAIR = 1 adds the slew repair with buffers below after the swaps (runs 046 to 048). Its layout passes the
+# slew and setup limits but leaves 44 router-rule violations between window-routed nets and their neighbours and 2
+# deck markers (run 048), so the default is 0: the swapped database is the route (5_route.odb), as in run 043, the
+# layout of release 1.0.
+SLEW_REPAIR ?= 0
 ifeq ($(SLEW_REPAIR),1)
 ROUTE_SWAPPED := $(FLOW_RESULTS)/5_5_swapped.odb
 else ifeq ($(SLEW_REPAIR),0)

@@ -529,3 +529,36 @@ something has a record beside this file.
      - 14,372 (cells)
      - 9 of 144,669 touched
      - 042_routed_repair.rst
+   * - 046
+     - 70ba31e, on run 043's route
+     - slew repair with 13 buffers, window routes and their second pass, final layout, sign-off stopped after lvs, drc, slack and electrical
+     - -16.8 (sign-off)
+     - -0.06 (sign-off)
+     -
+     -
+     - 0 (window routers, second pass); deck markers beside bank 5 and elsewhere
+     -
+     - 13 new cells
+     - 046_slew_buffers.rst
+   * - 047
+     - 70ba31e and route_restore.py by shapes, on run 046's route
+     - wires given back by shape, second swap pass, final layout, sign-off stopped after drc
+     - +10.0 (flow), slack passes (sign-off)
+     - 0.0
+     - +1.9 (FF, flow)
+     -
+     - 2 wire ends missing from the GDS; deck markers
+     -
+     - 
+     - 046_slew_buffers.rst
+   * - 048
+     - 7d40297, on run 046's route
+     - wires given back by encoding, second swap pass, final layout, whole sign-off
+     - +6.7 (sign-off)
+     - 0.0
+     - +0.6 (FF, sign-off)
+     -
+     - 44 router-rule violations, 2 deck markers
+     -
+     - 
+     - 046_slew_buffers.rst

@@ -30,8 +30,9 @@ Two did not pass:
 - `electrical` is open: 74 pins over the 320 ps slew limit at SS (74 at
   TT, 102 at FF), worst 456 ps at the inputs of gates that the repair on
   the global-route wires had cloned (row `biak_slu:electrical` in
-  `signoff/pending`). Each needs a buffer, and no repair that adds a cell
-  could be routed on this machine (below);
+  `signoff/pending`). The slew repair with buffers mends them on run
+  048's layout, which then fails the routing and drc checks (below), so
+  run 043 stays the flow's default layout;
 - `gatesim` failed in that run on the register-file models' own check,
   which stopped every gate-level run at the first clock edge: with every
   register started at one, both ports of a line-buffer macro read and
@@ -61,9 +62,9 @@ pending row.
 
 Run 041 is the first detailed route of the frozen RTL's rotating gather
 (commit f4a6133): four rounds left no marker (2 hours 2 minutes, 39.6 GB
-peak at 6 threads). The last misses are repaired on that route in three
-scripted steps (back-end notes, Repair on the routed database; record
-`runs/042_routed_repair.rst`):
+peak at 6 threads). The last misses are repaired on that route in
+scripted steps, each of which saves its result (back-end notes, Repair on
+the routed database; record `runs/042_routed_repair.rst`):
 
 1. `route_clock_slew.tcl` times the extracted route at TT alone and makes
    the two clock buffers over the worst clock pins faster (R to SL):
@@ -78,19 +79,62 @@ scripted steps (back-end notes, Repair on the routed database; record
    route-apply-cases` shows it stopping on a size change).
 
 A swap changes only the implant layer of a cell's outline, so no wire
-moves. A repair that adds cells (run 042: 75 new cells, setup +10.0 ps,
-hold +5.1 ps, 3 slew pins before routing) could not be routed: on the
-whole block the router's first round reached 46 GB of the machine's 47 and
-was stopped by the kernel, and with guides only on the 1,869 changed nets,
-or in a window copy of the whole die with the other wires as obstructions,
-its memory grew at the same rate until it was stopped. That is why slew
-stays open.
+moves. The slew of run 043 was wire-bound: 74 pins on five long,
+high-fanout nets of the select-base copies, mostly on M2 and M3. With
+`SLEW_REPAIR=1` the slew repair with buffers (back-end notes, Slew repair
+with buffers; record `runs/046_slew_buffers.rst`) follows the swaps:
+
+4. `route_slew.tcl` repairs the 10 nets with a pin over 300 ps, each alone
+   with the resizer's net repair: 13 new buffers and one resized, placed in
+   runs of fillers near the repair's points;
+5. `route_conflicts.py` takes the wires off the 60 other nets that ran over
+   the new cells on M1 or M2;
+6. `eco_route.py` routes the 84 nets in windows of the database, with only
+   3 um corridors around their guides kept as obstructions (32.8 GB for the
+   largest window, which covered 46% of the die), and `eco_splice.py` puts
+   the wires in; `route_cleanup.py` and a second pass of windows reroute
+   the 5 nets at the 9 markers that the first pass left beside line-buffer
+   bank 5's pins, and that pass leaves none;
+7. `route_restore.py` gives every other net its swapped wire back, because
+   the timing session of step 4 had written 21,122 untouched wires in
+   another encoding, whose GDS lost 9 wire ends (run 046);
+8. a second pass of steps 2 and 3 repairs the setup of the paths through
+   the new buffers (-16.8 ps to +10.0 ps at SS in the flow's own timing).
+
+Run 042 had shown that the detailed router on the whole block cannot take
+a repair that adds cells within the machine's 47 GB; the windows can.
+
+`signoff run signoff/biak_slu.toml --record` on run 048's layout (the
+steps above, commit 7d40297, run one by one in a results folder of their
+own, `-D layout=` that folder) ended `SIGNOFF FAIL` with 23 checks
+passing. Electrical passes at every corner (no pin over the slew limit),
+and slack (setup +6.7 ps at SS, hold +0.6 ps at FF), clocks, lvs, ir, power, sdc, rtl,
+bench, coverage and mutants pass. It failed:
+
+- `routing`: 44 violations of the router's own rules (end-of-line
+  keep-out and spacing, corner spacing, on M2 to M5) between nets that the
+  windows routed and their neighbours, at about ten places, e.g.
+  (158.34, 68.94) and (116.91, 61.46) um. The window copies hold the other
+  nets' wires as obstructions, and the routers' end-of-line and corner
+  rules did not see them as the full database does; the splice's own rule
+  check on the full database, which would have found them, does not fit in
+  the machine;
+- `drc`: 2 markers of the deck's M4.S.2 at (196.84, 7.93) um beside
+  line-buffer bank 5's pins, in the deck's 77 of 384 windows;
+- `size`, `equiv` and `gatesim` stopped at their start: the folder that I
+  gave with `-D layout=` lacked the synthesized netlist, so they did not
+  judge the layout (gatesim's 10 final-netlist runs passed).
+
+The record run wrote run 048's figures to `runs/signoff.csv`; that file is
+kept at run 043's whole run, the reference of the default layout, and run
+048's figures are in its record.
 
 ## Release 1.0
 
 Release 1.0 is commit 1da56f6 of `main`, with the frozen design on run
-043's layout and the poisoned-line ECO made on it. Commits after it change
-this note and the integration notes only. It replaces the first release 1.0
+043's layout and the poisoned-line ECO made on it. Later commits add the
+slew repair with buffers (`SLEW_REPAIR=1`, off by default), which the
+release, its ECO and its hand-off views do not use. It replaces the first release 1.0
 (commit 22398b9, tag `release-1.0`), which was made from run 012's database
 of the RTL before the freeze. **Neither design is signed off:** both end with the slew of
 74 pins open (above), which the `--release` bars do not allow.
@@ -234,10 +278,15 @@ Closed:
 Open (see `signoff/pending` and `runs/`):
 
 - slew: 74 pins over the 320 ps limit at SS on run 043's layout (row
-  `biak_slu:electrical`, and the ECO's as well). Each needs a buffer, and
-  no repair that adds a cell could be routed within the machine's 47 GB
-  (run 042). Every other check of `signoff run --release` passes on that
-  layout;
+  `biak_slu:electrical`, and the ECO's as well). The slew repair with
+  buffers (`SLEW_REPAIR=1`) mends every pin on run 048's layout, where
+  slack also passes, but its window routes leave 44 router-rule violations
+  and 2 deck markers beside their nets (record `runs/046_slew_buffers.rst`).
+  Every other check of `signoff run --release` passes on run 043's layout;
+- the ECO's scripts now share the slew repair's placement and window
+  steps; its rebuild on run 043's layout gave the same change count (9 of
+  144,669) and a window route with no marker after round 2, and its
+  sign-off run has not run again since;
 - release 1.0 is therefore not signed off, and its `--release` runs fail
   on the open item (Release 1.0 above);
 - `make signoff` has rebuilt the layout from a clean clone only through

@@ -142,16 +142,16 @@ Trials that were stopped
 
 - The 280 ps threshold (19 nets, 21 new buffers, 44 nets routed again):
   its first window covered 46% of the die; without corridors its round 0
-  passed 23 GB at 30% and I stopped it; with corridors it ran to the fifth
-  round at 32 GB, where a stubborn-tile round passed 42 GB and my watchdog
-  stopped it. Its other three windows routed clean (one stopped by me to
+  passed 23 GB at 30% and was stopped; with corridors it ran to the fifth
+  round at 32 GB, where a stubborn-tile round passed 42 GB and a memory
+  watchdog stopped it. Its other three windows routed clean (one stopped to
   keep memory for the first).
 
 Wires that the timing session rewrote (run 046)
 -----------------------------------------------
 
-Run 046's first whole sign-off run (``-D layout=`` its folder, stopped by
-me once lvs, drc, slack and electrical had reported) found:
+Run 046's first whole sign-off run (``-D layout=`` its folder, stopped
+once lvs, drc, slack and electrical had reported) found:
 
 - ``electrical`` with no pin over the slew limit at any corner: its only
   failed item was the pending row ``biak_slu:electrical``, which now
@@ -240,7 +240,7 @@ each violation, and route them again in small windows whose copies keep
 the neighbours as nets rather than obstructions.
 
 ``size``, ``equiv`` and ``gatesim`` stopped at their start: the folder
-that I gave with ``-D layout=`` held no synthesized netlist
+given with ``-D layout=`` held no synthesized netlist
 (``1_2_yosys.v``), so they did not judge run 048 (gatesim's 10 runs on the
 final netlist passed). The run wrote run 048's figures to
 ``runs/signoff.csv``; that file was set back to run 043's whole run, the

@@ -121,8 +121,8 @@ bench, coverage and mutants pass. It failed:
   the machine;
 - `drc`: 2 markers of the deck's M4.S.2 at (196.84, 7.93) um beside
   line-buffer bank 5's pins, in the deck's 77 of 384 windows;
-- `size`, `equiv` and `gatesim` stopped at their start: the folder that I
-  gave with `-D layout=` lacked the synthesized netlist, so they did not
+- `size`, `equiv` and `gatesim` stopped at their start: the folder given
+  with `-D layout=` lacked the synthesized netlist, so they did not
   judge the layout (gatesim's 10 final-netlist runs passed).
 
 The record run wrote run 048's figures to `runs/signoff.csv`; that file is

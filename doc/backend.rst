@@ -256,6 +256,18 @@ changed nets are routed in windows, in these steps (record
 #. ``route_cleanup.py`` takes the wires off the nets at the markers that
    the first windows' routers left, and a second pass of windows routes
    them; its routers must leave no marker.
+#. the fix pass (run 049, record ``runs/049_route_fix.rst``): the window
+   copies hold the neighbours' wires as obstructions, and the router judges
+   neither a neighbour's line end nor its corners in an obstruction, so the
+   sign-off's routing check found router-rule violations between rerouted
+   nets and their neighbours that no window report listed (run 048: 44 at
+   36 places). ``scripts/route_fix_markers.py`` writes those places from
+   the sign-off's routing report to ``flow/route_fix/markers.txt``;
+   ``route_cleanup.py`` (``fix``) takes the wires off both nets of each
+   place and off every net with a shape on its layer within 0.1 um, and a
+   pass of windows routes them together at ``ROUTE_FIX_CORES`` (4)
+   threads. A second fix pass (``fix2``) routes the nets at the markers
+   that those windows left, and its routers must leave none;
 #. ``route_restore.py`` gives every net that was not routed again its wire
    from the swapped database: the timing session of the first step writes
    the wires of untouched nets in another encoding, which the GDS stream

@@ -142,9 +142,50 @@ $(FLOW_RESULTS)/5_9_slew_spliced.odb: $(FLOW_RESULTS)/5_8_cleanup.odb $(ROUTE_WI
 	  cp $(FLOW_RESULTS)/5_8_cleanup.odb $@; \
 	fi
 
+# Fix pass: the window copies of the first two passes hold the neighbours' wires as obstructions, and the router
+# judges neither a neighbour's line end nor its corners in an obstruction, so run 048's sign-off found 44 router-
+# rule violations at 36 places between rerouted nets and their neighbours (runs/049_route_fix.rst). Both nets of
+# each place, and every net with a shape on that layer within 0.1 um of it, lose their wires (route_cleanup.py with
+# the places of flow/route_fix/markers.txt, which scripts/route_fix_markers.py writes from the sign-off's routing
+# report) and are routed together in windows, at ROUTE_FIX_CORES threads: the first window spans 55% of the die,
+# and the router's memory grows with the window and with its threads.
+ROUTE_FIX_MARKERS := flow/route_fix/markers.txt
+ROUTE_FIX_CORES ?= 4
+$(FLOW_RESULTS)/5_9_fix.odb: $(FLOW_RESULTS)/5_9_slew_spliced.odb flow/scripts/route_cleanup.py $(ROUTE_FIX_MARKERS)
+	openroad -python -exit flow/scripts/route_cleanup.py $(FLOW_RESULTS) $(FLOW_REPORTS) fix $(ROUTE_FIX_MARKERS) \
+	  > $(FLOW_LOGS)/5_9_route_fix.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/5_9_route_fix.log; exit 1; }
+	tail -n 1 $(FLOW_LOGS)/5_9_route_fix.log
+
+$(FLOW_RESULTS)/eco_windows_fix.done: $(FLOW_RESULTS)/5_9_fix.odb $(ROUTE_WINDOW_SCRIPTS)
+	$(call route_windows,$(ORFS) NUM_CORES=$(ROUTE_FIX_CORES),$(FLOW_RESULTS),5_9_fix_window,ECO_EDIT_ODB=5_9_fix.odb,_fix)
+
+$(FLOW_RESULTS)/5_9_fix_spliced.odb: $(FLOW_RESULTS)/eco_windows_fix.done flow/scripts/eco_splice.py
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_splice.py RUN_LOG_NAME_STEM=5_9_fix_splice \
+	  ECO_EDIT_ODB=5_9_fix.odb ECO_TAG=_fix ECO_FILLER_PREFIX=SLEW_FILLER_FIX_ ECO_WINDOW_CHECK=none \
+	  ECO_SPLICE_ODB=5_9_fix_spliced.odb
+
+# Second fix pass: the nets at the markers that the fix pass's window routers left, as the cleanup pass does for
+# the first pass; its routers must leave none. Run 049's first fix window left 3 (net37263 beside obstructions).
+$(FLOW_RESULTS)/5_9_fix2.odb: $(FLOW_RESULTS)/5_9_fix_spliced.odb flow/scripts/route_cleanup.py
+	openroad -python -exit flow/scripts/route_cleanup.py $(FLOW_RESULTS) $(FLOW_REPORTS) fix2 \
+	  > $(FLOW_LOGS)/5_9_route_fix2.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/5_9_route_fix2.log; exit 1; }
+	tail -n 1 $(FLOW_LOGS)/5_9_route_fix2.log
+
+$(FLOW_RESULTS)/5_9_slew_fixed.odb: $(FLOW_RESULTS)/5_9_fix2.odb $(ROUTE_WINDOW_SCRIPTS) flow/scripts/eco_splice.py
+	if [ -s $(FLOW_RESULTS)/eco_nets_fix2.txt ]; then \
+	  $(MAKE) --no-print-directory route-fix2-windows && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_splice.py RUN_LOG_NAME_STEM=5_9_fix2_splice \
+	    ECO_EDIT_ODB=5_9_fix2.odb ECO_TAG=_fix2 ECO_FILLER_PREFIX=SLEW_FILLER_FIX2_ ECO_WINDOW_CHECK=none \
+	    ECO_SPLICE_ODB=5_9_slew_fixed.odb && \
+	  if grep -l "violation type" $(FLOW_REPORTS)/5_eco_route_drc_fix2_*.rpt; then \
+	    echo "the second fix pass left markers"; exit 1; fi; \
+	else \
+	  cp $(FLOW_RESULTS)/5_9_fix2.odb $@; \
+	fi
+
 # The timing session of route_slew.tcl wrote the wires of nets that it never touched in more pieces, which the
 # GDS stream then joined differently (run 046); route_restore.py gives them back their swapped wires.
-$(FLOW_RESULTS)/5_9_slew_route.odb: $(FLOW_RESULTS)/5_9_slew_spliced.odb flow/scripts/route_restore.py
+$(FLOW_RESULTS)/5_9_slew_route.odb: $(FLOW_RESULTS)/5_9_slew_fixed.odb flow/scripts/route_restore.py
 	openroad -python -exit flow/scripts/route_restore.py $(FLOW_RESULTS) > $(FLOW_LOGS)/5_9_route_restore.log 2>&1 \
 	  || { tail -n 20 $(FLOW_LOGS)/5_9_route_restore.log; exit 1; }
 	tail -n 1 $(FLOW_LOGS)/5_9_route_restore.log
@@ -168,6 +209,10 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/route_swaps_slew.txt flow/scripts/r
 route-cleanup-windows:
 	$(call route_windows,$(ORFS),$(FLOW_RESULTS),5_9_route_window,ECO_EDIT_ODB=5_8_cleanup.odb,_cleanup)
 
+.PHONY: route-fix2-windows
+route-fix2-windows:
+	$(call route_windows,$(ORFS) NUM_CORES=$(ROUTE_FIX_CORES),$(FLOW_RESULTS),5_9_fix2_window,ECO_EDIT_ODB=5_9_fix2.odb,_fix2)
+
 endif
 
 # A list that swaps a clock buffer to a larger size, which moves its pins, must stop the step.
@@ -179,7 +224,8 @@ route-apply-cases: $(FLOW_RESULTS)/5_3_fillcell.odb
 	grep -q "^SWAP: clkbuf_0_clk to BUFx16f_ASAP7_75t_R is not a flavour swap" $(ROUTE_CASES)/size_swap.log
 	test ! -e $(ROUTE_CASES)/size_swap.odb
 
-# A window report whose marker has no readable box must stop the second pass's net list (route_cleanup.py).
+# A window report whose marker has no readable box must stop the second pass's net list (route_cleanup.py), and
+# an unread place must stop the fix pass's list and its generator (scripts/route_fix_markers.py).
 route-cleanup-cases:
 	rm -rf $(ROUTE_CASES)/cleanup && mkdir -p $(ROUTE_CASES)/cleanup
 	printf '# case\n0 0 0 1 1 net1\n' > $(ROUTE_CASES)/cleanup/eco_windows.txt
@@ -187,6 +233,12 @@ route-cleanup-cases:
 	! openroad -python -exit flow/scripts/route_cleanup.py $(ROUTE_CASES)/cleanup $(ROUTE_CASES)/cleanup \
 	  > $(ROUTE_CASES)/cleanup.log 2>&1
 	grep -q "^CLEANUP: unread marker" $(ROUTE_CASES)/cleanup.log
+	! openroad -python -exit flow/scripts/route_cleanup.py $(ROUTE_CASES)/cleanup $(ROUTE_CASES)/cleanup \
+	  fix tests/cases/route/bad_place.txt > $(ROUTE_CASES)/fix_place.log 2>&1
+	grep -q "^CLEANUP: unread place" $(ROUTE_CASES)/fix_place.log
+	! python3 scripts/route_fix_markers.py tests/cases/route/bad_violation.txt case $(ROUTE_CASES)/fix_markers.txt \
+	  > $(ROUTE_CASES)/fix_markers.log 2>&1
+	grep -q "^route_fix_markers: unread line" $(ROUTE_CASES)/fix_markers.log
 
 # FINAL
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb flow/finish.mk flow/scripts/final_prepare.tcl

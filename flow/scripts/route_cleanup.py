@@ -7,6 +7,16 @@
 #
 # Usage: route_cleanup.py RESULTS_DIR REPORTS_DIR. Reads 5_7_spliced.odb, eco_windows.txt and the window rule
 # reports 5_eco_route_drc_K.rpt, writes 5_8_cleanup.odb and eco_nets_cleanup.txt (empty with no marker).
+#
+# Fix pass: route_cleanup.py RESULTS_DIR REPORTS_DIR fix MARKERS. The markers come from a list of places instead
+# (flow/route_fix/markers.txt, written by scripts/route_fix_markers.py from the sign-off's routing report: layer,
+# x and y in um, the two nets). Reads 5_9_slew_spliced.odb, writes 5_9_fix.odb and eco_nets_fix.txt. Both nets
+# of each place and their neighbours there are then routed together in one window, so that the router judges
+# the rules between them as between nets.
+#
+# Second fix pass: route_cleanup.py RESULTS_DIR REPORTS_DIR fix2. The markers that the fix pass's window routers
+# left (eco_windows_fix.txt, 5_eco_route_drc_fix_K.rpt). Reads 5_9_fix_spliced.odb, writes 5_9_fix2.odb and
+# eco_nets_fix2.txt (empty with no marker).
 import os
 import re
 import sys
@@ -17,16 +27,38 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from wire_shapes import wire_shapes
 
 results, reports = sys.argv[1], sys.argv[2]
+step = sys.argv[3] if len(sys.argv) > 3 else "cleanup"
+PASSES = {"cleanup": ("", "5_7_spliced.odb", "5_8_cleanup.odb", "eco_nets_cleanup.txt"),
+          "fix": (None, "5_9_slew_spliced.odb", "5_9_fix.odb", "eco_nets_fix.txt"),
+          "fix2": ("_fix", "5_9_fix_spliced.odb", "5_9_fix2.odb", "eco_nets_fix2.txt")}
+if step not in PASSES or len(sys.argv) != {"cleanup": 3, "fix": 5, "fix2": 4}[step]:
+    raise SystemExit("usage: route_cleanup.py RESULTS_DIR REPORTS_DIR [fix MARKERS | fix2]")
+window_tag, source, output, net_list = PASSES[step]
+fix = sys.argv[4] if step == "fix" else None
 MARGIN_UM = 0.1
 
-with open(os.path.join(results, "eco_windows.txt")) as handle:
-    window_count = len([line for line in handle if not line.startswith("#")])
-if window_count == 0:
-    raise SystemExit("CLEANUP: eco_windows.txt lists no window")
-
 markers = []
+window_count = 0
+if fix:
+    with open(fix) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) < 5 or not re.match(r"^M\d+$", fields[0]):
+                raise SystemExit("CLEANUP: unread place in {}: {}".format(fix, line.strip()))
+            x, y = float(fields[1]), float(fields[2])
+            markers.append(([x, y, x, y], fields[0], fields[3:5]))
+    if not markers:
+        raise SystemExit("CLEANUP: {} lists no place".format(fix))
+else:
+    with open(os.path.join(results, "eco_windows{}.txt".format(window_tag))) as handle:
+        window_count = len([line for line in handle if not line.startswith("#")])
+    if window_count == 0:
+        raise SystemExit("CLEANUP: eco_windows{}.txt lists no window".format(window_tag))
+
 for index in range(window_count):
-    path = os.path.join(reports, "5_eco_route_drc_{}.rpt".format(index))
+    path = os.path.join(reports, "5_eco_route_drc{}_{}.rpt".format(window_tag, index))
     with open(path) as handle:
         text = handle.read()
     for entry in text.split("violation type:")[1:]:
@@ -35,10 +67,10 @@ for index in range(window_count):
             raise SystemExit("CLEANUP: unread marker in {}: {}".format(path, entry.strip()[:200]))
         names = re.findall(r"net:(\S+)", entry)
         markers.append(([float(value) for value in found.groups()[:4]], found.group(5), names))
-print("CLEANUP: {} markers in {} windows".format(len(markers), window_count))
+print("CLEANUP: {} markers in {} windows{}".format(len(markers), window_count, " and " + fix if fix else ""))
 
 db = odb.dbDatabase.create()
-odb.read_db(db, os.path.join(results, "5_7_spliced.odb"))
+odb.read_db(db, os.path.join(results, source))
 block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 margin = MARGIN_UM * dbu
@@ -71,6 +103,6 @@ for name in sorted(nets):
     print("CLEANUP: {} routed again".format(name))
 print("CLEANUP: {} nets at the markers routed again".format(len(nets)))
 
-with open(os.path.join(results, "eco_nets_cleanup.txt"), "w") as handle:
+with open(os.path.join(results, net_list), "w") as handle:
     handle.write("".join(name + "\n" for name in sorted(nets)))
-odb.write_db(db, os.path.join(results, "5_8_cleanup.odb"))
+odb.write_db(db, os.path.join(results, output))

@@ -6,7 +6,7 @@
 # every net that the repair did not route again (eco_nets.txt, eco_nets_cleanup.txt) gets its wire back from the
 # swapped database, whatever its shapes, and must then have exactly that wire's encoding.
 #
-# Usage: route_restore.py RESULTS_DIR. Reads 5_5_swapped.odb and 5_9_slew_spliced.odb, writes 5_9_slew_route.odb.
+# Usage: route_restore.py RESULTS_DIR. Reads 5_5_swapped.odb and 5_9_slew_fixed.odb, writes 5_9_slew_route.odb.
 import os
 import sys
 
@@ -18,11 +18,11 @@ source_db = odb.dbDatabase.create()
 odb.read_db(source_db, os.path.join(results, "5_5_swapped.odb"))
 source = source_db.getChip().getBlock()
 db = odb.dbDatabase.create()
-odb.read_db(db, os.path.join(results, "5_9_slew_spliced.odb"))
+odb.read_db(db, os.path.join(results, "5_9_slew_fixed.odb"))
 block = db.getChip().getBlock()
 
 routed_again = set()
-for name in ("eco_nets.txt", "eco_nets_cleanup.txt"):
+for name in ("eco_nets.txt", "eco_nets_cleanup.txt", "eco_nets_fix.txt", "eco_nets_fix2.txt"):
     with open(os.path.join(results, name)) as handle:
         routed_again |= set(handle.read().split())
 

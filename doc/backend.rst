@@ -287,8 +287,15 @@ checks judge the result; the ECO keeps it.
 On run 048 that result passed electrical and slack, and failed the
 sign-off's routing check on 44 router-rule violations between window-routed
 nets and their neighbours, which the window copies held as obstructions,
-and the drc check on 2 markers of M4.S.2. The default is therefore
-``SLEW_REPAIR = 0``, run 043's route.
+and the drc check on 2 markers of M4.S.2. The fix pass on that route (run
+049) left 41 violations at new places, each between a net that it routed
+and a neighbour that it did not, 3 deck markers, an LVS short where a
+rerouted wire left its 3 um corridor and crossed a wire that the copy did
+not hold, and 6 pins at FF over the slew limit by 0.7 ps. Window copies
+with obstructions cannot close this block's routing check; copies that
+hold the neighbours as fixed nets were tried once and stopped on the
+router's connectivity check (record ``runs/049_route_fix.rst``). The
+default is therefore ``SLEW_REPAIR = 0``, run 043's route.
 
 Final layout
 ------------

@@ -488,7 +488,10 @@ forms. Those held, apart from the findings below.
        nets also carried run 043's 74 slew pins; the slew repair with
        buffers mended them, and a second swap pass the setup of its new
        buffers: slew and setup pass in run 048's sign-off, whose window
-       routes leave 44 router-rule violations (open)
+       routes leave 44 router-rule violations; a fix pass that routes both
+       nets of each violation again moved them to new places (run 049: 41
+       violations, an LVS short, 6 FF slew pins at 320.7 ps), so the slew
+       stays open on the default layout (run 043)
    * - G2
      - The rotating gather is about a third larger than the old one, and
        the locked core no longer gives 47% utilization.
@@ -631,7 +634,8 @@ finding is kept here with the run that answers it. Open items stand in
        flavours in place and routes nothing (run 043). The slew repair's
        nets are routed in windows of the database instead, whose router
        grows with the window's area (32.8 GB for 46% of the die, under
-       14 GB for the others, runs 046 to 048)
+       14 GB for the others, runs 046 to 048; 36.4 GB at 4 threads for 55%
+       of the die, run 049)
    * - C7
      - The layout had no spare cells for the ECO.
      - moderate

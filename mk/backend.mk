@@ -55,10 +55,11 @@ $(FLOW_RESULTS)/route_swaps.txt: $(FLOW_RESULTS)/clock_slew.tcl flow/scripts/rou
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair \
 	  ROUTE_REPAIR_ODB=5_3_fillcell.odb ROUTE_REPAIR_SWAPS=route_swaps.txt
 
-# SLEW_REPAIR = 1 adds the slew repair with buffers below after the swaps (runs 046 to 048). Its layout passes the
+# SLEW_REPAIR = 1 adds the slew repair with buffers below after the swaps (runs 046 to 049). Its layout passes the
 # slew and setup limits but leaves 44 router-rule violations between window-routed nets and their neighbours and 2
-# deck markers (run 048), so the default is 0: the swapped database is the route (5_route.odb), as in run 043, the
-# layout of release 1.0.
+# deck markers (run 048), and its fix pass moves them to new places (run 049: 41 violations, 3 deck markers, an LVS
+# short), so the default is 0: the swapped database is the route (5_route.odb), as in run 043, the layout of
+# release 1.0.
 SLEW_REPAIR ?= 0
 ifeq ($(SLEW_REPAIR),1)
 ROUTE_SWAPPED := $(FLOW_RESULTS)/5_5_swapped.odb
@@ -130,17 +131,23 @@ $(FLOW_RESULTS)/5_8_cleanup.odb: $(FLOW_RESULTS)/5_7_spliced.odb flow/scripts/ro
 	  > $(FLOW_LOGS)/5_8_route_cleanup.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/5_8_route_cleanup.log; exit 1; }
 	tail -n 1 $(FLOW_LOGS)/5_8_route_cleanup.log
 
-$(FLOW_RESULTS)/5_9_slew_spliced.odb: $(FLOW_RESULTS)/5_8_cleanup.odb $(ROUTE_WINDOW_SCRIPTS) flow/scripts/eco_splice.py
-	if [ -s $(FLOW_RESULTS)/eco_nets_cleanup.txt ]; then \
-	  $(MAKE) --no-print-directory route-cleanup-windows && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_splice.py RUN_LOG_NAME_STEM=5_9_route_splice \
-	    ECO_EDIT_ODB=5_8_cleanup.odb ECO_TAG=_cleanup ECO_FILLER_PREFIX=SLEW_FILLER_CLEANUP_ ECO_WINDOW_CHECK=none \
-	    ECO_SPLICE_ODB=5_9_slew_spliced.odb && \
-	  if grep -l "violation type" $(FLOW_REPORTS)/5_eco_route_drc_cleanup_*.rpt; then \
-	    echo "the second pass left markers"; exit 1; fi; \
+# A pass at the markers of the pass before: $(1) is its database, $(2) its net list, $(3) the target of its windows,
+# $(4) the splice's log stem, $(5) its tag (ECO_TAG), $(6) the fillers' prefix. With no net to route, the database
+# is the result; otherwise the pass's window routers must leave no marker.
+define marker_pass
+	if [ -s $(FLOW_RESULTS)/$(2) ]; then \
+	  $(MAKE) --no-print-directory $(3) && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_splice.py RUN_LOG_NAME_STEM=$(4) \
+	    ECO_EDIT_ODB=$(1) ECO_TAG=$(5) ECO_FILLER_PREFIX=$(6) ECO_WINDOW_CHECK=none ECO_SPLICE_ODB=$(notdir $@) && \
+	  if grep -l "violation type" $(FLOW_REPORTS)/5_eco_route_drc$(5)_*.rpt; then \
+	    echo "the pass $(5) left markers"; exit 1; fi; \
 	else \
-	  cp $(FLOW_RESULTS)/5_8_cleanup.odb $@; \
+	  cp $(FLOW_RESULTS)/$(1) $@; \
 	fi
+endef
+
+$(FLOW_RESULTS)/5_9_slew_spliced.odb: $(FLOW_RESULTS)/5_8_cleanup.odb $(ROUTE_WINDOW_SCRIPTS) flow/scripts/eco_splice.py
+	$(call marker_pass,5_8_cleanup.odb,eco_nets_cleanup.txt,route-cleanup-windows,5_9_route_splice,_cleanup,SLEW_FILLER_CLEANUP_)
 
 # Fix pass: the window copies of the first two passes hold the neighbours' wires as obstructions, and the router
 # judges neither a neighbour's line end nor its corners in an obstruction, so run 048's sign-off found 44 router-
@@ -172,16 +179,7 @@ $(FLOW_RESULTS)/5_9_fix2.odb: $(FLOW_RESULTS)/5_9_fix_spliced.odb flow/scripts/r
 	tail -n 1 $(FLOW_LOGS)/5_9_route_fix2.log
 
 $(FLOW_RESULTS)/5_9_slew_fixed.odb: $(FLOW_RESULTS)/5_9_fix2.odb $(ROUTE_WINDOW_SCRIPTS) flow/scripts/eco_splice.py
-	if [ -s $(FLOW_RESULTS)/eco_nets_fix2.txt ]; then \
-	  $(MAKE) --no-print-directory route-fix2-windows && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_splice.py RUN_LOG_NAME_STEM=5_9_fix2_splice \
-	    ECO_EDIT_ODB=5_9_fix2.odb ECO_TAG=_fix2 ECO_FILLER_PREFIX=SLEW_FILLER_FIX2_ ECO_WINDOW_CHECK=none \
-	    ECO_SPLICE_ODB=5_9_slew_fixed.odb && \
-	  if grep -l "violation type" $(FLOW_REPORTS)/5_eco_route_drc_fix2_*.rpt; then \
-	    echo "the second fix pass left markers"; exit 1; fi; \
-	else \
-	  cp $(FLOW_RESULTS)/5_9_fix2.odb $@; \
-	fi
+	$(call marker_pass,5_9_fix2.odb,eco_nets_fix2.txt,route-fix2-windows,5_9_fix2_splice,_fix2,SLEW_FILLER_FIX2_)
 
 # The timing session of route_slew.tcl wrote the wires of nets that it never touched in more pieces, which the
 # GDS stream then joined differently (run 046); route_restore.py gives them back their swapped wires.

@@ -562,3 +562,14 @@ something has a record beside this file.
      -
      - 
      - 046_slew_buffers.rst
+   * - 049
+     - 8e2d08f, on run 048's spliced route
+     - fix pass at run 048's 36 places and a second fix pass, second swap pass, final layout, whole sign-off
+     - +10.0 (sign-off)
+     - 0.0
+     - +0.6 (FF, sign-off)
+     -
+     - 41 router-rule violations (1 short), 3 deck markers, 1 LVS short
+     -
+     - 
+     - 049_route_fix.rst

@@ -31,8 +31,9 @@ Two did not pass:
   TT, 102 at FF), worst 456 ps at the inputs of gates that the repair on
   the global-route wires had cloned (row `biak_slu:electrical` in
   `signoff/pending`). The slew repair with buffers mends them on run
-  048's layout, which then fails the routing and drc checks (below), so
-  run 043 stays the flow's default layout;
+  048's layout, which then fails the routing and drc checks, and its fix
+  pass moves those violations to new places (run 049, below), so run 043
+  stays the flow's default layout;
 - `gatesim` failed in that run on the register-file models' own check,
   which stopped every gate-level run at the first clock edge: with every
   register started at one, both ports of a line-buffer macro read and
@@ -94,7 +95,12 @@ with buffers; record `runs/046_slew_buffers.rst`) follows the swaps:
    largest window, which covered 46% of the die), and `eco_splice.py` puts
    the wires in; `route_cleanup.py` and a second pass of windows reroute
    the 5 nets at the 9 markers that the first pass left beside line-buffer
-   bank 5's pins, and that pass leaves none;
+   bank 5's pins, and that pass leaves none; a fix pass (run 049) then
+   routes again both nets of each place of run 048's router-rule
+   violations (`flow/route_fix/markers.txt`, generated from the sign-off's
+   routing report by `scripts/route_fix_markers.py`) with their neighbours
+   within 0.1 um, 86 nets in two windows, and a second fix pass the 4 nets
+   at the 3 markers that it left;
 7. `route_restore.py` gives every other net its swapped wire back, because
    the timing session of step 4 had written 21,122 untouched wires in
    another encoding, whose GDS lost 9 wire ends (run 046);
@@ -125,9 +131,27 @@ bench, coverage and mutants pass. It failed:
   with `-D layout=` lacked the synthesized netlist, so they did not
   judge the layout (gatesim's 10 final-netlist runs passed).
 
-The record run wrote run 048's figures to `runs/signoff.csv`; that file is
-kept at run 043's whole run, the reference of the default layout, and run
-048's figures are in its record.
+The same run on run 049's layout (the fix pass above on run 048's route,
+commit 8e2d08f, run one by one in a results folder of its own; sign-off at
+commit 30a1c98) ended `SIGNOFF FAIL` with 24 checks passing, size, equiv
+and gatesim (20 of 20 runs) among them. The fix moved the violations
+instead of removing them: `routing` failed on 41 router-rule violations at
+new places, every one between a net that the fix pass routed and a
+neighbour that it did not, one of them a short on M4 at (157.53, 37.69)
+um, where a rerouted wire left its 3 um corridor and crossed a wire that
+the window copy did not hold, which `lvs` reports as well; `drc` failed
+on 3 deck markers (M2.S.6 at (158.07, 23.12), M4.S.2 at (219.70, 7.79)
+um), and `electrical` on 6 pins at FF at 320.7 ps against 320 ps, loads of
+a net that the fix pass routed on a longer path (record
+`runs/049_route_fix.rst`). Setup was +10.0 ps at SS and hold +0.6 ps at
+FF. Window copies that hold the neighbours as obstructions cannot close
+this check; copies that hold them as fixed nets were tried once, and the
+router stopped on its connectivity check of those nets.
+
+The record runs wrote run 048's and run 049's figures to
+`runs/signoff.csv`; that file is kept at run 043's whole run, the
+reference of the default layout, and the two runs' figures are in their
+records.
 
 ## Release 1.0
 
@@ -281,7 +305,10 @@ Open (see `signoff/pending` and `runs/`):
   `biak_slu:electrical`, and the ECO's as well). The slew repair with
   buffers (`SLEW_REPAIR=1`) mends every pin on run 048's layout, where
   slack also passes, but its window routes leave 44 router-rule violations
-  and 2 deck markers beside their nets (record `runs/046_slew_buffers.rst`).
+  and 2 deck markers beside their nets (record `runs/046_slew_buffers.rst`),
+  and the fix pass moved them to new places (run 049: 41 violations, 3
+  deck markers, an LVS short, 6 FF pins at 320.7 ps; record
+  `runs/049_route_fix.rst`). This is the fifth attempt at the finding.
   Every other check of `signoff run --release` passes on run 043's layout;
 - the ECO's scripts now share the slew repair's placement and window
   steps; its rebuild on run 043's layout gave the same change count (9 of
@@ -347,7 +374,8 @@ ECO's early check on its synthesized netlist), the model tests, the
 gather check and the flow through global placement with its checks. On a
 clean clone at commit 80d2919 it took 28 minutes (1,681 s) beside a
 6-thread detailed route. At commit fd65d28 it took 38 minutes (2,262 s),
-beside two sign-off runs and the hand-off, and at commit 1da56f6, the last
-change to a file that CI reads, 34 minutes (2,066 s) beside the ECO's
-8-thread release run. Both passed. CI aims at 20 minutes; alone on the
-machine it has not been timed since these changes.
+beside two sign-off runs and the hand-off, and at commit 1da56f6 34
+minutes (2,066 s) beside the ECO's 8-thread release run. Since the CI
+steps run side by side, clean clones passed in 16 to 18 minutes: 938 s
+alone at commit 9cf9e2e, and 954 s at commit 8e2d08f beside run 049's
+swap pass and final steps. CI aims at 20 minutes.

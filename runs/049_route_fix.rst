@@ -151,6 +151,16 @@ The run wrote run 049's figures to ``runs/signoff.csv``; that file was
 set back to run 043's whole run, and the row ``biak_slu:electrical`` went
 back into the pending list with this fifth attempt added.
 
+The ECO on run 049's layout
+---------------------------
+
+``make eco LAYOUT=`` run 049's folder (commit 30a1c98) ran to the ECO's
+GDS beside the sign-off run: the same edit as on run 043's layout (no new
+cell, three ties removed), and its window route of 4 nets left 12, 1 and
+then 0 markers by round, as on run 043's. Its sign-off run was not made,
+since the frozen layout under it had failed; the ECO's folder was then
+built again on run 043's layout.
+
 Conclusion
 ----------
 
@@ -164,3 +174,16 @@ above shows what such a copy must also hold: the cells at the ends of
 the fixed nets' wires, or wires cut at the window with no line ends of
 their own, and the router's connectivity check must pass on every fixed
 net. Neither was built in this session, and ``SLEW_REPAIR`` stays 0.
+
+The ECO on run 043's layout again (run 050)
+-------------------------------------------
+
+``make eco-signoff`` at commit fd4afad rebuilt the ECO on run 043's
+layout with the scripts that it now shares with the slew repair
+(``eco_place.tcl`` and the window steps) and ran its own sign-off:
+``SIGNOFF OPEN biak_slu_eco (not signed off): 29 passed; open:
+electrical``, with frozen (11 of 11), equiv, gatesim (24 of 24), routing,
+drc, lvs and record passing; electrical is open on the frozen layout's 74
+slew pins at SS (74 at TT, 102 at FF), as in run 045. ``make eco-count``
+passed (9 of 144,669 instances other than fillers) and its four cases
+failed as they must.

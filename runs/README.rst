@@ -573,3 +573,14 @@ something has a record beside this file.
      -
      - 
      - 049_route_fix.rst
+   * - 050
+     - fd4afad, the ECO on run 043's layout
+     - ECO rebuilt with the scripts that the slew repair shares, its own sign-off run
+     - +9.3 (sign-off)
+     - 0.0
+     - +0.6 (FF, sign-off)
+     -
+     - 0 (window, round 2); routing, drc and lvs pass
+     - 16,047 (cell area, sign-off)
+     - 9 of 144,669 touched
+     - 049_route_fix.rst

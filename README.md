@@ -311,9 +311,12 @@ Open (see `signoff/pending` and `runs/`):
   `runs/049_route_fix.rst`). This is the fifth attempt at the finding.
   Every other check of `signoff run --release` passes on run 043's layout;
 - the ECO's scripts now share the slew repair's placement and window
-  steps; its rebuild on run 043's layout gave the same change count (9 of
-  144,669) and a window route with no marker after round 2, and its
-  sign-off run has not run again since;
+  steps; rebuilt with them on run 043's layout (run 050, commit fd4afad)
+  the ECO gives the same change count (`make eco-count`: 9 of 144,669,
+  and its four failing cases fail) and a window route with no marker
+  after round 2, and its own run ends `SIGNOFF OPEN` with 29 checks
+  passing (frozen, equiv, gatesim 24 of 24, routing, drc, lvs, record
+  among them) and only electrical open, on the frozen layout's slew pins;
 - release 1.0 is therefore not signed off, and its `--release` runs fail
   on the open item (Release 1.0 above);
 - `make signoff` has rebuilt the layout from a clean clone only through

@@ -181,8 +181,16 @@ only from a global route that left no overflow.
 A repair step of its own follows global routing, on its wires: slew and
 load to 80% of their limits, setup on the worst fifth of the failing
 endpoints only, because a full repair spends a round on each of about a
-thousand endpoints it cannot mend, and hold with the tree's 10 ps margin.
-Each repair is followed by an incremental global route. In run 012 it took
+thousand endpoints it cannot mend, slew and load again at a 30% slew
+margin on the nets that the setup repair made, and hold last with the
+tree's 10 ps margin. Each repair is followed by an incremental global
+route. The second slew repair came in with run 051: the setup repair
+clones gates and buffers loads, and without it those nets (select-base
+copies with 47 to 66 loads) reached 388 ps in the step's own estimate and
+were the 74 slew pins of run 043's routed layout; their extracted slews
+ran up to 21% over the estimate, hence the margin. Hold comes after it,
+since its buffers speed up short paths (-12.6 ps at FF with the order
+reversed, record ``runs/051_grt_slew_repair.rst``). In run 012 it took
 setup from -272 to -86 ps and hold from -42 to 0 ps in 58 minutes, and the
 routed layout had 149 pins over the slew limit instead of 1,523. ASAP7 has
 no antenna rules, so the antenna check finds nothing to repair.
@@ -294,8 +302,22 @@ rerouted wire left its 3 um corridor and crossed a wire that the copy did
 not hold, and 6 pins at FF over the slew limit by 0.7 ps. Window copies
 with obstructions cannot close this block's routing check; copies that
 hold the neighbours as fixed nets were tried once and stopped on the
-router's connectivity check (record ``runs/049_route_fix.rst``). The
-default is therefore ``SLEW_REPAIR = 0``, run 043's route.
+router's connectivity check (record ``runs/049_route_fix.rst``).
+
+Since run 051 the repair on the global-route wires leaves far fewer slew
+misses for this step (Routing, above): on run 051's swapped route one net
+had pins over 300 ps, 3 of them over the limit at FF by up to 1.7 ps. The
+slew repair buffers it with one BUFx24 and routes 9 nets again in one
+window (run 053); the sign-off then found 8 router-rule violations at one
+spot beside line-buffer bank 5's pins, all on one rerouted net. The fix
+pass reads those places (``flow/route_fix/markers.txt`` now holds run
+053's) and routes 14 nets again in one window, clean after round 5 (run
+054, record ``runs/051_grt_slew_repair.rst``). ``ROUTE_FIX = 0`` leaves
+the fix pass out. That layout's sign-off failed drc on 2 markers of the
+deck's M4.S.2 at (194.51, 7.98) um, at the same spot, where run 048 had
+its deck markers too: beside line-buffer bank 5's M4 pins, the window
+copies' obstructions do not give the router what the full layout holds.
+The default therefore stays ``SLEW_REPAIR = 0``, run 051's route.
 
 Final layout
 ------------

@@ -490,8 +490,17 @@ forms. Those held, apart from the findings below.
        buffers: slew and setup pass in run 048's sign-off, whose window
        routes leave 44 router-rule violations; a fix pass that routes both
        nets of each violation again moved them to new places (run 049: 41
-       violations, an LVS short, 6 FF slew pins at 320.7 ps), so the slew
-       stays open on the default layout (run 043)
+       violations, an LVS short, 6 FF slew pins at 320.7 ps). The cause
+       lay before detailed routing: the repair on the global-route wires
+       repaired slew before its setup repair made these nets. It now
+       repairs slew again after setup (run 051: no pin over the limit at
+       SS and TT, 3 at FF by up to 1.7 ps on another net, every other
+       check passing); one buffer on the routed database mends those
+       (run 053), and a fix pass routes again the 14 nets at the one spot
+       where its window left router-rule violations (run 054), which then
+       failed drc on 2 M4.S.2 markers at that spot beside line-buffer
+       bank 5's pins; the slew stays open on run 051's layout with its
+       3 FF pins (1.7 ps over)
    * - G2
      - The rotating gather is about a third larger than the old one, and
        the locked core no longer gives 47% utilization.

@@ -17,13 +17,16 @@ routed database by threshold-flavour swaps in place (Biak-SLU back end,
 Repair on the routed database). Layout figures below are run 043's unless
 another run is named, and most come from its whole sign-off run.
 
-Neither design is signed off. Both end with 74 pins over the 320 ps slew
-limit at SS (runs 043 and 045). Each of them needs a buffer, and no repair
-that adds a cell could be routed on this block (run 042). Every other check
-of run 043's whole sign-off run passed except the gate-level simulation,
-which stopped on the register-file models' own check at the first clock
-edge. That check now starts after the first idle cycle, and the gate-level
-runs are being judged again.
+Neither design of release 1.0 is signed off. Both end with 74 pins over
+the 320 ps slew limit at SS (runs 043 and 045); every other check of the
+``--release`` runs passed, gate-level simulation among them.
+
+The flow's own layout has moved on since the release: the repair on the
+global-route wires now repairs the slew of the nets that its setup repair
+makes (run 051), and one buffer on the routed database mends the last 3
+pins (runs 053 and 054; the README, Sign-off of the frozen design). The
+views and figures below are still release 1.0's, from run 043, until the
+hand-off is made again on the new layout.
 
 Hand-off views
 --------------

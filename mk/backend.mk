@@ -55,11 +55,12 @@ $(FLOW_RESULTS)/route_swaps.txt: $(FLOW_RESULTS)/clock_slew.tcl flow/scripts/rou
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair \
 	  ROUTE_REPAIR_ODB=5_3_fillcell.odb ROUTE_REPAIR_SWAPS=route_swaps.txt
 
-# SLEW_REPAIR = 1 adds the slew repair with buffers below after the swaps (runs 046 to 049). Its layout passes the
-# slew and setup limits but leaves 44 router-rule violations between window-routed nets and their neighbours and 2
-# deck markers (run 048), and its fix pass moves them to new places (run 049: 41 violations, 3 deck markers, an LVS
-# short), so the default is 0: the swapped database is the route (5_route.odb), as in run 043, the layout of
-# release 1.0.
+# SLEW_REPAIR = 1 adds the slew repair with buffers below after the swaps. Since run 051 the repair on the
+# global-route wires repairs the nets that its setup repair makes, and the swapped route (the default, SLEW_REPAIR = 0,
+# 5_route.odb) has 3 pins at FF over the 320 ps limit by up to 1.7 ps in the sign-off's extraction, on a 64-load net
+# whose driver has no faster flavour. The repair below buffers that one net (1 new cell, 9 nets routed again in one
+# window), and that route passed electrical but failed the routing check on 8 router-rule violations at one spot
+# beside line-buffer bank 5's pins (run 053); the fix pass at those places follows (run 054).
 SLEW_REPAIR ?= 0
 ifeq ($(SLEW_REPAIR),1)
 ROUTE_SWAPPED := $(FLOW_RESULTS)/5_5_swapped.odb
@@ -149,15 +150,24 @@ endef
 $(FLOW_RESULTS)/5_9_slew_spliced.odb: $(FLOW_RESULTS)/5_8_cleanup.odb $(ROUTE_WINDOW_SCRIPTS) flow/scripts/eco_splice.py
 	$(call marker_pass,5_8_cleanup.odb,eco_nets_cleanup.txt,route-cleanup-windows,5_9_route_splice,_cleanup,SLEW_FILLER_CLEANUP_)
 
-# Fix pass: the window copies of the first two passes hold the neighbours' wires as obstructions, and the router
-# judges neither a neighbour's line end nor its corners in an obstruction, so run 048's sign-off found 44 router-
-# rule violations at 36 places between rerouted nets and their neighbours (runs/049_route_fix.rst). Both nets of
-# each place, and every net with a shape on that layer within 0.1 um of it, lose their wires (route_cleanup.py with
-# the places of flow/route_fix/markers.txt, which scripts/route_fix_markers.py writes from the sign-off's routing
-# report) and are routed together in windows, at ROUTE_FIX_CORES threads: the first window spans 55% of the die,
-# and the router's memory grows with the window and with its threads.
+# Fix pass (ROUTE_FIX = 1): the window copies of the first two passes hold the neighbours' wires as obstructions,
+# and the router judges neither a neighbour's line end nor its corners in an obstruction, so run 048's sign-off
+# found 44 router-rule violations at 36 places between rerouted nets and their neighbours (runs/049_route_fix.rst).
+# Both nets of each place, and every net with a shape on that layer within 0.1 um of it, lose their wires
+# (route_cleanup.py with the places of flow/route_fix/markers.txt, which scripts/route_fix_markers.py writes from
+# the sign-off's routing report) and are routed together in windows, at ROUTE_FIX_CORES threads (run 049's first
+# window spanned 55% of the die; the router's memory grows with the window and with its threads). The places are
+# now run 053's, the first pass's route on run 051's layout (14 nets in one window). With ROUTE_FIX = 0 the cleanup
+# pass's database is the result and no net is routed again.
+ROUTE_FIX ?= 1
 ROUTE_FIX_MARKERS := flow/route_fix/markers.txt
 ROUTE_FIX_CORES ?= 4
+ifeq ($(ROUTE_FIX),0)
+$(FLOW_RESULTS)/5_9_slew_fixed.odb: $(FLOW_RESULTS)/5_9_slew_spliced.odb
+	: > $(FLOW_RESULTS)/eco_nets_fix.txt
+	: > $(FLOW_RESULTS)/eco_nets_fix2.txt
+	cp $< $@
+else ifeq ($(ROUTE_FIX),1)
 $(FLOW_RESULTS)/5_9_fix.odb: $(FLOW_RESULTS)/5_9_slew_spliced.odb flow/scripts/route_cleanup.py $(ROUTE_FIX_MARKERS)
 	openroad -python -exit flow/scripts/route_cleanup.py $(FLOW_RESULTS) $(FLOW_REPORTS) fix $(ROUTE_FIX_MARKERS) \
 	  > $(FLOW_LOGS)/5_9_route_fix.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/5_9_route_fix.log; exit 1; }
@@ -180,6 +190,9 @@ $(FLOW_RESULTS)/5_9_fix2.odb: $(FLOW_RESULTS)/5_9_fix_spliced.odb flow/scripts/r
 
 $(FLOW_RESULTS)/5_9_slew_fixed.odb: $(FLOW_RESULTS)/5_9_fix2.odb $(ROUTE_WINDOW_SCRIPTS) flow/scripts/eco_splice.py
 	$(call marker_pass,5_9_fix2.odb,eco_nets_fix2.txt,route-fix2-windows,5_9_fix2_splice,_fix2,SLEW_FILLER_FIX2_)
+else
+$(error ROUTE_FIX is $(ROUTE_FIX), not 0 or 1)
+endif
 
 # The timing session of route_slew.tcl wrote the wires of nets that it never touched in more pieces, which the
 # GDS stream then joined differently (run 046); route_restore.py gives them back their swapped wires.

@@ -584,3 +584,47 @@ something has a record beside this file.
      - 16,047 (cell area, sign-off)
      - 9 of 144,669 touched
      - 049_route_fix.rst
+   * - 051
+     - 4e380cb and the second slew repair of the repair step on the global-route wires
+     - repair on the global-route wires, detailed route, repair on the routed database, final layout, whole sign-off
+     - +8.2 (sign-off)
+     - 0.0
+     - +1.1 (FF, sign-off)
+     - 0
+     - 0 after round 5 (44,059 after round 0); routing, drc and lvs pass; 3 FF slew pins at 321.7 ps
+     - 16,078 (cell area, sign-off)
+     - 671 swaps
+     - 051_grt_slew_repair.rst
+   * - 052
+     - the same, the ECO on run 051's layout
+     - ECO edit on spare gates, window route, final layout, its own sign-off
+     - +8.2 (sign-off)
+     - 0.0
+     - +1.1 (FF, sign-off)
+     -
+     - 0 (window, round 2); routing, drc and lvs pass
+     - 16,078 (cell area, sign-off)
+     - 9 of 144,847 touched
+     - 051_grt_slew_repair.rst
+   * - 053
+     - the same, on run 051's route
+     - slew repair with one buffer, one window of 9 nets, second swap pass, final layout, whole sign-off
+     - +8.0 (sign-off)
+     - 0.0
+     - +1.1 (FF, sign-off)
+     -
+     - 0 (window, round 4); 8 router-rule violations at one spot in the sign-off
+     - 16,078 (cell area, sign-off)
+     - 1 new cell
+     - 051_grt_slew_repair.rst
+   * - 054
+     - the same, on run 053's route
+     - fix pass at run 053's violations (14 nets, one window), second swap pass, final layout, whole sign-off
+     - +10.0 (flow)
+     - 0.0
+     - +1.1 (FF, flow)
+     -
+     - 0 (window, round 5); 2 deck markers of M4.S.2; the sign-off stopped before its routing check finished
+     -
+     - 1 new cell
+     - 051_grt_slew_repair.rst

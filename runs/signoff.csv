@@ -6,19 +6,19 @@ biak_slu,bench_line_cycles_nf5,1.532
 biak_slu,bench_line_cycles_nf6,1.397
 biak_slu,bench_line_cycles_nf7,1.279
 biak_slu,bench_slices,4
-biak_slu,cell_area_um2,16047.5
+biak_slu,cell_area_um2,16077.8
 biak_slu,core_area_um2,34581.4
 biak_slu,die_area_um2,36251
 biak_slu,excepted_endpoints,0
 biak_slu,exceptions,2
-biak_slu,hold_slack_ns,0.00064
+biak_slu,hold_slack_ns,0.001097
 biak_slu,line_rate,64
 biak_slu,period_ns,1.176
-biak_slu,power_mw,146.083
-biak_slu,setup_slack_ns,0.009288
+biak_slu,power_mw,146.099
+biak_slu,setup_slack_ns,0.008158
 biak_slu,synth_cells,124000
 biak_slu,timed_endpoints,40572
-biak_slu,wire_length_um,1.06853e+06
+biak_slu,wire_length_um,1.06905e+06
 biak_slu_eco,bench_kib_cycles,16
 biak_slu_eco,bench_kib_cycles_long,16.075
 biak_slu_eco,bench_line_cycles_nf3,1.476
@@ -26,16 +26,16 @@ biak_slu_eco,bench_line_cycles_nf5,1.532
 biak_slu_eco,bench_line_cycles_nf6,1.397
 biak_slu_eco,bench_line_cycles_nf7,1.279
 biak_slu_eco,bench_slices,4
-biak_slu_eco,cell_area_um2,16047.4
+biak_slu_eco,cell_area_um2,16077.7
 biak_slu_eco,core_area_um2,34581.4
 biak_slu_eco,die_area_um2,36251
 biak_slu_eco,excepted_endpoints,0
 biak_slu_eco,exceptions,2
-biak_slu_eco,hold_slack_ns,0.00064
+biak_slu_eco,hold_slack_ns,0.001097
 biak_slu_eco,line_rate,64
 biak_slu_eco,period_ns,1.176
-biak_slu_eco,power_mw,146.083
-biak_slu_eco,setup_slack_ns,0.009288
+biak_slu_eco,power_mw,146.099
+biak_slu_eco,setup_slack_ns,0.008158
 biak_slu_eco,synth_cells,123690
 biak_slu_eco,timed_endpoints,40572
-biak_slu_eco,wire_length_um,1.06854e+06
+biak_slu_eco,wire_length_um,1.06905e+06

@@ -22,6 +22,17 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 # of the tree step.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 20 -verbose
+
+# SLEW AND LOAD AGAIN, BEFORE HOLD
+# The setup repair clones gates and buffers loads, and the nets it makes were not repaired: on run 041 the gate
+# clones' input nets (select-base copies, 47 to 66 loads, up to 182 um) reached 387 ps in this step's own estimate,
+# and 453 to 457 ps on the extracted detailed route, where they were the layout's 74 slew pins at SS (run 043).
+# The extracted slews of those nets ran up to 21% over this estimate (253 ps here, 305 ps at FF), so the margin is
+# 30%. The new buffers make some short paths faster (hold -12.6 ps when this repair came after the hold repair,
+# run 051), so hold is repaired after it.
+estimate_parasitics -global_routing
+repair_design -slew_margin 30 -cap_margin 20 -verbose
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement

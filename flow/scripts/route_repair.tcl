@@ -76,7 +76,11 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence vt_swap -skip_pi
   -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
 
 # SLEW AND LOAD
-# The driver of each net that the extracted wires put over a limit is made one flavour faster, up to twice.
+# The driver of each net that the extracted wires put over a limit is made one flavour faster, up to twice. The
+# sign-off's extraction read up to 1.7 ps more than this step's on run 051's layout, where 3 scan-enable pins stood
+# at 321.7 ps at FF that this step had read under the 320 ps limit, so the slew limit here is 97% of the
+# libraries' (310.4 ps); the summary after the repair counts against it too.
+set_max_transition 310.4 [current_design]
 proc limit_violator_drivers {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators

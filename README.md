@@ -10,155 +10,121 @@ registers with byte enables. It is one flat ASAP7 block, `biak_slu`, at
 850 MHz at the slow corner, with 16 two-port macros. The poisoned-line ECO
 is the level `biak_slu_eco`, with the same top cell.
 
-![Routed layout, run 043](doc/layout.png)
+![Routed layout, run 051](doc/layout.png)
 
-The picture is the GDS of run 043 (`make layout-image`, KLayout with the
+The picture is the GDS of run 051 (`make layout-image`, KLayout with the
 platform's layer colours): the 16 macros in four corner groups (their views
 are empty boxes in the kit), the data-path column between them, and the
-routed cells. Run 043 is run 041's detailed route of the current RTL
-(commit f4a6133) with the repair on the routed database of commit a0e13e3.
+routed cells. Run 051 is the frozen RTL's layout (commit f4a6133, with the
+rotating gather) rebuilt from the repair on the global-route wires on,
+with that step's second slew repair (record `runs/051_grt_slew_repair.rst`).
 
 ## Sign-off of the frozen design
 
-`signoff run signoff/biak_slu.toml --record` on run 043's layout (commit
-a0e13e3 with the pending rows of this commit) passed 26 checks: size,
-structure, placement, design, equiv, bench, coverage, mutants, grid,
-macros, crossings, lvs, parasitics, slack, corners, power, rtl,
-exceptions, constrained, clocks, sdc, drc, ir, routing, goals and lock.
-Two did not pass:
+`signoff run signoff/biak_slu.toml --record` on run 051's layout, the
+flow's default (`make gds`; commit 4e380cb with the changes of the
+commit that records it), passed 27 checks, routing, drc, lvs, slack,
+clocks, ir, gatesim (20 of 20) and mutants among them, and failed only
+`electrical`: 3 pins at FF at 321.7 ps against the 320 ps limit, none at
+SS and TT (row `biak_slu:electrical` in `signoff/pending`). Its figures
+are in `runs/signoff.csv`. The run was made with that row taken out of
+the list, so it ended `SIGNOFF FAIL`; the row is back. Runs 053 and 054 add one buffer on the
+routed database: electrical then passes, but the window-routed nets
+break the routing or the drc check beside line-buffer bank 5's pins
+(below), so the default stays run 051's route (`SLEW_REPAIR=0`).
 
-- `electrical` is open: 74 pins over the 320 ps slew limit at SS (74 at
-  TT, 102 at FF), worst 456 ps at the inputs of gates that the repair on
-  the global-route wires had cloned (row `biak_slu:electrical` in
-  `signoff/pending`). The slew repair with buffers mends them on run
-  048's layout, which then fails the routing and drc checks, and its fix
-  pass moves those violations to new places (run 049, below), so run 043
-  stays the flow's default layout;
-- `gatesim` failed in that run on the register-file models' own check,
-  which stopped every gate-level run at the first clock edge: with every
-  register started at one, both ports of a line-buffer macro read and
-  wrote the last address before reset had cleared the enables. The check
-  now starts after the first idle cycle (`make check-macro-model-cases`
-  shows it passing at the first edge and stopping after an idle cycle),
-  and in the release run below gatesim passes all 20 gate-level runs.
+| Check | Run 043 (release 1.0's layout) | Run 051 (slew repair on the global-route wires) | Run 053 (one buffer on the routed database) |
+|---|---|---|---|
+| Setup at SS | +9.3 ps | +8.2 ps (`l1d_rsp_id[0]` into `hit_op[1]`); TT +150.9 ps, FF +226.7 ps | +8.0 ps |
+| Hold | +4.6 ps at SS, +0.6 ps at FF | +9.3 ps at SS, +13.0 ps at TT, +1.1 ps at FF | +9.4 ps at SS, +1.1 ps at FF |
+| Slew over 320 ps (SS, TT, FF) | 74, 74, 102, worst 456 ps | 0, 0, 3, worst 321.7 ps at FF | 0, 0, 0, worst 305.3 ps at FF |
+| Clock-pin slew at TT | 54.3 ps | 54.2 ps | 54.2 ps |
+| Port-register spread (sign-off limit 58.8 ps) | 52.8 ps at SS | 49.7 ps at SS, 45.1 ps at TT, 43.2 ps at FF | 49.6 ps at SS |
+| Routing, LVS, DRC | pass | pass (0 router violations, 0 opens, 0 shorts) | routing fails: 8 router-rule violations at one spot, all on `net42597`; LVS and DRC pass |
+| Static IR drop | 2.11% on VDD, 1.71% on VSS | 2.11%, 1.71% | 2.11%, 1.71% |
+| Power, sustained workload at TT | 146.1 mW | 146.1 mW | 146.1 mW |
+| Verdict | `SIGNOFF FAIL` (`--release`), 28 pass, electrical fails | `SIGNOFF FAIL`, 27 pass, electrical fails | `SIGNOFF FAIL`, 27 pass, routing fails |
 
-Its figures are in `runs/signoff.csv`. The run with `--release` on the
-same layout, after the models' change (commit fd65d28), passed 28 checks,
-gatesim and record among them, and failed only electrical, on the same
-74 pins, so a run without `--release` would end `SIGNOFF OPEN` on the
-pending row.
+### The slew finding
 
-| Check | Run 041, extracted | Run 043 (repair on the routed database) |
-|---|---|---|
-| Setup at SS | -56.4 ps, 129 endpoints, TNS -2.23 ns, from `select_base[5]` into `lane_word[31]` (design review G1) | +9.3 ps (line-buffer bank 1 into `lane_word[410]`); TT +149.9 ps, FF +217.4 ps |
-| Hold | +4.6 ps at SS, -1.1 ps at FF on one line-buffer write-data pin | +4.6 ps at SS, +10.2 ps at TT, +0.6 ps at FF |
-| Slew over 320 ps | 77 pins at SS, 74 at TT, 101 at FF | 74 at SS, 74 at TT, 102 at FF (open) |
-| Clock-pin slew at TT | 61.7 ps on 3 pins | 54.3 ps, none over 60 ps |
-| Port-register spread | 51.8 ps at SS (sign-off limit 58.8 ps) | 52.8 ps at SS, 47.5 ps at TT, 45.2 ps at FF |
-| Routing, LVS, DRC | no marker, no short, DRC clean outside the stock-block rules | the same (0 router violations, 0 opens, 0 shorts) |
-| Static IR drop | not run | 2.11% on VDD, 1.71% on VSS |
-| Power, sustained workload at TT | not run | 146.1 mW |
+Run 043's 74 slew pins sat on five long, high-fanout nets of the
+select-base copies (design review G1), and the repair on the routed
+database could not mend them in place. Five attempts on the routed
+database are recorded (`runs/042_routed_repair.rst`,
+`runs/046_slew_buffers.rst`, `runs/049_route_fix.rst`): threshold swaps
+(3 of 77 pins), buffers routed on the whole block (out of memory), and
+buffers routed in windows whose copies hold the neighbours as
+obstructions, which left router-rule violations beside the rerouted nets
+(runs 048 and 049).
+
+The cause lies before detailed routing (record
+`runs/051_grt_slew_repair.rst`): the repair on the global-route wires
+repaired slew first and setup after it, and the gates that its setup
+repair cloned drove nets that were never repaired. Three of the five
+nets were already over 320 ps in that step's own estimate (up to 388
+ps). The step now repairs slew again after the setup repair, at a 30%
+margin (the extracted slews ran up to 21% over the estimate), and hold
+after that. Run 051 is the whole flow from that step on (`make gds`, 89
+minutes, the earlier stages cached): 108 more nets buffered (173
+buffers), detailed routing with no marker after round 5 in 1 hour 11
+minutes at 6 threads (39.6 GB), and the repair on the routed database as
+before (671 swaps). Its sign-off fails only on 3 pins at FF, 1.7 ps over
+the limit, loads of a 64-load net whose driver is already the fastest
+flavour; the flow's own extraction read them at 313.4 ps.
 
 ### Repair on the routed database
 
-Run 041 is the first detailed route of the frozen RTL's rotating gather
-(commit f4a6133): four rounds left no marker (2 hours 2 minutes, 39.6 GB
-peak at 6 threads). The last misses are repaired on that route in
-scripted steps, each of which saves its result (back-end notes, Repair on
-the routed database; record `runs/042_routed_repair.rst`):
+The last misses are repaired on the detailed route in scripted steps,
+each of which saves its result (back-end notes, Repair on the routed
+database; record `runs/042_routed_repair.rst`):
 
 1. `route_clock_slew.tcl` times the extracted route at TT alone and makes
-   the two clock buffers over the worst clock pins faster (R to SL):
-   61.7 ps to 54.3 ps;
-2. `route_repair.tcl` times the extracted route at SS and FF (its worst
-   setup slack on run 041 was the sign-off's to the picosecond) and
-   repairs setup with threshold swaps only, swaps the drivers of slew
-   nets, and makes the clock buffers of four macros with hold misses
-   faster; 756 cells change flavour;
+   the clock buffers over the worst clock pins faster (run 051: 61.3 ps
+   to 54.2 ps);
+2. `route_repair.tcl` times the extracted route at SS and FF, repairs
+   setup with threshold swaps only, swaps the drivers of pins over 97% of
+   the slew limit, and makes the clock buffers of macros with hold misses
+   faster;
 3. `route_apply.py` makes the swaps on the routed database with the
    database alone and stops if a cell moved or a net lost a wire (`make
    route-apply-cases` shows it stopping on a size change).
 
-A swap changes only the implant layer of a cell's outline, so no wire
-moves. The slew of run 043 was wire-bound: 74 pins on five long,
-high-fanout nets of the select-base copies, mostly on M2 and M3. With
-`SLEW_REPAIR=1` the slew repair with buffers (back-end notes, Slew repair
-with buffers; record `runs/046_slew_buffers.rst`) follows the swaps:
+With `SLEW_REPAIR=1` the slew repair with buffers follows (back-end
+notes, Slew repair with buffers): `route_slew.tcl` buffers each net with
+a pin over 300 ps, `route_conflicts.py` takes the wires off the nets that
+run over the new cells, `eco_route.py` routes those nets in windows of the
+database and `eco_splice.py` puts the wires in, `route_cleanup.py` routes
+again the nets at the windows' own markers, the fix pass
+(`ROUTE_FIX=1`) routes again both nets of each place of a sign-off
+routing report (`flow/route_fix/markers.txt`, written by
+`scripts/route_fix_markers.py`, now from run 053's report) with their
+neighbours within 0.1 um, `route_restore.py` gives every other net its
+swapped wire back, and a second pass of steps 2 and 3 follows.
 
-4. `route_slew.tcl` repairs the 10 nets with a pin over 300 ps, each alone
-   with the resizer's net repair: 13 new buffers and one resized, placed in
-   runs of fillers near the repair's points;
-5. `route_conflicts.py` takes the wires off the 60 other nets that ran over
-   the new cells on M1 or M2;
-6. `eco_route.py` routes the 84 nets in windows of the database, with only
-   3 um corridors around their guides kept as obstructions (32.8 GB for the
-   largest window, which covered 46% of the die), and `eco_splice.py` puts
-   the wires in; `route_cleanup.py` and a second pass of windows reroute
-   the 5 nets at the 9 markers that the first pass left beside line-buffer
-   bank 5's pins, and that pass leaves none; a fix pass (run 049) then
-   routes again both nets of each place of run 048's router-rule
-   violations (`flow/route_fix/markers.txt`, generated from the sign-off's
-   routing report by `scripts/route_fix_markers.py`) with their neighbours
-   within 0.1 um, 86 nets in two windows, and a second fix pass the 4 nets
-   at the 3 markers that it left;
-7. `route_restore.py` gives every other net its swapped wire back, because
-   the timing session of step 4 had written 21,122 untouched wires in
-   another encoding, whose GDS lost 9 wire ends (run 046);
-8. a second pass of steps 2 and 3 repairs the setup of the paths through
-   the new buffers (-16.8 ps to +10.0 ps at SS in the flow's own timing).
-
-Run 042 had shown that the detailed router on the whole block cannot take
-a repair that adds cells within the machine's 47 GB; the windows can.
-
-`signoff run signoff/biak_slu.toml --record` on run 048's layout (the
-steps above, commit 7d40297, run one by one in a results folder of their
-own, `-D layout=` that folder) ended `SIGNOFF FAIL` with 23 checks
-passing. Electrical passes at every corner (no pin over the slew limit),
-and slack (setup +6.7 ps at SS, hold +0.6 ps at FF), clocks, lvs, ir, power, sdc, rtl,
-bench, coverage and mutants pass. It failed:
-
-- `routing`: 44 violations of the router's own rules (end-of-line
-  keep-out and spacing, corner spacing, on M2 to M5) between nets that the
-  windows routed and their neighbours, at about ten places, e.g.
-  (158.34, 68.94) and (116.91, 61.46) um. The window copies hold the other
-  nets' wires as obstructions, and the routers' end-of-line and corner
-  rules did not see them as the full database does; the splice's own rule
-  check on the full database, which would have found them, does not fit in
-  the machine;
-- `drc`: 2 markers of the deck's M4.S.2 at (196.84, 7.93) um beside
-  line-buffer bank 5's pins, in the deck's 77 of 384 windows;
-- `size`, `equiv` and `gatesim` stopped at their start: the folder given
-  with `-D layout=` lacked the synthesized netlist, so they did not
-  judge the layout (gatesim's 10 final-netlist runs passed).
-
-The same run on run 049's layout (the fix pass above on run 048's route,
-commit 8e2d08f, run one by one in a results folder of its own; sign-off at
-commit 30a1c98) ended `SIGNOFF FAIL` with 24 checks passing, size, equiv
-and gatesim (20 of 20 runs) among them. The fix moved the violations
-instead of removing them: `routing` failed on 41 router-rule violations at
-new places, every one between a net that the fix pass routed and a
-neighbour that it did not, one of them a short on M4 at (157.53, 37.69)
-um, where a rerouted wire left its 3 um corridor and crossed a wire that
-the window copy did not hold, which `lvs` reports as well; `drc` failed
-on 3 deck markers (M2.S.6 at (158.07, 23.12), M4.S.2 at (219.70, 7.79)
-um), and `electrical` on 6 pins at FF at 320.7 ps against 320 ps, loads of
-a net that the fix pass routed on a longer path (record
-`runs/049_route_fix.rst`). Setup was +10.0 ps at SS and hold +0.6 ps at
-FF. Window copies that hold the neighbours as obstructions cannot close
-this check; copies that hold them as fixed nets were tried once, and the
-router stopped on its connectivity check of those nets.
-
-The record runs wrote run 048's and run 049's figures to
-`runs/signoff.csv`; that file is kept at run 043's whole run, the
-reference of the default layout, and the two runs' figures are in their
-records.
+On run 051's route the slew repair buffers one net (one BUFx24) and
+routes 9 nets again in one window (run 053): electrical passes at every
+corner and setup is +8.0 ps, but the routing check fails on 8
+router-rule violations beside line-buffer bank 5's pins, all on one of
+the rerouted nets, whose window held its neighbours as obstructions. The
+fix pass at that spot routes 14 nets again in one window, which the
+router left clean after round 5 (run 054); that layout's sign-off then
+failed drc on 2 markers of M4.S.2 at (194.51, 7.98) um, at the same spot.
+That run was stopped before its routing check finished. Beside line-buffer bank 5's M4 pins the window routes
+keep breaking the rules that the full route keeps (runs 048, 053, 054),
+so `SLEW_REPAIR` stays 0. The net read 219.8 ps in the global-route
+repair step's own estimate, just under the 224 ps that its 30% margin
+repairs, and 313.4 ps extracted; buffering it in that step, before the
+whole-block route, is the next attempt (record
+`runs/051_grt_slew_repair.rst`).
 
 ## Release 1.0
 
 Release 1.0 is commit 1da56f6 of `main`, with the frozen design on run
 043's layout and the poisoned-line ECO made on it. Later commits add the
-slew repair with buffers (`SLEW_REPAIR=1`, off by default), which the
-release, its ECO and its hand-off views do not use. It replaces the first release 1.0
+slew repair with buffers (`SLEW_REPAIR=1`, off by default) and the slew
+repair after the setup repair on the global-route wires (run 051, the
+flow's layout since), which the release, its ECO and its hand-off views
+do not use. It replaces the first release 1.0
 (commit 22398b9, tag `release-1.0`), which was made from run 012's database
 of the RTL before the freeze. **Neither design is signed off:** both end with the slew of
 74 pins open (above), which the `--release` bars do not allow.
@@ -188,35 +154,37 @@ power and bumps, reset and scan, and the ECO.
 
 ## Targets
 
-SS is 0.63 V, 100 C. Figures of the frozen design come from run 043's
-layout: the whole sign-off run at commit a0e13e3 (`runs/signoff.csv`) and
-the own checks at the same layout. Figures of the ECO come from its own
-run on the ECO of run 043's layout (run 045).
+SS is 0.63 V, 100 C. Figures of the frozen design come from run 051's
+layout, the flow's default: the whole sign-off run (`runs/signoff.csv`)
+and the own checks at the same layout, where a row names another run.
+Figures of the ECO come from its own run on the ECO of run 051's layout
+(run 052). Release 1.0's figures (run 043 and its ECO, run 045) are in
+its records and in the integration notes.
 
-| Target | Limit | `biak_slu`, run 043 | `biak_slu_eco`, run 045 |
+| Target | Limit | `biak_slu`, run 051 | `biak_slu_eco`, run 052 |
 |---|---|---|---|
-| Setup, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps | +9.3 ps at SS (line-buffer bank 1 into `lane_word[410]`), +149.9 ps at TT, +217.4 ps at FF; before the repair on the routed database -56.4 ps (run 041) | +9.3 ps at SS, +149.9 ps at TT, +217.4 ps at FF (the frozen design's paths) |
-| Hold at SS, TT and FF | slack >= 0 | +4.6 ps at SS, +10.2 ps at TT, +0.6 ps at FF | +4.6 ps at SS, +10.2 ps at TT, +0.6 ps at FF |
-| Port budgets | issue 590 ps, line return 530 ps, register-file write 470 ps, L1D request 530 ps | set in the SDC as the limits give (sign-off `sdc` passes); output setup +158.9 ps at SS, output hold +40.2 ps at FF | as the frozen design (sign-off `sdc` passes) |
-| Port-register spread | 58.8 ps (sign-off), 30 ps (plan) | 52.8 ps at SS, 47.5 ps at TT, 45.2 ps at FF (sign-off passes); 40 of 1,707 over the plan's 30 ps at SS, worst +43.6 ps, 1 at FF (`make check-clock`, open) | the tree unchanged |
-| Clock-pin slew | at most 60 ps at TT | 54.3 ps (61.7 ps before the repair, run 041) | 54.3 ps |
-| Slew and load | 320 ps, 23 fF | 74 pins over the slew limit at SS, 74 at TT, 102 at FF, worst 456 ps (open); none over the load limit | 74 pins at SS, 74 at TT, 102 at FF (open, the frozen layout's) |
+| Setup, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps | +8.2 ps at SS (`l1d_rsp_id[0]` into `u_line_table.hit_op[1]`), +150.9 ps at TT, +226.7 ps at FF; before the repair on the routed database -62.4 ps (flow's extraction) | +8.2 ps at SS, +150.9 ps at TT, +226.7 ps at FF (the frozen design's paths) |
+| Hold at SS, TT and FF | slack >= 0 | +9.3 ps at SS, +13.0 ps at TT, +1.1 ps at FF | +9.3 ps at SS, +13.0 ps at TT, +1.1 ps at FF |
+| Port budgets | issue 590 ps, line return 530 ps, register-file write 470 ps, L1D request 530 ps | set in the SDC as the limits give (sign-off `sdc` passes); output setup +160.2 ps at SS, output hold +39.9 ps at FF | as the frozen design (sign-off `sdc` passes) |
+| Port-register spread | 58.8 ps (sign-off), 30 ps (plan) | 49.7 ps at SS, 45.1 ps at TT, 43.2 ps at FF (sign-off passes); 42 of 1,707 over the plan's 30 ps at SS, worst +43.5 ps, 1 at FF (`make check-clock`, open) | the tree unchanged |
+| Clock-pin slew | at most 60 ps at TT | 54.2 ps (61.3 ps before the repair) | 54.2 ps |
+| Slew and load | 320 ps, 23 fF | none at SS and TT, 3 pins at FF at up to 321.7 ps (open; 74, 74 and 102 on run 043's layout); none over the load limit | 3 pins at FF (open, the frozen layout's) |
 | Routing, DRC, LVS | no marker, no error | no router violation, open or short; DRC deck clean (258 rules); LVS traces every net to the cells' pins | the same; the frozen table passes with the three removed ties listed |
-| Global-route overflow | none | none after the tree (run 041, calibrated capacities) | the ECO's four nets routed again in a window around them, no marker after round 2 (12 after round 0) |
-| Change count of the ECO | under 2% of instances; outline, pins, macros and grid unchanged | | 9 of 144,669 instances other than fillers (0.006%): two spare gates and the changed register rewired, three tie cells removed, three cells on changed nets; outline, pins, macros and grid unchanged (`make eco-count`) |
+| Global-route overflow | none | none after the tree (run 041, calibrated capacities) and after the repair on its wires (run 051) | the ECO's four nets routed again in a window around them, no marker after round 2 (12 after round 0) |
+| Change count of the ECO | under 2% of instances; outline, pins, macros and grid unchanged | | 9 of 144,847 instances other than fillers (0.006%): two spare gates and the changed register rewired, three tie cells removed, three cells on changed nets; outline, pins, macros and grid unchanged (`make eco-count`) |
 | Static IR drop | at most 3% per rail | 2.11% on VDD, 1.71% on VSS | 2.11% on VDD, 1.71% on VSS |
-| Power on the sustained workload | reported | 146.1 mW at TT (macros 97.5 mW) | 146.1 mW at TT |
+| Power on the sustained workload | reported | 146.1 mW at TT (macros 97.5 mW, run 043) | 146.1 mW at TT |
 | Line return to staging write | at most 8 cycles | 5 cycles over 1,196 lines (`make check-latency`) | the same pipeline |
 | Squash of younger lines | one cycle | 1 cycle over 22 faults (`make check-latency`) | the same pipeline |
 | Throughput | `kib_cycles * slices <= 64` | 16.000 x 4 = 64.0, at the limit (sustained rate) | 16.000 x 4 = 64.0 |
-| SLVT share | at most 32% of cells | 5.8% (8,099 of 138,752 cells, `make check-slvt`) | not run |
-| Idle power | at most 15% of full-load power | 0.8%: standard cells 0.383 mW idle at TT against 48.579 mW on the sign-off workload (`make check-idle-power`) | not run |
+| SLVT share | at most 32% of cells | 5.8% (8,040 of 138,930 cells, `make check-slvt`) | not run |
+| Idle power | at most 15% of full-load power | 0.8%: standard cells 0.383 mW idle at TT against 48.579 mW on the sign-off workload (`make check-idle-power`, run 043; not run on run 051) | not run |
 | Scan shift, 16 chains | every chain shifts | 16 chains, 9,057 flops, each shifts through its `scan_out` (`make check-scan`) | not run |
 | Four-state run after reset | no unknown control output | none after reset, 11 writes and 4 completions (`make xcheck`, Icarus) | not run |
-| Utilization, aspect | 47% at 1.6:1 | 53.5% of the core synthesized (open), 58.8% placed with the tree, repair and hold buffers; core 235.008 x 147.150 um | as the frozen design |
+| Utilization, aspect | 47% at 1.6:1 | 53.5% of the core synthesized (open), 58.8% placed with the tree, repair and hold buffers (run 043); core 235.008 x 147.150 um | as the frozen design |
 | Die area | at most 36,300 um2 | 36,251 um2 (239.328 x 151.470 um) | the same outline |
-| Column density | at most 60% in any bin | 71.1% in the densest 14.7 um bin (open), 59.2% over the whole column (`make check-final-floorplan`) | not run |
-| Cells | 100,000 in the locked limits (sign-off `size` passes) | 124,000 synthesized, 138,752 placed with the tree, repair and hold buffers | 123,690 synthesized from the patched RTL, 138,749 placed |
+| Column density | at most 60% in any bin | 71.3% in the densest 14.7 um bin (open), 59.4% over the whole column (`make check-final-floorplan`) | not run |
+| Cells | 100,000 in the locked limits (sign-off `size` passes) | 124,000 synthesized, 138,930 placed with the tree, repair and hold buffers | 123,690 synthesized from the patched RTL |
 
 ## Status
 
@@ -294,6 +262,12 @@ Closed:
   slew 54.3 ps at TT, port-register spread 52.8 ps, and routing, DRC,
   LVS, IR, power, RTL, equivalence, bench, coverage, gatesim and mutants
   all pass in the `--release` run (design review G1, C4 to C6);
+- the cause of run 043's 74 slew pins: the repair on the global-route
+  wires repaired slew before its setup repair made the nets of cloned
+  gates; it now repairs slew again after setup and hold after that, and on
+  run 051's layout no pin is over the limit at SS and TT, with every
+  other sign-off check passing (record `runs/051_grt_slew_repair.rst`,
+  design review G1);
 - the register-file models' check on a read and a write of one address
   starts after the first idle cycle, so that a gate-level run that starts
   every register at one does not stop before reset (`make
@@ -301,35 +275,38 @@ Closed:
 
 Open (see `signoff/pending` and `runs/`):
 
-- slew: 74 pins over the 320 ps limit at SS on run 043's layout (row
-  `biak_slu:electrical`, and the ECO's as well). The slew repair with
-  buffers (`SLEW_REPAIR=1`) mends every pin on run 048's layout, where
-  slack also passes, but its window routes leave 44 router-rule violations
-  and 2 deck markers beside their nets (record `runs/046_slew_buffers.rst`),
-  and the fix pass moved them to new places (run 049: 41 violations, 3
-  deck markers, an LVS short, 6 FF pins at 320.7 ps; record
-  `runs/049_route_fix.rst`). This is the fifth attempt at the finding.
-  Every other check of `signoff run --release` passes on run 043's layout;
-- the ECO's scripts now share the slew repair's placement and window
-  steps; rebuilt with them on run 043's layout (run 050, commit fd4afad)
-  the ECO gives the same change count (`make eco-count`: 9 of 144,669,
-  and its four failing cases fail) and a window route with no marker
-  after round 2, and its own run ends `SIGNOFF OPEN` with 29 checks
-  passing (frozen, equiv, gatesim 24 of 24, routing, drc, lvs, record
-  among them) and only electrical open, on the frozen layout's slew pins;
+- slew: 3 pins at FF over the 320 ps limit by up to 1.7 ps on run 051's
+  layout (row `biak_slu:electrical`, and the ECO's as well), loads of one
+  64-load net whose driver is already the fastest flavour. This is the
+  sixth attempt at the finding. One buffer on the routed database mends
+  them, but its window routes break the routing check (run 053: 8
+  router-rule violations) or, after the fix pass, the drc check (run
+  054: 2 markers of M4.S.2) at one spot beside line-buffer bank 5's pins,
+  where run 048 had its deck markers too (record
+  `runs/051_grt_slew_repair.rst`). Every other check of the sign-off
+  passes on run 051's layout;
+- the ECO rebuilt on run 051's layout (run 052) gives 9 of 144,847
+  instances touched (`make eco-count`, with its four failing cases) and a
+  window route with no marker after round 2, and its own run ends
+  `SIGNOFF OPEN` with 28 checks passing (frozen 11 of 11, equiv, gatesim
+  24 of 24, routing, drc, lvs among them) and only electrical open, on
+  the frozen layout's 3 pins; the hand-off has not been made on it;
 - release 1.0 is therefore not signed off, and its `--release` runs fail
   on the open item (Release 1.0 above);
-- `make signoff` has rebuilt the layout from a clean clone only through
-  the repair on the global-route wires (run 044, byte for byte), not yet
-  through detailed routing and the repair on the routed database;
-- 40 of 1,707 port registers lie more than the plan's 30 ps from the mean
-  at SS on the routed layout (worst +43.6 ps), though all are within the
+- `make signoff` has not run end to end from a clean checkout with an
+  empty build folder: a clean clone rebuilt the layout through the
+  repair on the global-route wires (run 044, byte for byte), run 051 ran
+  `make gds` from that step on in the build folder, and the slew
+  repair's steps of runs 053 and 054 ran one by one in a copy of the
+  results folder (row `clean_rebuild`);
+- 42 of 1,707 port registers lie more than the plan's 30 ps from the mean
+  at SS on run 051's layout (worst +43.5 ps), though all are within the
   sign-off's 58.8 ps;
 - the rotating gather is larger than the plan allows for: 124,000 cells
   fill 53.5% of the locked core against the plan's 47% (design review
   G2), and its zero mask only clears bytes that are never written (G3);
-- the column's densest bin is 71.1% on run 043's layout, over the plan's
-  60%;
+- the column's densest bin is 71.3% on run 051's layout (71.1% on run
+  043's), over the plan's 60%;
 - the cell count is over the plan's estimate, because the gather rotates
   a 128-byte window in each of eight lanes (specification, Word gather);
 - `nf` of 3, 5, 6 and 7 run at 1.28 to 1.53 cycles a line, not one,

@@ -644,7 +644,10 @@ finding is kept here with the run that answers it. Open items stand in
        nets are routed in windows of the database instead, whose router
        grows with the window's area (32.8 GB for 46% of the die, under
        14 GB for the others, runs 046 to 048; 36.4 GB at 4 threads for 55%
-       of the die, run 049)
+       of the die, run 049). Run 051's whole-block route, with 173 more
+       slew buffers from the repair on the global-route wires, left no
+       marker after round 5 in 1 hour 11 minutes at 6 threads, peaking
+       at 39.6 GB
    * - C7
      - The layout had no spare cells for the ECO.
      - moderate

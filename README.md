@@ -148,7 +148,10 @@ The hand-off folders `build/handoff/biak_slu` and
 netlist, SPEF and a Liberty timing model for each of SS, TT and FF, and
 the SDC of `func` and `shift` (`make handoff`, checked by
 `scripts/check_handoff.py`: both folders pass with all 12 views, and a
-damaged copy fails on exactly its two damaged views). The integration notes
+damaged copy fails on exactly its two damaged views). For release 1.0
+they were made on run 043's layout and its ECO; `make handoff` now makes
+them on the flow's layout, run 051, and its ECO (run 052), where both
+folders pass the same check. The integration notes
 (`doc/integration.rst`) cover the pins, the timing models, clock latency,
 power and bumps, reset and scan, and the ECO.
 
@@ -178,7 +181,7 @@ its records and in the integration notes.
 | Squash of younger lines | one cycle | 1 cycle over 22 faults (`make check-latency`) | the same pipeline |
 | Throughput | `kib_cycles * slices <= 64` | 16.000 x 4 = 64.0, at the limit (sustained rate) | 16.000 x 4 = 64.0 |
 | SLVT share | at most 32% of cells | 5.8% (8,040 of 138,930 cells, `make check-slvt`) | not run |
-| Idle power | at most 15% of full-load power | 0.8%: standard cells 0.383 mW idle at TT against 48.579 mW on the sign-off workload (`make check-idle-power`, run 043; not run on run 051) | not run |
+| Idle power | at most 15% of full-load power | 0.8%: standard cells 0.383 mW idle at TT against 48.598 mW on the sign-off workload (`make check-idle-power`) | not run |
 | Scan shift, 16 chains | every chain shifts | 16 chains, 9,057 flops, each shifts through its `scan_out` (`make check-scan`) | not run |
 | Four-state run after reset | no unknown control output | none after reset, 11 writes and 4 completions (`make xcheck`, Icarus) | not run |
 | Utilization, aspect | 47% at 1.6:1 | 53.5% of the core synthesized (open), 58.8% placed with the tree, repair and hold buffers (run 043); core 235.008 x 147.150 um | as the frozen design |
@@ -290,7 +293,10 @@ Open (see `signoff/pending` and `runs/`):
   window route with no marker after round 2, and its own run ends
   `SIGNOFF OPEN` with 28 checks passing (frozen 11 of 11, equiv, gatesim
   24 of 24, routing, drc, lvs among them) and only electrical open, on
-  the frozen layout's 3 pins; the hand-off has not been made on it;
+  the frozen layout's 3 pins. `make handoff handoff-cases` on run 051's
+  layout and that ECO wrote both folders, which pass the hand-off check
+  with all 12 views each (the damaged copy fails on its two); the
+  integration notes still give release 1.0's figures;
 - release 1.0 is therefore not signed off, and its `--release` runs fail
   on the open item (Release 1.0 above);
 - `make signoff` has not run end to end from a clean checkout with an
@@ -358,4 +364,5 @@ beside two sign-off runs and the hand-off, and at commit 1da56f6 34
 minutes (2,066 s) beside the ECO's 8-thread release run. Since the CI
 steps run side by side, clean clones passed in 16 to 18 minutes: 938 s
 alone at commit 9cf9e2e, and 954 s at commit 8e2d08f beside run 049's
-swap pass and final steps. CI aims at 20 minutes.
+swap pass and final steps, and 934 s at commit d1bb777 beside the
+hand-off. CI aims at 20 minutes.

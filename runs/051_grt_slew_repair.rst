@@ -303,3 +303,13 @@ detailed route at FF, 43% more, where run 043's nets ran up to 21% over.
 A margin that covers it, or a load limit on that step, buffers it before
 the whole-block route, which leaves no marker; that costs another
 detailed route of the whole block (1 hour 11 minutes here).
+
+A trial at global route with a 35% margin (not committed): the same step on
+run 051's input with the second slew repair at 35% found 223 nets (355
+buffers in 214 nets, against 108 and 173 at 30%); ``net44817`` was split
+(19 loads left, 63 ps in the estimate), but setup read -33.5 ps at the
+step's end against -12.0 ps, and hold -0.8 ps as before. The repair on the
+routed database took run 051 from -62.4 ps to +9.6 ps; whether it can
+absorb 21.5 ps more is not known until a detailed route. The trial ran
+only to the step's end, in a copy of the results folder.
+

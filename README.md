@@ -22,8 +22,8 @@ with that step's second slew repair (record `runs/051_grt_slew_repair.rst`).
 ## Sign-off of the frozen design
 
 `signoff run signoff/biak_slu.toml --record` on run 051's layout, the
-flow's default (`make gds`; commit 4e380cb with the changes of the
-commit that records it), passed 27 checks, routing, drc, lvs, slack,
+flow's default (`make gds` with the flow files of commit d1bb777, run
+on 4e380cb with those changes not yet committed), passed 27 checks, routing, drc, lvs, slack,
 clocks, ir, gatesim (20 of 20) and mutants among them, and failed only
 `electrical`: 3 pins at FF at 321.7 ps against the 320 ps limit, none at
 SS and TT (row `biak_slu:electrical` in `signoff/pending`). Its figures

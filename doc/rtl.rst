@@ -259,38 +259,39 @@ Tables
      - about 100 to 150
      - ``slu_sequencer``
    * - operation table (``op_desc_t``)
-     - 16
+     - 72
      - 145, and a 7-bit first ID and a started flag
      - ``slu_sequencer``
    * - line-table entries
      - 128
-     - pending, arrived, squash, trap, operation (4)
+     - pending, arrived, squash, trap, operation (7)
      - ``slu_line_table``
    * - fault record
-     - 16
+     - 72
      - valid, line (4), page fault, exception
      - ``slu_line_table``
    * - slot assignment
-     - 16
+     - 72
      - assigned flag, slot end (7)
      - ``slu_reader``
    * - results
-     - 16
+     - 72
      - read done, vend (9), fault, page fault, second page, truncation
      - ``slu_reader``
    * - line descriptor (``line_desc_t``)
      - 2 (head and next line)
-     - 265
+     - 268
      - ``slu_reader``
    * - completion records
      - 4
-     - operation (4), write count (5)
+     - operation (7), write count (5)
      - ``slu_complete``
 
 The operation table, first IDs and fault record are read by several units
-through their own 16:1 selections. Ring pointers for operations carry a
-wrap bit (5 bits), the slot ring pointers 7 bits, so that full and empty
-differ.
+through their own 72:1 selections. Ring pointers for operations carry a
+wrap bit above a 7-bit index that counts modulo 72 (``op_next``,
+``op_span``, ``op_age`` and ``op_advance`` in ``slu_pkg``), the slot ring
+pointers 7 bits, so that full and empty differ.
 
 Reset and kill
 --------------

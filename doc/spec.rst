@@ -135,7 +135,7 @@ Microarchitecture
      - two-entry issue queue, configuration registers, kill, wake flag
    * - sequencer
      - ``slu_sequencer``
-     - operation table (16 entries), per-operation setup, line walk,
+     - operation table (72 entries), per-operation setup, line walk,
        line and slot allocation, request port
    * - line table
      - ``slu_line_table``
@@ -176,6 +176,15 @@ entry is reserved. The line buffer is written in LBW for every response,
 squashed or not. In the same cycle the entry becomes arrived, or free
 again if the response is squashed or faulting. The reader frees an arrived
 entry after its last read.
+
+An entry is held for about ``L + 4`` cycles at an L1D latency of ``L``, so
+at one line a cycle the 128 entries cover a latency up to about 124 cycles.
+An operation holds its operation-table entry from the end of setup until
+its completion, about ``L + 14`` cycles. A full-length operation has at
+least two lines and arrives every two cycles at that rate, so the table
+needs about 69 entries to keep the line buffer and LINE_CREDITS the only
+bound on the lines in flight. It has 72, and its ring pointers count the
+entry index modulo 72 with a wrap bit.
 
 Word gather
 ~~~~~~~~~~~

@@ -116,7 +116,7 @@ module slu_drain
       if (load_free)
         slot_valid <= load;
       if (load)
-        drain_ptr <= drain_ptr + OP_PTR_BITS'(1);
+        drain_ptr <= op_next(drain_ptr);
       if (do_write)
         issued <= issued + 5'd1;
     end

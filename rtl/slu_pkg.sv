@@ -16,8 +16,8 @@ package slu_pkg;
   localparam int SB_SLOTS = 64;
   localparam int SB_SLOT_BITS = 6;
   localparam int SB_COLUMNS = 8;
-  localparam int OP_ENTRIES = 16;
-  localparam int OP_ID_BITS = 4;
+  localparam int OP_ENTRIES = 72;                 // two-line operations of every latency the line buffer covers
+  localparam int OP_ID_BITS = 7;
   localparam int VL_BITS = 9;
   localparam int TAG_BITS = 6;
   localparam int SCAN_CHAINS = 16;
@@ -278,6 +278,45 @@ package slu_pkg;
         result.done = 1'b0;
     end
     return result;
+  endfunction
+
+  // OPERATION TABLE RING
+  // A pointer is a wrap bit above an entry index that runs from 0 to OP_ENTRIES - 1, so the
+  // table need not hold a power of two entries.
+  function automatic logic [OP_PTR_BITS-1:0] op_next(input logic [OP_PTR_BITS-1:0] pointer);
+    if (pointer[OP_ID_BITS-1:0] == OP_ID_BITS'(OP_ENTRIES - 1))
+      return {~pointer[OP_ID_BITS], OP_ID_BITS'(0)};
+    return pointer + OP_PTR_BITS'(1);
+  endfunction
+
+  // Entries from one pointer up to a later one, 0 to OP_ENTRIES
+  function automatic logic [OP_PTR_BITS-1:0] op_span(input logic [OP_PTR_BITS-1:0] later,
+                                                     input logic [OP_PTR_BITS-1:0] earlier);
+    logic [OP_PTR_BITS-1:0] later_index;
+    later_index = {1'b0, later[OP_ID_BITS-1:0]};
+    if (later[OP_ID_BITS] != earlier[OP_ID_BITS])
+      later_index = later_index + OP_PTR_BITS'(OP_ENTRIES);
+    return later_index - {1'b0, earlier[OP_ID_BITS-1:0]};
+  endfunction
+
+  // Place of an entry behind the head, 0 to OP_ENTRIES - 1
+  function automatic logic [OP_ID_BITS-1:0] op_age(input logic [OP_ID_BITS-1:0] entry,
+                                                   input logic [OP_PTR_BITS-1:0] head);
+    logic [OP_PTR_BITS-1:0] entry_index;
+    entry_index = {1'b0, entry};
+    if (entry < head[OP_ID_BITS-1:0])
+      entry_index = entry_index + OP_PTR_BITS'(OP_ENTRIES);
+    return OP_ID_BITS'(entry_index - {1'b0, head[OP_ID_BITS-1:0]});
+  endfunction
+
+  // A pointer moved on by 0 to OP_ENTRIES entries
+  function automatic logic [OP_PTR_BITS-1:0] op_advance(input logic [OP_PTR_BITS-1:0] pointer,
+                                                        input logic [OP_PTR_BITS-1:0] count);
+    logic [OP_PTR_BITS-1:0] sum;
+    sum = {1'b0, pointer[OP_ID_BITS-1:0]} + count;
+    if (sum >= OP_PTR_BITS'(OP_ENTRIES))
+      return {~pointer[OP_ID_BITS], OP_ID_BITS'(sum - OP_PTR_BITS'(OP_ENTRIES))};
+    return {pointer[OP_ID_BITS], OP_ID_BITS'(sum)};
   endfunction
 
 endpackage

@@ -243,10 +243,10 @@ module slu_reader
   // EXCEPTION
   // Younger operations lose their slots, and a generator that has moved past the
   // excepting operation goes back to the new end of the table.
-  assign exception_age = squash_op - op_head[OP_ID_BITS-1:0];
-  assign exception_tail = op_head + OP_PTR_BITS'(exception_age) + OP_PTR_BITS'(1);
-  assign generator_past = OP_PTR_BITS'(gen_ptr - op_head) > OP_PTR_BITS'(exception_age) + OP_PTR_BITS'(1);
-  assign next_younger = OP_PTR_BITS'(next_line.op - op_head) > OP_PTR_BITS'(exception_age);
+  assign exception_age = op_age(squash_op, op_head);
+  assign exception_tail = op_advance(op_head, OP_PTR_BITS'(exception_age) + OP_PTR_BITS'(1));
+  assign generator_past = op_span(gen_ptr, op_head) > OP_PTR_BITS'(exception_age) + OP_PTR_BITS'(1);
+  assign next_younger = op_span(next_line.op, op_head) > OP_PTR_BITS'(exception_age);
   assign slot_rewind = exception && slot_assigned[squash_op];
   assign slot_rewind_tail = slot_end[squash_op];
   assign slot_alloc = gen_load;
@@ -264,7 +264,7 @@ module slu_reader
     end else if (gen_free) begin
       gen_valid <= gen_load;
       if (gen_load || gen_skip)
-        gen_ptr <= gen_ptr + OP_PTR_BITS'(1);
+        gen_ptr <= op_next(gen_ptr);
     end
   end
 

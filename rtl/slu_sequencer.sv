@@ -201,7 +201,7 @@ module slu_sequencer
   end
 
   // SETUP PIPELINE
-  assign table_full = (op_tail - op_head) == OP_PTR_BITS'(OP_ENTRIES);
+  assign table_full = op_span(op_tail, op_head) == OP_PTR_BITS'(OP_ENTRIES);
   assign drop_setup = kill || exception_now;
   assign retire = s3_valid && !table_full && !drop_setup;
   assign advance = !s3_valid || retire;
@@ -280,8 +280,8 @@ module slu_sequencer
   assign walk_free = !walk_valid || walk_finish || walk_stop;
 
   // Younger operations are dropped by moving the tail back behind the excepting one.
-  assign exception_age = squash_op - op_head[OP_ID_BITS-1:0];
-  assign exception_tail = op_head + OP_PTR_BITS'(exception_age) + OP_PTR_BITS'(1);
+  assign exception_age = op_age(squash_op, op_head);
+  assign exception_tail = op_advance(op_head, OP_PTR_BITS'(exception_age) + OP_PTR_BITS'(1));
 
   assign exception_now = squash_valid && squash_exception;
   assign walk_load = walk_free && next_present && !next_desc.empty && !exception_now;
@@ -296,7 +296,7 @@ module slu_sequencer
     end else if (walk_free) begin
       walk_valid <= walk_load;
       if (next_present)
-        walk_ptr <= walk_ptr + OP_PTR_BITS'(1);
+        walk_ptr <= op_next(walk_ptr);
     end
   end
 
@@ -341,9 +341,9 @@ module slu_sequencer
       if (exception_now)
         op_tail <= exception_tail;
       else if (retire)
-        op_tail <= op_tail + OP_PTR_BITS'(1);
+        op_tail <= op_next(op_tail);
       if (op_release)
-        op_head <= op_head + OP_PTR_BITS'(1);
+        op_head <= op_next(op_head);
     end
   end
 

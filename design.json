@@ -7,6 +7,7 @@
     "rtl/slu_lb_ram.sv",
     "rtl/slu_sb_ram.sv",
     "rtl/slu_issue.sv",
+    "rtl/slu_setup.sv",
     "rtl/slu_sequencer.sv",
     "rtl/slu_line_table.sv",
     "rtl/slu_line_buffer.sv",
@@ -54,6 +55,8 @@
       "+test=reset +seed=1 +verilator+rand+reset+2",
       "+test=config +seed=1",
       "+test=latency +seed=1",
+      "+test=long_latency",
+      "+test=long_faults +seed=1",
       "+test=vectors +vec=tests/cases/basic.vec,tests/cases/config.vec",
       "+test=vectors +vec=tests/cases/faults.vec"
     ]

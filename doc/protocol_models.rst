@@ -366,8 +366,9 @@ What the models leave out
   than one read cycle. A run with a reader wait input reached 876,528
   states, 0.8% more, but took 268 s because of the liveness proof, so the
   input is left out to stay within the time limit.
-- The issue queue and the 72-entry operation table, which are merged into
-  two operation slots, and configuration packets.
+- The issue queue, the 80-entry operation table and the descriptor
+  window, which are merged into two operation slots, and configuration
+  packets.
 - Clock gating. The models assume that the clock runs while a squashed
   line is in flight, which the group clock gate enables must ensure.
 - Reset, since the L1D is reset with the unit.

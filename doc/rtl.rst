@@ -254,28 +254,36 @@ Tables
      - 2
      - 86 and a packet flag
      - ``slu_issue``
-   * - setup stages
-     - 4
+   * - setup stages, two pipelines (``slu_setup``)
+     - 4 each
      - about 100 to 150
      - ``slu_sequencer``
-   * - operation table (``op_desc_t``)
-     - 72
-     - 145, and a 7-bit first ID and a started flag
+   * - operation records (``op_record_t``)
+     - 80
+     - 49, and a 7-bit first ID and a started flag
+     - ``slu_sequencer``
+   * - walk queue (``walk_desc_t``)
+     - 8
+     - 50
+     - ``slu_sequencer``
+   * - descriptor window (``op_desc_t``)
+     - 16
+     - 145
      - ``slu_sequencer``
    * - line-table entries
      - 128
      - pending, arrived, squash, trap, operation (7)
      - ``slu_line_table``
    * - fault record
-     - 72
+     - 80
      - valid, line (4), page fault, exception
      - ``slu_line_table``
    * - slot assignment
-     - 72
+     - 16 (window)
      - assigned flag, slot end (7)
      - ``slu_reader``
    * - results
-     - 72
+     - 16 (window)
      - read done, vend (9), fault, page fault, second page, truncation
      - ``slu_reader``
    * - line descriptor (``line_desc_t``)
@@ -287,11 +295,22 @@ Tables
      - operation (7), write count (5)
      - ``slu_complete``
 
-The operation table, first IDs and fault record are read by several units
-through their own 72:1 selections. Ring pointers for operations carry a
-wrap bit above a 7-bit index that counts modulo 72 (``op_next``,
-``op_span``, ``op_age`` and ``op_advance`` in ``slu_pkg``), the slot ring
-pointers 7 bits, so that full and empty differ.
+The first IDs and fault record are read by several units through their
+own 80:1 selections, the records only by the second setup pipeline. The
+reader, drain and completion select in the descriptor window and in their
+own result and slot tables by the low four bits of the operation index,
+and the walk in its queue by the low three, which holds because 80 is a
+multiple of both sizes. Ring pointers for operations carry a wrap bit above
+a 7-bit index that counts modulo 80 (``op_next``, ``op_span``, ``op_age``
+and ``op_advance`` in ``slu_pkg``), the slot ring pointers 7 bits, so that
+full and empty differ.
+
+``window_tail`` is the end of the operations with a descriptor in the
+window. The reader and the drain start an operation only before it. An
+exception cuts it back to the excepting operation, like the table tail,
+and restarts the second setup pipeline from there. A squash hit on an
+operation outside the window rewinds no slots, since only an operation in
+the window can hold them.
 
 Reset and kill
 --------------

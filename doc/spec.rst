@@ -135,7 +135,8 @@ Microarchitecture
      - two-entry issue queue, configuration registers, kill, wake flag
    * - sequencer
      - ``slu_sequencer``
-     - operation table (72 entries), per-operation setup, line walk,
+     - operation table (80 entries), walk queue, descriptor window,
+       per-operation setup, line walk,
        line and slot allocation, request port
    * - line table
      - ``slu_line_table``
@@ -183,8 +184,20 @@ An operation holds its operation-table entry from the end of setup until
 its completion, about ``L + 14`` cycles. A full-length operation has at
 least two lines and arrives every two cycles at that rate, so the table
 needs about 69 entries to keep the line buffer and LINE_CREDITS the only
-bound on the lines in flight. It has 72, and its ring pointers count the
-entry index modulo 72 with a wrap bit.
+bound on the lines in flight. It has 80, and its ring pointers count the
+entry index modulo 80 with a wrap bit.
+
+An entry holds only the operation's record: its tag, address bits 11:0,
+``nf``, EEW, EMUL, ``vl``, ``vstart``, ``vd`` and the fault-only-first
+flag. The line walk takes the first line, the line count and its trap
+flags from an 8-entry walk queue, and setup waits while 8 operations wait
+for the walk. The reader, the drain and the completion read full
+descriptors from a window that holds the oldest 16 operations, at their
+entry index modulo 16. An operation that setup finishes while the window
+has room and no older operation waits for it enters the window at once.
+Any other operation is set up again from its record by a second setup
+pipeline as soon as the operation 16 places older has completed, which at
+a long latency is well before its lines return.
 
 Word gather
 ~~~~~~~~~~~

@@ -201,6 +201,24 @@ builds the bench with Verilator and runs each of them, and the sign-off
        specification's 1.48, 1.54, 1.40 and 1.28 cycles a line by more
        than 0.03.
      - Latency and throughput, O2, O3, D4
+   * - ``+test=long_latency``
+     - 200 back-to-back line-aligned two-line operations (``nf`` 2,
+       ``eew`` 0, EMUL 1, ``vl`` 64, ``vd`` 0, 8 and 16 in turn) at an L1D
+       latency of 64 cycles, then 200 more at 110 and at 122, with
+       LINE_CREDITS and GATE_ENABLE at their reset values and both ready
+       inputs high. Every line must return exactly the latency after its
+       request was accepted, in acceptance order. Prints
+       ``line_cycles_lat64``, ``line_cycles_lat110`` and
+       ``line_cycles_lat122`` (see Throughput figures below) and fails if
+       any is above 1.001.
+     - Latency and throughput, Line buffer and line table, latency bound
+   * - ``+test=long_faults +seed=1``
+     - Random traffic at L1D latencies of 40 to 120 cycles, out of order,
+       with faults on 10 to 20% of operations and twelve kills at random
+       points. The descriptor window stays full, so operations enter it
+       from the second setup pipeline, and exceptions cut it back, both on
+       operations in the window and beyond it.
+     - Line buffer and line table, Squash and exceptions
    * - ``+test=vectors``
      - The vector files, with random latency, out-of-order returns and
        stalls on both ports. Several files in one run are separated by
@@ -235,6 +253,21 @@ depending on which shape comes first. With a copy of the L1D model that
 holds ``l1d_req_ready`` low for 20 cycles in mid-stream, ``kib_cycles``
 rises to 16.097 and the line-rate goal of the locked limits fails at
 64.388. One that drops ``l1d_req_ready`` one cycle in 32 gives 16.517.
+
+The workload's operations have eight lines, so 16 of them in flight
+already hold as many lines as the line buffer. Two-line operations need
+one operation-table entry for every two cycles of their lifetime, and the
+``long_latency`` run measures that case at the request port:
+
+- ``line_cycles_lat64``, ``line_cycles_lat110`` and ``line_cycles_lat122``
+  divide the cycles from the first to the last accepted request of each
+  stream by the 399 steps between its 400 requests. One request a cycle
+  gives exactly 1.000. The span is a whole number of cycles, so one lost
+  cycle already shows as 1.003, and the bound of 1.001 allows for nothing
+  but the division.
+
+A 16-entry operation table fails the run at 2.414 cycles a line at 64
+cycles of latency, with at most 32 lines in flight.
 
 Probe bench
 -----------
@@ -302,7 +335,7 @@ with GATE_ENABLE at 1), ``+test=reset +seed=1 +verilator+rand+reset+2``
 and ``+test=kill +seed=1``. It is the extra bench of the sign-off
 configuration, so it counts for coverage and mutants, and ``make rtl-sim``
 runs it after the port bench. On the RTL it also passes with the plusargs
-of all ten port bench runs.
+of all twelve port bench runs.
 
 .. list-table::
    :header-rows: 1
@@ -408,10 +441,11 @@ expression.
 Results
 -------
 
-On the RTL at the time of writing, all ten runs pass in ``make rtl-sim``
-and in the sign-off ``bench`` check, each within a second of simulation.
-The figures below come from those runs on the frozen RTL (commit
-0a3724f), with the workload run at its default seed of 1.
+All twelve runs pass in ``make rtl-sim``, each within a second of
+simulation. The figures below come from those runs on the RTL with the
+80-entry operation table and the descriptor window, with the workload run
+at its default seed of 1. The sign-off ``bench``, ``coverage`` and
+``mutants`` figures come from its own run, named in the README.
 The three runs of the probe bench pass in ``make rtl-sim`` and in the
 sign-off ``mutants`` check, which runs them with no mutant first.
 
@@ -424,11 +458,13 @@ sign-off ``mutants`` check, which runs them with no mutant first.
      - 16.000 over 211,968 bytes from cycle 94 (16.019 over all 215,040
        bytes from the first write)
    * - ``kib_cycles_long`` (64-cycle latency, from the first write)
-     - 16.075
+     - 16.050
    * - ``slices``
      - 4
    * - ``line_cycles_nf3``, ``nf5``, ``nf6``, ``nf7``
      - 1.476, 1.532, 1.397, 1.279
+   * - ``line_cycles_lat64``, ``lat110``, ``lat122``
+     - 1.000, 1.000, 1.000
    * - mutants (sign-off ``mutants`` check)
      - 28 of 30 over all modules and 19 of 20 in control logic, 27 and 18
        by the port bench alone. The probe bench catches the held-open

@@ -7,6 +7,7 @@
     "build/eco/rtl/slu_lb_ram.sv",
     "build/eco/rtl/slu_sb_ram.sv",
     "build/eco/rtl/slu_issue.sv",
+    "build/eco/rtl/slu_setup.sv",
     "build/eco/rtl/slu_sequencer.sv",
     "build/eco/rtl/slu_line_table.sv",
     "build/eco/rtl/slu_line_buffer.sv",

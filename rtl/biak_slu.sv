@@ -116,14 +116,17 @@ module biak_slu
   logic [OP_ID_BITS-1:0]                     alloc_op;
   logic                                      alloc_trap;
 
-  op_desc_t                                  op_table [OP_ENTRIES];
   logic [LB_ID_BITS-1:0]                     op_first_id [OP_ENTRIES];
   logic [OP_ENTRIES-1:0]                     op_started;
   logic [OP_PTR_BITS-1:0]                    op_tail;
   logic [OP_PTR_BITS-1:0]                    op_head;
   logic                                      op_write;
   logic [OP_ID_BITS-1:0]                     op_write_index;
-  op_desc_t                                  op_write_desc;
+  op_desc_t                                  op_window [OP_WINDOW];
+  logic [OP_PTR_BITS-1:0]                    window_tail;
+  logic                                      window_write;
+  logic [WINDOW_BITS-1:0]                    window_write_index;
+  op_desc_t                                  window_write_desc;
   logic                                      op_release;
 
   logic [SLOT_PTR_BITS-1:0]                  slot_tail;
@@ -162,12 +165,12 @@ module biak_slu
   logic [SB_SLOT_BITS-1:0]                   stage_read_slot;
   logic [SB_COLUMNS-1:0][63:0]               stage_data;
 
-  logic [OP_ENTRIES-1:0]                     read_done;
-  logic [VL_BITS-1:0]                        result_vend [OP_ENTRIES];
-  logic [OP_ENTRIES-1:0]                     result_fault;
-  logic [OP_ENTRIES-1:0]                     result_page;
-  logic [OP_ENTRIES-1:0]                     result_second;
-  logic [OP_ENTRIES-1:0]                     result_trunc;
+  logic [OP_WINDOW-1:0]                      read_done;
+  logic [VL_BITS-1:0]                        result_vend [OP_WINDOW];
+  logic [OP_WINDOW-1:0]                      result_fault;
+  logic [OP_WINDOW-1:0]                      result_page;
+  logic [OP_WINDOW-1:0]                      result_second;
+  logic [OP_WINDOW-1:0]                      result_trunc;
   logic                                      progress_valid;
   logic [OP_ID_BITS-1:0]                     progress_op;
   logic [VL_BITS-1:0]                        progress_count;
@@ -234,14 +237,17 @@ module biak_slu
     .l1d_req_addr(l1d_req_addr),
     .l1d_req_id(l1d_req_id),
     .op_release(op_release),
-    .op_table(op_table),
     .op_first_id(op_first_id),
     .op_started(op_started),
     .op_tail(op_tail),
     .op_head(op_head),
     .op_write(op_write),
     .op_write_index(op_write_index),
-    .op_write_desc(op_write_desc)
+    .op_window(op_window),
+    .window_tail(window_tail),
+    .window_write(window_write),
+    .window_write_index(window_write_index),
+    .window_write_desc(window_write_desc)
   );
 
   // LINE TABLE
@@ -300,14 +306,14 @@ module biak_slu
     .clk(clk_read),
     .reset(reset_second),
     .kill(kill),
-    .op_table(op_table),
+    .op_window(op_window),
     .op_first_id(op_first_id),
     .op_started(op_started),
-    .op_tail(op_tail),
+    .window_tail(window_tail),
     .op_head(op_head),
-    .op_write(op_write),
-    .op_write_index(op_write_index),
-    .op_write_desc(op_write_desc),
+    .window_write(window_write),
+    .window_write_index(window_write_index),
+    .window_write_desc(window_write_desc),
     .fault_valid(fault_valid),
     .fault_line(fault_line),
     .fault_page(fault_page),
@@ -393,8 +399,8 @@ module biak_slu
     .reset_first(reset_first),
     .reset_second(reset_second),
     .kill(kill),
-    .op_table(op_table),
-    .op_tail(op_tail),
+    .op_window(op_window),
+    .window_tail(window_tail),
     .read_done(read_done),
     .result_vend(result_vend),
     .progress_valid(progress_valid),
@@ -429,7 +435,7 @@ module biak_slu
     .record_sequence(record_sequence),
     .record_room(record_room),
     .write_accept(write_accept),
-    .op_table(op_table),
+    .op_window(op_window),
     .result_vend(result_vend),
     .result_fault(result_fault),
     .result_page(result_page),

@@ -16,12 +16,12 @@ module slu_complete
   input  logic                       write_accept,
 
   // OPERATIONS
-  input  op_desc_t                   op_table [OP_ENTRIES],
-  input  logic [VL_BITS-1:0]         result_vend [OP_ENTRIES],
-  input  logic [OP_ENTRIES-1:0]      result_fault,
-  input  logic [OP_ENTRIES-1:0]      result_page,
-  input  logic [OP_ENTRIES-1:0]      result_second,
-  input  logic [OP_ENTRIES-1:0]      result_trunc,
+  input  op_desc_t                   op_window [OP_WINDOW],
+  input  logic [VL_BITS-1:0]         result_vend [OP_WINDOW],
+  input  logic [OP_WINDOW-1:0]       result_fault,
+  input  logic [OP_WINDOW-1:0]       result_page,
+  input  logic [OP_WINDOW-1:0]       result_second,
+  input  logic [OP_WINDOW-1:0]       result_trunc,
   output logic                       op_release,
 
   // COMPLETION PORT
@@ -88,12 +88,12 @@ module slu_complete
 
   always_ff @(posedge clk) begin
     if (fire) begin
-      cmp_tag <= op_table[fire_op].tag;
-      cmp_fault <= result_fault[fire_op];
-      cmp_page_fault <= result_page[fire_op];
-      cmp_second_page <= result_second[fire_op];
-      cmp_trunc <= result_trunc[fire_op];
-      cmp_vl <= result_vend[fire_op];
+      cmp_tag <= op_window[fire_op[WINDOW_BITS-1:0]].tag;
+      cmp_fault <= result_fault[fire_op[WINDOW_BITS-1:0]];
+      cmp_page_fault <= result_page[fire_op[WINDOW_BITS-1:0]];
+      cmp_second_page <= result_second[fire_op[WINDOW_BITS-1:0]];
+      cmp_trunc <= result_trunc[fire_op[WINDOW_BITS-1:0]];
+      cmp_vl <= result_vend[fire_op[WINDOW_BITS-1:0]];
     end
   end
 

@@ -9,10 +9,10 @@ module slu_drain
   input  logic                                kill,
 
   // OPERATIONS
-  input  op_desc_t                            op_table [OP_ENTRIES],
-  input  logic [OP_PTR_BITS-1:0]              op_tail,
-  input  logic [OP_ENTRIES-1:0]               read_done,
-  input  logic [VL_BITS-1:0]                  result_vend [OP_ENTRIES],
+  input  op_desc_t                            op_window [OP_WINDOW],
+  input  logic [OP_PTR_BITS-1:0]              window_tail,
+  input  logic [OP_WINDOW-1:0]                read_done,
+  input  logic [VL_BITS-1:0]                  result_vend [OP_WINDOW],
   input  logic                                progress_valid,
   input  logic [OP_ID_BITS-1:0]               progress_op,
   input  logic [VL_BITS-1:0]                  progress_count,
@@ -77,8 +77,8 @@ module slu_drain
   logic                                       stage_valid;   // read data of the macros is pending
   logic [1:0]                                 out_count;     // entries of the output queue in use
 
-  assign finished = read_done[drain_op];
-  assign vend = finished ? result_vend[drain_op] : drain_vl;
+  assign finished = read_done[drain_op[WINDOW_BITS-1:0]];
+  assign vend = finished ? result_vend[drain_op[WINDOW_BITS-1:0]] : drain_vl;
   assign vend_bytes = 13'(vend) << drain_eew;
   assign writes = vend > drain_vstart && {5'd0, drain_reg, 6'd0} < vend_bytes;
   assign reg_end = 10'(drain_reg + 3'd1) << (3'd6 - 3'(drain_eew));
@@ -93,9 +93,9 @@ module slu_drain
   assign do_empty = slot_valid && drain_empty && record_room && !kill;
   assign op_end = ((do_write || do_skip) && last_slot) || do_empty;
 
-  assign load_desc = op_table[drain_ptr[OP_ID_BITS-1:0]];
+  assign load_desc = op_window[drain_ptr[WINDOW_BITS-1:0]];
   assign load_free = !slot_valid || op_end;
-  assign load = load_free && drain_ptr != op_tail && !kill;
+  assign load = load_free && drain_ptr != window_tail && !kill;
 
   assign read_enable = do_write;
   // Slots drain in ring order, so the next slot is always the head of the ring.

@@ -16,8 +16,12 @@ package slu_pkg;
   localparam int SB_SLOTS = 64;
   localparam int SB_SLOT_BITS = 6;
   localparam int SB_COLUMNS = 8;
-  localparam int OP_ENTRIES = 72;                 // two-line operations of every latency the line buffer covers
+  localparam int OP_ENTRIES = 80;                 // two-line operations of every latency the line buffer covers
   localparam int OP_ID_BITS = 7;
+  localparam int OP_WINDOW = 16;                  // operations with a full descriptor, a divisor of OP_ENTRIES
+  localparam int WINDOW_BITS = 4;
+  localparam int WALK_ENTRIES = 8;                // operations set up ahead of the walk, a divisor of OP_ENTRIES
+  localparam int WALK_BITS = 3;
   localparam int VL_BITS = 9;
   localparam int TAG_BITS = 6;
   localparam int SCAN_CHAINS = 16;
@@ -51,7 +55,32 @@ package slu_pkg;
     logic                      fof;
   } issue_op_t;
 
-  // OPERATION TABLE ENTRY
+  // OPERATION RECORD
+  // The issue fields that setup needs again to rebuild a descriptor. Address bits above 11 only
+  // reach the line walk.
+  typedef struct packed {
+    logic [TAG_BITS-1:0]       tag;
+    logic [11:0]               addr;
+    logic [2:0]                nf_m1;
+    logic [1:0]                eew;
+    logic [1:0]                emul;
+    logic [VL_BITS-1:0]        vl;
+    logic [VL_BITS-1:0]        vstart;
+    logic [4:0]                vd;
+    logic                      fof;
+  } op_record_t;
+
+  // LINE WALK ENTRY
+  typedef struct packed {
+    logic                      empty;
+    logic [3:0]                lines;
+    logic [LINE_ADDR_BITS-1:0] first_line;
+    logic                      fof;
+    logic                      vstart_zero;
+    logic                      segment_spans;
+  } walk_desc_t;
+
+  // OPERATION DESCRIPTOR
   typedef struct packed {
     logic [TAG_BITS-1:0]       tag;
     logic [2:0]                nf_m1;

@@ -7,14 +7,14 @@ module slu_reader
   input  logic                              kill,
 
   // OPERATIONS
-  input  op_desc_t                          op_table [OP_ENTRIES],
+  input  op_desc_t                          op_window [OP_WINDOW],
   input  logic [LB_ID_BITS-1:0]             op_first_id [OP_ENTRIES],
   input  logic [OP_ENTRIES-1:0]             op_started,
-  input  logic [OP_PTR_BITS-1:0]            op_tail,
+  input  logic [OP_PTR_BITS-1:0]            window_tail,
   input  logic [OP_PTR_BITS-1:0]            op_head,
-  input  logic                              op_write,
-  input  logic [OP_ID_BITS-1:0]             op_write_index,
-  input  op_desc_t                          op_write_desc,
+  input  logic                              window_write,
+  input  logic [WINDOW_BITS-1:0]            window_write_index,
+  input  op_desc_t                          window_write_desc,
 
   // FAULTS
   input  logic [OP_ENTRIES-1:0]             fault_valid,
@@ -57,12 +57,12 @@ module slu_reader
   output logic [SB_COLUMNS-1:0][LANE_BITS-1:0] step_column_lane,
 
   // RESULTS
-  output logic [OP_ENTRIES-1:0]             read_done,
-  output logic [VL_BITS-1:0]                result_vend [OP_ENTRIES],
-  output logic [OP_ENTRIES-1:0]             result_fault,
-  output logic [OP_ENTRIES-1:0]             result_page,
-  output logic [OP_ENTRIES-1:0]             result_second,
-  output logic [OP_ENTRIES-1:0]             result_trunc,
+  output logic [OP_WINDOW-1:0]              read_done,
+  output logic [VL_BITS-1:0]                result_vend [OP_WINDOW],
+  output logic [OP_WINDOW-1:0]              result_fault,
+  output logic [OP_WINDOW-1:0]              result_page,
+  output logic [OP_WINDOW-1:0]              result_second,
+  output logic [OP_WINDOW-1:0]              result_trunc,
   output logic                              progress_valid,
   output logic [OP_ID_BITS-1:0]             progress_op,
   output logic [VL_BITS-1:0]                progress_count
@@ -216,12 +216,13 @@ module slu_reader
   logic [OP_PTR_BITS-1:0]                   exception_tail;
   logic                                     generator_past;
   logic                                     next_younger;
-  logic [OP_ENTRIES-1:0]                    slot_assigned;
-  logic [SLOT_PTR_BITS-1:0]                 slot_end [OP_ENTRIES];
+  logic                                     squash_in_window;
+  logic [OP_WINDOW-1:0]                     slot_assigned;
+  logic [SLOT_PTR_BITS-1:0]                 slot_end [OP_WINDOW];
 
   assign exception = squash_valid && squash_exception;
-  assign load_desc = op_table[gen_ptr[OP_ID_BITS-1:0]];
-  assign load_present = gen_ptr != op_tail && (op_started[gen_ptr[OP_ID_BITS-1:0]] || load_desc.empty);
+  assign load_desc = op_window[gen_ptr[WINDOW_BITS-1:0]];
+  assign load_present = gen_ptr != window_tail && (op_started[gen_ptr[OP_ID_BITS-1:0]] || load_desc.empty);
   assign slots_open = SLOT_PTR_BITS'(SB_SLOTS) - (slot_tail - slot_free) >= SLOT_PTR_BITS'(load_desc.slots);
   assign gen_push = gen_valid && !next_valid && !exception;
   assign gen_free = !gen_valid || (gen_push && desc.last);
@@ -247,8 +248,10 @@ module slu_reader
   assign exception_tail = op_advance(op_head, OP_PTR_BITS'(exception_age) + OP_PTR_BITS'(1));
   assign generator_past = op_span(gen_ptr, op_head) > OP_PTR_BITS'(exception_age) + OP_PTR_BITS'(1);
   assign next_younger = op_span(next_line.op, op_head) > OP_PTR_BITS'(exception_age);
-  assign slot_rewind = exception && slot_assigned[squash_op];
-  assign slot_rewind_tail = slot_end[squash_op];
+  // Only an operation in the window can hold slots, and its window entry may be reused by a younger one.
+  assign squash_in_window = op_span(window_tail, op_head) > OP_PTR_BITS'(exception_age);
+  assign slot_rewind = exception && squash_in_window && slot_assigned[squash_op[WINDOW_BITS-1:0]];
+  assign slot_rewind_tail = slot_end[squash_op[WINDOW_BITS-1:0]];
   assign slot_alloc = gen_load;
   assign slot_count = load_desc.slots;
 
@@ -273,16 +276,16 @@ module slu_reader
     if (reset || kill) begin
       slot_assigned <= '0;
     end else begin
-      if (op_write)
-        slot_assigned[op_write_index] <= 1'b0;
+      if (window_write)
+        slot_assigned[window_write_index] <= 1'b0;
       if (gen_load)
-        slot_assigned[gen_ptr[OP_ID_BITS-1:0]] <= 1'b1;
+        slot_assigned[gen_ptr[WINDOW_BITS-1:0]] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (gen_load)
-      slot_end[gen_ptr[OP_ID_BITS-1:0]] <= slot_tail + SLOT_PTR_BITS'(load_desc.slots);
+      slot_end[gen_ptr[WINDOW_BITS-1:0]] <= slot_tail + SLOT_PTR_BITS'(load_desc.slots);
   end
 
   // A free generator loads the table entry whether or not it starts it, which keeps the slot and
@@ -541,11 +544,11 @@ module slu_reader
       read_done <= '0;
       progress_valid <= 1'b0;
     end else begin
-      if (op_write)
-        read_done[op_write_index] <= op_write_desc.empty;
+      if (window_write)
+        read_done[window_write_index] <= window_write_desc.empty;
       if (publish[2].valid) begin
         if (publish[2].finished) begin
-          read_done[publish[2].op] <= 1'b1;
+          read_done[publish[2].op[WINDOW_BITS-1:0]] <= 1'b1;
           progress_valid <= 1'b0;
         end else begin
           progress_valid <= 1'b1;
@@ -559,19 +562,19 @@ module slu_reader
       progress_op <= publish[2].op;
       progress_count <= publish[2].count;
     end
-    if (op_write) begin
-      result_vend[op_write_index] <= op_write_desc.vl;
-      result_fault[op_write_index] <= 1'b0;
-      result_page[op_write_index] <= 1'b0;
-      result_second[op_write_index] <= 1'b0;
-      result_trunc[op_write_index] <= 1'b0;
+    if (window_write) begin
+      result_vend[window_write_index] <= window_write_desc.vl;
+      result_fault[window_write_index] <= 1'b0;
+      result_page[window_write_index] <= 1'b0;
+      result_second[window_write_index] <= 1'b0;
+      result_trunc[window_write_index] <= 1'b0;
     end
     if (publish[2].valid && publish[2].truncated) begin
-      result_vend[publish[2].op] <= publish[2].count;
-      result_fault[publish[2].op] <= publish[2].exception;
-      result_page[publish[2].op] <= publish[2].exception && publish[2].page;
-      result_second[publish[2].op] <= publish[2].exception && publish[2].second;
-      result_trunc[publish[2].op] <= !publish[2].exception;
+      result_vend[publish[2].op[WINDOW_BITS-1:0]] <= publish[2].count;
+      result_fault[publish[2].op[WINDOW_BITS-1:0]] <= publish[2].exception;
+      result_page[publish[2].op[WINDOW_BITS-1:0]] <= publish[2].exception && publish[2].page;
+      result_second[publish[2].op[WINDOW_BITS-1:0]] <= publish[2].exception && publish[2].second;
+      result_trunc[publish[2].op[WINDOW_BITS-1:0]] <= !publish[2].exception;
     end
   end
 

@@ -37,214 +37,161 @@ module slu_sequencer
 
   // OPERATION TABLE
   input  logic                        op_release,
-  output op_desc_t                    op_table [OP_ENTRIES],
   output logic [LB_ID_BITS-1:0]       op_first_id [OP_ENTRIES],
   output logic [OP_ENTRIES-1:0]       op_started,
   output logic [OP_PTR_BITS-1:0]      op_tail,
   output logic [OP_PTR_BITS-1:0]      op_head,
   output logic                        op_write,
   output logic [OP_ID_BITS-1:0]       op_write_index,
-  output op_desc_t                    op_write_desc
+
+  // DESCRIPTOR WINDOW
+  output op_desc_t                    op_window [OP_WINDOW],
+  output logic [OP_PTR_BITS-1:0]      window_tail,
+  output logic                        window_write,
+  output logic [WINDOW_BITS-1:0]      window_write_index,
+  output op_desc_t                    window_write_desc
 );
 
-  // SETUP STAGE REGISTERS
-  typedef struct packed {
-    issue_op_t                 op;
-    logic [6:0]                size;         // segment bytes
-    logic                      empty;
-    logic [9:0]                start_bytes;  // vstart * size
-    logic [9:0]                end_bytes;    // vl * size
-    logic [1:0]                reg_lo;
-    logic [1:0]                reg_hi;
-    logic [WORD_BITS-1:0]      word_lo;
-  } setup_one_t;
-
-  typedef struct packed {
-    setup_one_t                one;
-    logic [3:0]                lines;
-    logic [LINE_ADDR_BITS-1:0] first_line;
-    logic [3:0]                first_index;  // first line minus the line of A
-    logic [6:0]                first_offset;
-    logic [6:0]                head_bytes;   // bytes of the first line at and above the start
-    logic [6:0]                head_count;   // whole segments in head_bytes
-    logic [3:0]                slots;
-    logic                      segment_spans;
-  } setup_two_t;
-
-  typedef struct packed {
-    setup_two_t                two;
-    logic [VL_BITS-1:0]        first_count;
-    logic [5:0]                first_rem;
-  } setup_three_t;
-
-  logic                        s0_valid;
-  issue_op_t                   s0;
-  logic                        s1_valid;
-  setup_one_t                  s1;
-  logic                        s2_valid;
-  setup_two_t                  s2;
-  logic                        s2q_valid;
-  setup_two_t                  s2q;
-  logic                        s3_valid;
-  setup_three_t                s3;
-
-  logic                        advance;
+  // SETUP
   logic                        retire;
   logic                        table_full;
+  logic                        walk_full;
   logic                        drop_setup;
   logic                        exception_now;
+  logic [OP_ID_BITS-1:0]       exception_age;
+  logic [OP_PTR_BITS-1:0]      exception_tail;
   op_desc_t                    desc;
+  issue_op_t                   desc_op;
+  logic                        setup_busy;
 
-  // STAGE 0 TO 1
-  setup_one_t                  one;
-  logic [12:0]                 vstart_scaled;
-  logic [12:0]                 vl_scaled;
+  slu_setup u_setup (
+    .clk(clk),
+    .flush(reset || drop_setup),
+    .in_valid(op_take),
+    .in_op(op_in),
+    .in_ready(setup_ready),
+    .hold(table_full || walk_full),
+    .out_take(retire),
+    .out_desc(desc),
+    .out_op(desc_op),
+    .busy(setup_busy)
+  );
 
-  always_comb begin
-    one.op = s0;
-    one.size = segment_bytes(s0.nf_m1, s0.eew);
-    one.empty = s0.vl <= s0.vstart;
-    one.start_bytes = 10'(s0.vstart * one.size);
-    one.end_bytes = 10'(s0.vl * one.size);
-    vstart_scaled = 13'(s0.vstart) << s0.eew;
-    vl_scaled = (13'(s0.vl) << s0.eew) - 13'd1;
-    one.reg_lo = vstart_scaled[7:6];
-    one.reg_hi = vl_scaled[7:6];
-    one.word_lo = vstart_scaled[8:3];
-  end
-
-  // STAGE 1 TO 2
-  setup_two_t                  two;
-  logic [10:0]                 start_byte;
-  logic [10:0]                 end_byte;
-  logic [4:0]                  first_index;
-  logic [4:0]                  last_index;
-  logic [3:0]                  fields;
-  logic [2:0]                  registers;
-  logic [7:0]                  head_scaled;
-
-  always_comb begin
-    two.one = s1;
-    start_byte = 11'(s1.op.addr[5:0]) + 11'(s1.start_bytes);
-    end_byte = 11'(s1.op.addr[5:0]) + 11'(s1.end_bytes) - 11'd1;
-    first_index = start_byte[10:6];
-    last_index = end_byte[10:6];
-    two.lines = 4'(last_index - first_index) + 4'd1;
-    two.first_line = s1.op.addr[ADDR_BITS-1:6];
-    two.first_index = first_index[3:0];
-    two.first_offset = {first_index[0], 6'd0} - {1'b0, s1.op.addr[5:0]};
-    two.head_bytes = 7'd64 - {1'b0, start_byte[5:0]};
-    two.head_count = '0;
-    fields = 4'(s1.op.nf_m1) + 4'd1;
-    registers = 3'(s1.reg_hi) - 3'(s1.reg_lo) + 3'd1;
-    two.slots = s1.empty ? 4'd0 : 4'(fields * registers);
-    two.segment_spans = (7'(s1.op.addr[5:0]) + s1.size) > 7'd64;
-  end
-
-  // STAGE 2: SEGMENTS IN THE FIRST LINE
-  setup_two_t                  quotient;
-
-  always_comb begin
-    quotient = s2;
-    quotient.first_line = s2.first_line + LINE_ADDR_BITS'(s2.first_index);
-    head_scaled = {1'b0, s2.head_bytes} >> s2.one.op.eew;
-    quotient.head_count = divide_fields(head_scaled, s2.one.op.nf_m1);
-  end
-
-  // STAGE 2 TO 3
-  setup_three_t                three;
-  logic [12:0]                 head_used;
-
-  always_comb begin
-    three.two = s2q;
-    head_used = 13'(s2q.head_count) * 13'(s2q.one.size);
-    three.first_count = s2q.one.op.vstart + VL_BITS'(s2q.head_count);
-    three.first_rem = 6'(13'(s2q.head_bytes) - head_used);
-  end
-
-  // STAGE 3: SKEWS AND TABLE ENTRY
-  logic [WORD_BITS-1:0]        first_words [FIELDS];
-  logic [WORD_BITS-1:0]        words_low;
-  logic [WORD_BITS-1:0]        words_high;
-  logic [6:0]                  skew_base;
-
-  always_comb begin
-    words_low = field_words({1'b0, s3.first_count}, s3.two.one.op.vl, s3.two.one.op.eew);
-    words_high = field_words({1'b0, s3.first_count} + 10'd1, s3.two.one.op.vl, s3.two.one.op.eew);
-    desc.tag = s3.two.one.op.tag;
-    desc.nf_m1 = s3.two.one.op.nf_m1;
-    desc.eew = s3.two.one.op.eew;
-    desc.emul = s3.two.one.op.emul;
-    desc.vl = s3.two.one.op.vl;
-    desc.vstart = s3.two.one.op.vstart;
-    desc.vd = s3.two.one.op.vd;
-    desc.fof = s3.two.one.op.fof;
-    desc.empty = s3.two.one.empty;
-    desc.lines = s3.two.lines;
-    desc.first_line = s3.two.first_line;
-    desc.first_offset = s3.two.first_offset;
-    desc.first_count = s3.first_count;
-    desc.first_rem = s3.first_rem;
-    desc.word_lo = s3.two.one.word_lo;
-    desc.slots = s3.two.slots;
-    desc.reg_lo = s3.two.one.reg_lo;
-    desc.reg_hi = s3.two.one.reg_hi;
-    desc.segment_spans = s3.two.segment_spans;
-    for (int f = 0; f < FIELDS; f++) begin
-      if ({1'b0, s3.first_rem} >= (7'(f + 1) << s3.two.one.op.eew))
-        first_words[f] = words_high;
-      else
-        first_words[f] = words_low;
-      skew_base = divide_fields(8'(8 * f), s3.two.one.op.nf_m1);
-      desc.skew[f] = skew_base[2:0] - first_words[f][2:0];
-    end
-  end
-
-  // SETUP PIPELINE
   assign table_full = op_span(op_tail, op_head) == OP_PTR_BITS'(OP_ENTRIES);
   assign drop_setup = kill || exception_now;
-  assign retire = s3_valid && !table_full && !drop_setup;
-  assign advance = !s3_valid || retire;
-  assign setup_ready = !s0_valid || advance;
-
-  always_ff @(posedge clk) begin
-    if (reset || drop_setup) begin
-      s0_valid <= 1'b0;
-      s1_valid <= 1'b0;
-      s2_valid <= 1'b0;
-      s2q_valid <= 1'b0;
-      s3_valid <= 1'b0;
-    end else begin
-      if (setup_ready)
-        s0_valid <= op_take;
-      if (advance) begin
-        s1_valid <= s0_valid;
-        s2_valid <= s1_valid;
-        s2q_valid <= s2_valid;
-        s3_valid <= s2q_valid;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (setup_ready && op_take)
-      s0 <= op_in;
-    if (advance) begin
-      s1 <= one;
-      s2 <= two;
-      s2q <= quotient;
-      s3 <= three;
-    end
-  end
 
   assign op_write = retire;
   assign op_write_index = op_tail[OP_ID_BITS-1:0];
-  assign op_write_desc = desc;
 
-  // OPERATION TABLE
+  // OPERATION RECORDS
+  op_record_t                  records [OP_ENTRIES];
+
   always_ff @(posedge clk) begin
-    if (retire)
-      op_table[op_tail[OP_ID_BITS-1:0]] <= desc;
+    if (retire) begin
+      records[op_tail[OP_ID_BITS-1:0]].tag <= desc_op.tag;
+      records[op_tail[OP_ID_BITS-1:0]].addr <= desc_op.addr[11:0];
+      records[op_tail[OP_ID_BITS-1:0]].nf_m1 <= desc_op.nf_m1;
+      records[op_tail[OP_ID_BITS-1:0]].eew <= desc_op.eew;
+      records[op_tail[OP_ID_BITS-1:0]].emul <= desc_op.emul;
+      records[op_tail[OP_ID_BITS-1:0]].vl <= desc_op.vl;
+      records[op_tail[OP_ID_BITS-1:0]].vstart <= desc_op.vstart;
+      records[op_tail[OP_ID_BITS-1:0]].vd <= desc_op.vd;
+      records[op_tail[OP_ID_BITS-1:0]].fof <= desc_op.fof;
+    end
+  end
+
+  // WALK QUEUE
+  // Operations wait for the walk in a short queue, so the line address is held only until the walk.
+  walk_desc_t                  walk_queue [WALK_ENTRIES];
+  logic [OP_PTR_BITS-1:0]      walk_ptr;
+
+  assign walk_full = op_span(op_tail, walk_ptr) == OP_PTR_BITS'(WALK_ENTRIES);
+
+  always_ff @(posedge clk) begin
+    if (retire) begin
+      walk_queue[op_tail[WALK_BITS-1:0]].empty <= desc.empty;
+      walk_queue[op_tail[WALK_BITS-1:0]].lines <= desc.lines;
+      walk_queue[op_tail[WALK_BITS-1:0]].first_line <= desc.first_line;
+      walk_queue[op_tail[WALK_BITS-1:0]].fof <= desc.fof;
+      walk_queue[op_tail[WALK_BITS-1:0]].vstart_zero <= desc.vstart == '0;
+      walk_queue[op_tail[WALK_BITS-1:0]].segment_spans <= desc.segment_spans;
+    end
+  end
+
+  // DESCRIPTOR WINDOW
+  // The reader, drain and completion read full descriptors of the oldest OP_WINDOW operations only.
+  // An operation set up while the window has room and nothing waits for it enters at once; any
+  // later one is set up again from its record once the window has room.
+  logic [OP_PTR_BITS-1:0]      rebuild_ptr;
+  logic                        rebuild_feed;
+  logic                        rebuild_ready;
+  logic                        rebuild_take;
+  logic                        rebuild_busy;
+  op_desc_t                    rebuild_desc;
+  issue_op_t                   rebuild_op;
+  issue_op_t                   rebuild_in;
+  logic                        enter_direct;
+  logic [OP_PTR_BITS-1:0]      window_cut;
+
+  always_comb begin
+    rebuild_in = '0;
+    rebuild_in.tag = records[rebuild_ptr[OP_ID_BITS-1:0]].tag;
+    rebuild_in.addr[11:0] = records[rebuild_ptr[OP_ID_BITS-1:0]].addr;
+    rebuild_in.nf_m1 = records[rebuild_ptr[OP_ID_BITS-1:0]].nf_m1;
+    rebuild_in.eew = records[rebuild_ptr[OP_ID_BITS-1:0]].eew;
+    rebuild_in.emul = records[rebuild_ptr[OP_ID_BITS-1:0]].emul;
+    rebuild_in.vl = records[rebuild_ptr[OP_ID_BITS-1:0]].vl;
+    rebuild_in.vstart = records[rebuild_ptr[OP_ID_BITS-1:0]].vstart;
+    rebuild_in.vd = records[rebuild_ptr[OP_ID_BITS-1:0]].vd;
+    rebuild_in.fof = records[rebuild_ptr[OP_ID_BITS-1:0]].fof;
+  end
+
+  assign rebuild_feed = rebuild_ptr != op_tail && op_span(rebuild_ptr, op_head) < OP_PTR_BITS'(OP_WINDOW)
+                     && !exception_now && !kill;
+
+  slu_setup u_rebuild (
+    .clk(clk),
+    .flush(reset || drop_setup),
+    .in_valid(rebuild_feed),
+    .in_op(rebuild_in),
+    .in_ready(rebuild_ready),
+    .hold(1'b0),
+    .out_take(rebuild_take),
+    .out_desc(rebuild_desc),
+    .out_op(rebuild_op),
+    .busy(rebuild_busy)
+  );
+
+  assign enter_direct = retire && !rebuild_busy && rebuild_ptr == op_tail
+                     && op_span(op_tail, op_head) < OP_PTR_BITS'(OP_WINDOW);
+  assign window_write = enter_direct || rebuild_take;
+  assign window_write_index = window_tail[WINDOW_BITS-1:0];
+  assign window_write_desc = enter_direct ? desc : rebuild_desc;
+
+  // An exception keeps the window up to the excepting operation.
+  assign window_cut = op_span(window_tail, op_head) > OP_PTR_BITS'(exception_age) + OP_PTR_BITS'(1)
+                    ? exception_tail : window_tail;
+
+  always_ff @(posedge clk) begin
+    if (window_write)
+      op_window[window_write_index] <= window_write_desc;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || kill) begin
+      window_tail <= '0;
+      rebuild_ptr <= '0;
+    end else if (exception_now) begin
+      window_tail <= window_cut;
+      rebuild_ptr <= window_cut;
+    end else begin
+      if (window_write)
+        window_tail <= op_next(window_tail);
+      if (enter_direct)
+        rebuild_ptr <= op_next(rebuild_ptr);
+      else if (rebuild_feed && rebuild_ready)
+        rebuild_ptr <= op_next(rebuild_ptr);
+    end
   end
 
   // WALK STATE
@@ -256,7 +203,6 @@ module slu_sequencer
   logic                        walk_fof;
   logic                        walk_vstart_zero;
   logic                        walk_spans;
-  logic [OP_PTR_BITS-1:0]      walk_ptr;
 
   logic                        walk_stop;
   logic                        walk_dropped;
@@ -264,13 +210,11 @@ module slu_sequencer
   logic                        walk_finish;
   logic                        walk_free;
   logic                        next_present;
-  op_desc_t                    next_desc;
-  logic [OP_ID_BITS-1:0]       exception_age;
-  logic [OP_PTR_BITS-1:0]      exception_tail;
+  walk_desc_t                  next_desc;
   logic                        walk_load;
 
   assign next_present = walk_ptr != op_tail;
-  assign next_desc = op_table[walk_ptr[OP_ID_BITS-1:0]];
+  assign next_desc = walk_queue[walk_ptr[WALK_BITS-1:0]];
   assign walk_stop = fault_valid[walk_op] && walk_line >= fault_line[walk_op];
   assign walk_dropped = exception_now && walk_op != squash_op;
   assign alloc = walk_valid && !walk_stop && !walk_dropped && alloc_ready && request_room && !kill;
@@ -307,7 +251,7 @@ module slu_sequencer
       walk_last <= next_desc.lines - 4'd1;
       walk_addr <= next_desc.first_line;
       walk_fof <= next_desc.fof;
-      walk_vstart_zero <= next_desc.vstart == '0;
+      walk_vstart_zero <= next_desc.vstart_zero;
       walk_spans <= next_desc.segment_spans;
     end else if (alloc) begin
       walk_line <= walk_line + 4'd1;
@@ -392,8 +336,7 @@ module slu_sequencer
   assign l1d_req_valid = out_valid && !reset_first && !reset_second;
 
   // STATUS
-  assign walk_idle = !s0_valid && !s1_valid && !s2_valid && !s2q_valid && !s3_valid && !walk_valid && walk_ptr == op_tail;
-  assign busy = s0_valid || s1_valid || s2_valid || s2q_valid || s3_valid || walk_valid || op_tail != op_head
-             || out_valid || skid_valid;
+  assign walk_idle = !setup_busy && !walk_valid && walk_ptr == op_tail;
+  assign busy = setup_busy || walk_valid || op_tail != op_head || out_valid || skid_valid;
 
 endmodule

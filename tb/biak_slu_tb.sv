@@ -185,6 +185,13 @@ module biak_slu_tb;
     rst_n_before = rst_n;
   end
 
+  // ACCEPTED REQUESTS
+  int request_cycles[$];
+
+  always @(posedge clk)
+    if (rst_n && l1d_req_valid && l1d_req_ready)
+      request_cycles.push_back(cycle);
+
   // WATCHDOG AND VERDICT
   bit finishing = 0;
   int first_error_cycle = -1;
@@ -1081,6 +1088,85 @@ module biak_slu_tb;
                      stated));
   endtask
 
+  // Random traffic at long latencies, with faults and kills, keeps the descriptor window full, so
+  // operations are set up again from their records and exceptions cut the window.
+  task automatic test_long_faults();
+    settings(40, 120, 0, 100, 100);
+    random_traffic(300, 20, 15);
+    wait_idle();
+    settings(60, 60, 1, 100, 100);
+    random_traffic(300, 10, 30);
+    wait_idle();
+    settings(20, 110, 0, 90, 85, 5, 20);
+    for (int round = 0; round < 12; round++) begin
+      random_traffic(40, 10, 20);
+      cycles($urandom_range(120, 2));
+      kill_request = 1;
+      cycles(3);
+    end
+    wait_idle();
+  endtask
+
+  // Two-line operations stay in flight for the whole L1D latency, so at one
+  // line a cycle about latency / 2 of them are out at once. One lost cycle
+  // reads 1.0025, so the bound allows only for the division. Both latencies
+  // are measured before either is judged, because a run stops soon after
+  // its first error.
+  task automatic test_long_latency();
+    int latencies[3] = '{64, 110, 122};
+    real rates[3];
+    if (credits != 128 || !gate_enable)
+      fail($sformatf("LINE_CREDITS %0d and GATE_ENABLE %0d after reset, expected 128 and 1", credits, gate_enable));
+    latency_check = 1;
+    foreach (latencies[i])
+      long_stream(latencies[i], rates[i]);
+    $display("long_latency: %0d writes held to the port latency bound, worst %0d cycles", latency_checked,
+             latency_worst);
+    foreach (latencies[i])
+      if (rates[i] > 1.001)
+        fail($sformatf("%0.3f cycles a line at %0d cycles of L1D latency, the rate must be one line a cycle",
+                       rates[i], latencies[i]));
+  endtask
+
+  // The rate is the span from the first to the last accepted request over
+  // the 399 steps between them. Every line must be answered exactly the
+  // latency after its request, in request order.
+  task automatic long_stream(int latency, output real rate);
+    int first_seq = ops.size();
+    int lines = 0;
+    rate = 0.0;
+    settings(latency, latency, 1, 100, 100);
+    max_outstanding = 0;
+    request_cycles.delete();
+    for (int k = 0; k < 200; k++)
+      offer(new_op(64'h600_0000 + 1024 * k, 2, 0, 0, 64, 0, 8 * (k % 3)));
+    wait_idle();
+
+    if (ops.size() - first_seq != 200)
+      fail($sformatf("latency %0d: %0d of 200 operations accepted", latency, ops.size() - first_seq));
+    for (int seq = first_seq; seq < ops.size(); seq++) begin
+      slu_op op = ops[seq];
+      if (!op.completed)
+        fail($sformatf("latency %0d: %s did not complete", latency, op.describe()));
+      for (int i = 0; i < op.line_count; i++) begin
+        if (lines >= request_cycles.size() || op.rsp_cycle[i] != request_cycles[lines] + latency)
+          fail($sformatf("latency %0d: line %0d of %s answered in cycle %0d, not %0d cycles after request %0d",
+                         latency, i, op.describe(), op.rsp_cycle[i], latency, lines));
+        lines++;
+      end
+    end
+    if (lines != 400 || request_cycles.size() != 400) begin
+      fail($sformatf("latency %0d: %0d requests accepted for %0d lines, expected 400", latency,
+                     request_cycles.size(), lines));
+      return;
+    end
+
+    rate = real'(request_cycles[399] - request_cycles[0]) / 399.0;
+    $display("FIGURE line_cycles_lat%0d %0.3f", latency, rate);
+    $display("long_latency: 400 lines requested from cycle %0d to %0d at %0d cycles of latency, %0d in flight at most",
+             request_cycles[0], request_cycles[399], latency, max_outstanding);
+  endtask
+
   task automatic test_vectors();
     string list;
     string path;
@@ -1125,6 +1211,8 @@ module biak_slu_tb;
 
     case (test)
       "workload": test_workload();
+      "long_latency": test_long_latency();
+      "long_faults": test_long_faults();
       "shapes":   test_shapes();
       "faults":   test_faults();
       "kill":     test_kill();

@@ -34,7 +34,8 @@ every field ``f`` and every ``k`` from ``k_lo = (vstart*E) / 64`` to
 register with no enabled byte is never written. Byte ``j``
 of that register is enabled exactly when its element
 ``e = (64*k + j) / E`` satisfies ``vstart <= e < vend``. Enabled bytes carry
-memory data, the other bytes are don't care.
+memory data. The other bytes are don't care, and are held with the payload
+while the write waits.
 
 The registers of one operation are written in slot order: ``k`` ascending,
 and for each ``k`` the fields 0 to ``nf - 1``. Operations are written and
@@ -42,13 +43,18 @@ completed in issue order.
 
 An operation with ``vl <= vstart`` requests nothing, writes nothing and
 completes in issue order with ``cmp_vl = vl``. The unit requests only lines
-that hold a byte from ``A + vstart*S`` to ``A + vl*S - 1``.
+that hold a byte from ``A + vstart*S`` to ``A + vl*S - 1``. Line addresses
+wrap from ``2^42 - 1`` to 0.
 
 Configuration packets travel on the issue port in order with the
 operations. A packet with register number ``iss_addr[47:40]`` and value
 ``iss_addr[31:0]`` takes effect when every older operation has sent all its
-requests. Packets produce no completion. A kill discards packets that have
-not taken effect, like operations, and so does the exception hold.
+requests. The other bits and issue fields of a packet are don't care.
+Packets produce no completion. A packet has taken effect once an operation
+issued after it has completed. A kill discards packets that have not taken
+effect, like operations, and so does the exception hold. After ``iss_kill``
+in cycle ``t``, the core sends again, in order, every packet that it sent in
+cycle ``t`` or earlier and that no completed operation followed.
 
 .. list-table:: Configuration registers
    :header-rows: 1
@@ -60,8 +66,9 @@ not taken effect, like operations, and so does the exception hold.
    * - 0
      - LINE_CREDITS
      - 128
-     - Most line requests in flight, 1 to 128. Bits [7:0] are used, and 0
-       or a value above 128 acts as 128.
+     - Most line requests in flight, counted from a request's presentation
+       until its response, 1 to 128. Bits [7:0] are used, and 0 or a value
+       above 128 acts as 128.
    * - 1
      - GATE_ENABLE
      - 1
@@ -366,10 +373,11 @@ Squash
 ------
 
 A faulting response squashes its operation's younger lines in the next
-cycle. With ``l1d_req_ready`` high, no request for a line of a squashed
-operation is presented for the first time from the fourth cycle after the
-faulting response (cycle ``c + 4`` for a response in cycle ``c``), and after
-an exception the same holds for every younger operation.
+cycle. No request for a line of a squashed operation is presented for the
+first time from the fourth cycle after the faulting response, counting only
+cycles in which ``l1d_req_ready`` is high (cycle ``c + 4`` for a response in
+cycle ``c`` when it stays high), and after an exception the same holds for
+every younger operation.
 
 Register file
 -------------
@@ -423,9 +431,10 @@ or earlier that has not completed by cycle ``t``. An operation accepted in
 cycle ``t + 1`` is kept. The core holds ``rf_wr_ready`` low in cycles ``t``
 and ``t + 1`` and ignores ``cmp_valid`` in cycle ``t + 1``. From cycle
 ``t + 2`` the unit shows no write or completion of a discarded operation.
-Requests allocated before the kill acts may still be presented after it.
-Each is answered like any other request, and its line is freed when it
-returns.
+Requests allocated before the kill acts may still be presented after it,
+but none for the first time from cycle ``t + 4``, counted as in the Squash
+section. Each is answered like any other request, and its line is freed
+when it returns.
 
 From the cycle in which an exception is detected until ``iss_kill``, the
 unit accepts offers but starts none of them. The core must send
@@ -449,8 +458,15 @@ At the ports this shows for operations with ``nf`` of 2, 4 or 8 whose
 cycles after the response cycle of the last line that the register needs,
 when the operation's lines return in address order, every older operation
 has been read, no older register waits for the port and ``rf_wr_ready`` is
-high. Lines of ``nf`` = 3, 5, 6 or 7 take up to 3 reader cycles each, and
-those cycles count as contention.
+high. Lines of ``nf`` = 3, 5, 6 or 7 take up to 3 reader cycles each. For
+these ``nf`` line ``j`` of the operation counts as read at
+``T(j) = max(c(j), T(j-1)) + 3``, with ``T(0) = c(0) + 3``, where ``c(j)`` is
+its response cycle, and the register's ``rf_wr_valid`` rises by
+``T(m) + 9``, where ``m`` is the last line that the register needs, under
+the other conditions above.
+
+The delays from acceptance to the first request and from the last write to
+the completion are free.
 
 Reset
 -----
@@ -460,6 +476,8 @@ From the cycle after the first edge at which it is low until the unit has
 left reset, ``iss_ready``, ``l1d_req_valid``, ``rf_wr_valid`` and
 ``cmp_valid`` are low and responses are ignored. ``iss_ready`` is high
 again in the third cycle after the first cycle in which ``rst_n`` is high.
+``iss_kill`` has no effect from the first low cycle until ``iss_ready`` is
+high again.
 ``l1d_req_valid``, ``rf_wr_valid`` and ``cmp_valid`` stay low until an
 operation accepted after the reset produces them. Payload outputs are don't
 care while their valid is low, and ``scan_out`` is don't care outside

@@ -315,10 +315,10 @@ Open (see `signoff/pending` and `runs/`):
   043's), over the plan's 60%;
 - the cell count is over the plan's estimate, because the gather rotates
   a 128-byte window in each of eight lanes (specification, Word gather);
-- `nf` of 3, 5, 6 and 7 run at 1.28 to 1.53 cycles a line, not one,
+- `nf` of 3, 5, 6 and 7 run at 1.28 to 1.54 cycles a line, not one,
   because such a line completes more words than the crossbar places in a
   cycle, or its fields' words meet in one staging column (specification,
-  Word gather; `make schedule-report`);
+  Latency and throughput, and Word gather; `make schedule-report`);
 - two mutants of the sign-off draw survive the benches (93.3% of all and
   95% of the control mutants are caught); none of them changes what the
   specification fixes, and the verification notes give the reason for

@@ -141,8 +141,8 @@ follows:
 The flow reads the functional constraints with ``scan_en`` free, so that
 shift paths are repaired for hold. After the constraints are read again,
 the flow alone adds a setup false path from ``scan_en``, because that
-input switches only in shift mode at 10 ns. Sign-off holds ``scan_en`` by
-case analysis instead.
+input switches only in shift mode at 10 ns. Sign-off holds ``scan_en`` at
+0 in ``func`` and the pins that it switches in ``shift``.
 
 Hold is repaired to 10 ps above zero (``HOLD_SLACK_MARGIN``), because the
 placement estimates that the repair sees differ from the extracted

@@ -180,10 +180,8 @@ Liberty.
 Note the following when the processor times with the models:
 
 - The models are of ``func`` (1,176 ps) with ``scan_en`` held at 0 by case
-  analysis. In ``shift`` the test enables hold every clock gate open and
-  STA carries no clock edge through such a gate, so a shift model would
-  lose the gated registers. Shift is timed flat, with the netlist, a
-  SPEF and ``biak_slu_shift.sdc``.
+  analysis. Shift is timed flat, with the netlist, a SPEF and
+  ``biak_slu_shift.sdc``.
 - The models are written from the block's functional constraints without
   their ``set_driving_cell``, because ``write_timing_model`` would count the
   clock port's driving cell into every arc. The processor's own drivers
@@ -200,17 +198,29 @@ Note the following when the processor times with the models:
 The block's own margins in run 043's whole sign-off run, with extracted
 parasitics, 5% OCV and the port budgets below, were:
 
-======  =========  ========  ============  ===========  ===========
-Corner  Setup      Hold      Output setup  Output hold  Shift setup
-======  =========  ========  ============  ===========  ===========
-SS      +9.3 ps    +4.6 ps   +158.9 ps     +92.8 ps     +4,365 ps
-TT      +149.9 ps  +10.2 ps  +289.2 ps     +59.7 ps     +4,504 ps
-FF      +217.4 ps  +0.6 ps   +364.0 ps     +40.2 ps     +4,571 ps
-======  =========  ========  ============  ===========  ===========
+======  =========  ========  ============  ===========
+Corner  Setup      Hold      Output setup  Output hold
+======  =========  ========  ============  ===========
+SS      +9.3 ps    +4.6 ps   +158.9 ps     +92.8 ps
+TT      +149.9 ps  +10.2 ps  +289.2 ps     +59.7 ps
+FF      +217.4 ps  +0.6 ps   +364.0 ps     +40.2 ps
+======  =========  ========  ============  ===========
 
-Hold in ``shift`` is the same as in ``func``. The worst setup path at SS
-runs from line-buffer bank 1 into ``u_xbar.u_deinterleave.lane_word[410]``
-and rests on the register files' typical model, so it is an estimate.
+The worst setup path at SS runs from line-buffer bank 1 into
+``u_xbar.u_deinterleave.lane_word[410]`` and rests on the register files'
+typical model, so it is an estimate.
+
+In ``shift`` the constraints hold the SE pin of every scan flop at 1 and
+the register files' read and write enables at 0, which is what ``scan_en``
+does in that mode. The ``scan_en`` port itself stays free, with the shift
+budget below, because it also drives the test enable of every clock gate
+and STA would carry no clock edge through a gate whose test enable is held
+at 1. Every flop and register file is therefore clocked in ``shift`` as in
+``func``. The hops from QN to SI along each chain, ``scan_in`` and
+``scan_out`` are timed for setup and hold, and so are the flops' D inputs,
+whose checks the ASAP7 scan flop keeps whatever the value of SE. The shift
+margins of the final layout under these constraints are still to be
+measured.
 
 Clock
 -----

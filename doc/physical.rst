@@ -340,10 +340,14 @@ are 0. Uncertainty is 35 ps for setup and 8 ps for hold. Cells and nets
 are derated by 5% early and late, and the register files by 10%, because
 their Liberty is typical only.
 
-The only exception is the case analysis on ``scan_en``: 0 in ``func`` and
-1 in ``shift``. The flow reads ``func.sdc`` with ``SLU_SCAN_EN_FREE`` set,
-which leaves ``scan_en`` switching, so that shift paths are repaired for
-hold together with the functional ones.
+The only exceptions are case analyses. In ``func`` the port ``scan_en`` is
+held at 0. In ``shift`` the port stays free, because it also drives the
+test enable of every clock gate and OpenSTA passes no clock edge through an
+ICG whose test enable is held at 1. The pins that ``scan_en`` switches into
+shift are held instead: SE of every scan flop at 1 and the register files'
+read and write enables at 0. The flow reads ``func.sdc`` with
+``SLU_SCAN_EN_FREE`` set, which leaves ``scan_en`` switching, so that shift
+paths are repaired for hold together with the functional ones.
 
 Flow
 ----
@@ -387,15 +391,13 @@ checks, the early sign-off run and the floorplan check. The flow checks
 fail on:
 
 - a query in either SDC that matches nothing,
-- an unconstrained endpoint, an unclocked register, a loop or a bad
-  generated clock in functional mode, other than the open scan inputs,
+- in either mode, an unconstrained endpoint, an unclocked register, a
+  register clock pin that no clock edge reaches, a loop or a bad generated
+  clock, other than the open scan inputs,
 - a macro that is unplaced, outside the core, off the manufacturing grid,
   overlapping another macro or covering a row,
 - a supply pin that is not on a supply net, or a grid that does not reach
   every fixed instance (every instance once placement is legal).
-
-Endpoints are not judged in shift mode, because OpenSTA passes no clock
-edge through an ICG whose test enable is held at 1.
 
 ``scripts/check_floorplan.py`` holds the placed database and the settings
 to this note: utilization and aspect ratio, macro groups, orientation,

@@ -60,9 +60,9 @@ CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
 CHECK_LEGAL ?= 1
 flow-checks:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_func \
-	  CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SDC=$(CURDIR)/flow/constraints/func.sdc CHECK_ENDPOINTS=1
+	  CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SDC=$(CURDIR)/flow/constraints/func.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_shift \
-	  CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SDC=$(CURDIR)/flow/constraints/shift.sdc CHECK_ENDPOINTS=0
+	  CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SDC=$(CURDIR)/flow/constraints/shift.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_layout.tcl RUN_LOG_NAME_STEM=check_layout \
 	  CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_LEGAL=$(CHECK_LEGAL)
 
@@ -70,12 +70,16 @@ FLOW_SETTINGS := flow/config.mk flow/synth.mk flow/floorplan.mk flow/place.mk
 CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py
 
 # Each constraint case under tests/cases/flow must fail the constraint check with the finding that it plants.
-CHECK_CONSTRAINTS = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_constraints.tcl CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_ENDPOINTS=1
+CHECK_CONSTRAINTS = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_constraints.tcl CHECK_ODB=$(abspath $(CHECK_ODB))
 flow-check-cases:
 	! $(CHECK_CONSTRAINTS) RUN_LOG_NAME_STEM=case_unmatched_query CHECK_SDC=$(CURDIR)/tests/cases/flow/unmatched_query.sdc
 	grep -q "FLW-0921.*cmp_status" $(FLOW_LOGS)/case_unmatched_query.log
 	! $(CHECK_CONSTRAINTS) RUN_LOG_NAME_STEM=case_missing_output_delay CHECK_SDC=$(CURDIR)/tests/cases/flow/missing_output_delay.sdc
 	grep -q "FLW-0924.*cmp_valid" $(FLOW_LOGS)/case_missing_output_delay.log
+	! $(CHECK_CONSTRAINTS) RUN_LOG_NAME_STEM=case_scan_en_held CHECK_SDC=$(CURDIR)/tests/cases/flow/scan_en_held.sdc
+	grep -q "FLW-0925" $(FLOW_LOGS)/case_scan_en_held.log
+	grep -q "^u_line_buffer.response_data" $(FLOW_REPORTS)/unclocked_scan_en_held.txt
+	grep -q "u_macro/" $(FLOW_REPORTS)/unclocked_scan_en_held.txt
 
 check-floorplan:
 	$(CHECK_FLOORPLAN) $(CHECK_ODB) --synth $(FLOW_RESULTS)/1_synth.odb $(if $(filter 1,$(CHECK_LEGAL)),--legal)

@@ -34,12 +34,6 @@ if {$::env(CLOCK_SPEF) ne ""} {
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, which shift mode does.
-# The tree is the same in both modes, so the arrivals are read with scan_en free.
-if {[llength [get_ports scan_en]] && $::env(CLOCK_MODE) eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 # ARRIVALS
 # Each arrival is the rising edge's latency at the pin, midway between its early and late values.
 set register_arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]

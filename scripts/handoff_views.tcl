@@ -54,8 +54,7 @@ if {$view eq "model"} {
 set_propagated_clock [all_clocks]
 
 # VIEWS
-# The timing model is of the functional mode. In shift the test enables hold every clock gate open and STA
-# carries no clock edge through them, so a model would lose the gated registers.
+# The timing model is of the functional mode. Shift is timed flat with the netlist and the shift constraints.
 if {$view eq "model"} {
   write_timing_model -library_name biak_slu_$corner -cell_name biak_slu $out/biak_slu_$corner.lib
 } else {

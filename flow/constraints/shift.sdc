@@ -4,8 +4,19 @@ set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# Scan shift mode. scan_en opens every clock gate through its test enable and holds the macro enables low.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift mode, with scan_en high. The port itself is left free, because it also drives the test enable of
+# every clock gate, and OpenSTA passes no clock edge through an ICG whose test enable is held at 1. Its value is
+# held instead at the pins that it switches into shift: the scan flops' SE and the register files' enables.
+
+# The scan flops replace the plain flops at the floorplan, so the synthesized netlist has no SE pin to hold.
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
+if {[llength $scan_enables]} {
+  # scan_en high selects SI at every scan flop, so the chains shift.
+  set_case_analysis 1 $scan_enables
+}
+
+# scan_en high holds the register files' read and write enables low, so shift neither reads nor writes them.
+set_case_analysis 0 [get_pins {*.u_macro/wen_in *.u_macro/ren_in}]
 
 # BOUNDARY
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -210,7 +210,9 @@ builds the bench with Verilator and runs each of them, and the sign-off
        request was accepted, in acceptance order. Prints
        ``line_cycles_lat64``, ``line_cycles_lat110`` and
        ``line_cycles_lat122`` (see Throughput figures below) and fails if
-       any is above 1.001.
+       any is above 1.001. Then 200 one-line operations at 150 cycles of
+       latency fill the operation table before the line buffer, so setup
+       must wait for a free entry.
      - Latency and throughput, Line buffer and line table, latency bound
    * - ``+test=long_faults +seed=1``
      - Random traffic at L1D latencies of 40 to 120 cycles, out of order,

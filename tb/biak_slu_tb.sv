@@ -1120,12 +1120,25 @@ module biak_slu_tb;
     latency_check = 1;
     foreach (latencies[i])
       long_stream(latencies[i], rates[i]);
+    short_stream(150);
     $display("long_latency: %0d writes held to the port latency bound, worst %0d cycles", latency_checked,
              latency_worst);
     foreach (latencies[i])
       if (rates[i] > 1.001)
         fail($sformatf("%0.3f cycles a line at %0d cycles of L1D latency, the rate must be one line a cycle",
                        rates[i], latencies[i]));
+  endtask
+
+  // One-line operations at a latency beyond what the line buffer covers fill the operation table
+  // before the line buffer, so setup must wait for a free entry. The scoreboard checks every result.
+  task automatic short_stream(int latency);
+    settings(latency, latency, 1, 100, 100);
+    max_outstanding = 0;
+    for (int k = 0; k < 200; k++)
+      offer(new_op(64'h700_0000 + 64 * k, 2, 0, 0, 32, 0, 8 * (k % 3)));
+    wait_idle();
+    $display("long_latency: 200 one-line operations at %0d cycles of latency, %0d lines in flight at most",
+             latency, max_outstanding);
   endtask
 
   // The rate is the span from the first to the last accepted request over

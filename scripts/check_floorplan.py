@@ -36,7 +36,7 @@ WEST = (list(reversed(["rst_n"] + ISSUE)) + ["clk", "scan_en"] + bits("scan_in",
 
 
 # A miss of these items stays open, not failed, while signoff/pending lists it under this key.
-OPEN_KEYS = {"column bins": "column_density", "utilization": "utilization"}
+OPEN_KEYS = {"column density": "column_density", "column bins": "column_density", "utilization": "utilization"}
 
 
 class Report:

@@ -628,3 +628,25 @@ something has a record beside this file.
      -
      - 1 new cell
      - 051_grt_slew_repair.rst
+   * - 055
+     - 3a3a7cb
+     - tree: stopped in detailed placement (DPL-0036)
+     -
+     -
+     -
+     -
+     -
+     - 21,149 (cells, scan flops), 73.1% of the core
+     - 170,079 synthesized
+     - 055_operation_table.rst
+   * - 056
+     - 2db136f
+     - global route (repair on its wires still running)
+     - -128.2 (GR, before repair)
+     -
+     - -32.6 (GR)
+     - 0
+     -
+     - 17,583 (cells, scan flops), 62.8% of the core
+     - 144,895 synthesized
+     - 055_operation_table.rst

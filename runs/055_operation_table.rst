@@ -1,0 +1,170 @@
+Operation table for long L1D latencies (runs 055 and 056)
+==========================================================
+
+Two-line full-length operations (``nf`` 2, E 1, EMUL 1, ``vl`` 64) fell
+below one line a cycle at moderate L1D latencies: 1.09 cycles a line at a
+latency of 20 and 3.79 at 110, against the requirement of one line a
+cycle. Eight-line operations streamed at one line a cycle, so the
+workload run never showed it.
+
+Cause
+-----
+
+The operation table had 16 entries, each held from the end of setup until
+the operation completes, about ``L + 14`` cycles at a latency of ``L``.
+With 16 two-line operations in flight the table was full while most of
+the 128 line-buffer entries and credits were free: at most 32 lines were
+in flight. A scratch rate bench (200 operations, responses exactly ``L``
+cycles after each request, in order) read:
+
+.. list-table:: Cycles a line from the first to the last accepted request
+   :header-rows: 1
+
+   * - Table
+     - L = 20
+     - L = 64
+     - L = 110
+     - L = 124, two-, four- and eight-line
+     - L = 126, all three
+   * - 16 entries
+     - 1.090
+     - 2.414
+     - 3.797
+     -
+     -
+   * - 64 entries
+     - 1.000
+     - 1.000
+     - 1.000
+     - 1.083 (two-line)
+     -
+   * - 72 entries (commit 3a3a7cb)
+     - 1.000
+     - 1.000
+     - 1.000
+     - 1.000
+     - 1.015
+   * - 80 records, 16-entry window (commit 2db136f)
+     - 1.000
+     - 1.000
+     - 1.000
+     - 1.000
+     - 1.015
+
+At 126 cycles the line buffer binds every shape alike, so 72 or more
+entries leave the line buffer and LINE_CREDITS as the only bound.
+
+Run 055: a flat table of 72 descriptors
+---------------------------------------
+
+The first mend kept the full 145-bit descriptor in every entry and read
+it through 72:1 selections in the walk, the reader, the drain and the
+completion. Synthesis gave 170,079 cells (124,000 before) with 19,581
+flops, and the floorplan step read 73.1% of the locked core. Placement
+finished, and the clock-tree step stopped in detailed placement::
+
+   [ERROR DPL-0036] Detailed placement failed.
+   Error: cts.tcl, 53 Detailed placement failed in CTS: DPL-0036
+
+Fix: records and a descriptor window
+------------------------------------
+
+Only the issue fields are needed for the whole life of an operation. Each
+of the 80 table entries now holds a 49-bit record (tag, address bits
+11:0, ``nf``, EEW, EMUL, ``vl``, ``vstart``, ``vd``, fault-only-first).
+The walk takes its line fields from an 8-entry queue, and setup waits
+while 8 operations wait for the walk. The reader, drain and completion
+read full descriptors from a window of the oldest 16 operations, indexed
+by the low four bits of the operation index (80 is a multiple of 16). An
+operation enters the window straight from setup when the window has room
+and nothing older waits for it, and otherwise from a second setup
+pipeline (``slu_setup``, the same module as the first) once the operation
+16 places older has completed. An exception cuts the window back like the
+table tail. A window of 8 was tried in a scratch copy and lost the rate
+(1.045 cycles a line at 110 for two-line operations), because the second
+pipeline then starts too late.
+
+.. list-table:: Synthesis and floorplan
+   :header-rows: 1
+
+   * - RTL
+     - Cells
+     - Flops
+     - Core used (scan flops)
+   * - 16-entry table (run 051)
+     - 124,000
+     - 9,057
+     - 53.5%
+   * - 72 descriptors (run 055)
+     - 170,079
+     - 19,581
+     - 73.1%
+   * - 80 records, 16-entry window (run 056)
+     - 144,895
+     - 14,512
+     - 62.8%
+
+Checks
+------
+
+``make rtl-sim`` passes its 12 runs and the 3 probe runs. Two runs are new.
+``long_latency`` streams 200 two-line operations at 64, 110 and 122
+cycles (1.000 cycles a line each), and 200 one-line operations at 150
+cycles, which fill the table before the line buffer. ``long_faults``
+runs random traffic at 40 to 120 cycles with faults and kills. A scratch
+copy with counters saw, over eight seeds of that run, 318 to 533
+operations enter the window from the second pipeline, 16 to 32 exceptions
+cut it, and 9 to 14 exceptions hit an operation beyond it. The sign-off
+mutants check at 62fbc09 left ``table_full`` stuck at 0 alive; the
+one-line stream kills it (a scratch copy failed at cycle 1915).
+``check-latency`` (worst 5 cycles), ``check-arrival``, ``check-gather``,
+``xcheck`` and the ECO's bench runs pass.
+
+Run 056: layout
+---------------
+
+Run 056 is ``make gds`` from an empty build folder at the RTL of commit
+2db136f.
+2db136f, at 8 threads (detailed routing at 6).
+
+.. list-table:: Run 056 by stage, flow's own estimates at SS
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup WNS
+     - Hold WNS
+     - Notes
+   * - synthesis
+     - 10 min
+     -
+     -
+     - 144,895 cells, 14,512 flops
+   * - floorplan
+     - 6 min
+     -
+     -
+     - 62.8% of the core; check-floorplan: column 69.8%, densest bin
+       80.6% (both open under ``column_density``)
+   * - placement and scan chains
+     - 44 min
+     - -10.4 ps
+     -
+     - repair_design in global placement added 10,691 buffers in 1,065
+       nets (+8.7% area)
+   * - clock tree and its repair
+     - 50 min
+     - -8.9 ps
+     - +9.4 ps
+     - 6,652 hold buffers; the repair itself took 1,403 s
+   * - global route
+     - 12 min
+     - -128.2 ps
+     - -32.6 ps
+     - no overflow after ten extra iterations; M2 66.6%, M4 61.7% used
+
+The repair on the global-route wires was still running when this record
+was committed, and detailed routing had not started, so routability and
+timing of the routed layout, and every sign-off check of it, are not
+known yet.
+

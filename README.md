@@ -3,8 +3,9 @@
 Biak-SLU is the segment load unit of the server processor's out-of-order
 vector core. It executes RISC-V unit-stride segment loads (2 to 8 fields,
 8- to 64-bit elements, 512-bit registers) from whole 64-byte L1D lines. A
-sequencer requests the lines, they return out of order into a 128-line
-buffer, a gather crossbar builds whole register words from each line and
+sequencer keeps the records of up to 80 operations, with full descriptors
+for the oldest 16, and requests the lines. They return out of order into a
+128-line buffer, a gather crossbar builds whole register words from each line and
 the one before it, and a 64-register staging buffer writes the destination
 registers with byte enables. It is one flat ASAP7 block, `biak_slu`, at
 850 MHz at the slow corner, with 16 two-port macros. The poisoned-line ECO
@@ -15,11 +16,43 @@ is the level `biak_slu_eco`, with the same top cell.
 The picture is the GDS of run 051 (`make layout-image`, KLayout with the
 platform's layer colours): the 16 macros in four corner groups (their views
 are empty boxes in the kit), the data-path column between them, and the
-routed cells. Run 051 is the frozen RTL's layout (commit f4a6133, with the
-rotating gather) rebuilt from the repair on the global-route wires on,
-with that step's second slew repair (record `runs/051_grt_slew_repair.rst`).
+routed cells. Run 051 is the layout of the RTL before the operation-table
+change below (commit f4a6133, with the rotating gather), rebuilt from the
+repair on the global-route wires on, with that step's second slew repair
+(record `runs/051_grt_slew_repair.rst`). It is not the layout of the
+current RTL.
 
-## Sign-off of the frozen design
+## Current RTL
+
+Since commit 2db136f the operation table holds a 49-bit record for each
+of 80 operations, and the reader, drain and completion read full
+descriptors from a window of the oldest 16 (specification, Line buffer
+and line table). With the 16-entry table of the frozen RTL, two-line
+full-length operations ran at 1.09 cycles a line at an L1D latency of 20
+and 3.79 at 110. They now run at one line a cycle up to a latency of 122,
+where the line buffer binds every shape alike (bench run `long_latency`,
+record `runs/055_operation_table.rst`). A flat table of 72 full
+descriptors filled 73.1% of the locked core, and its tree step failed in
+detailed placement (run 055). The `shift` constraints hold the scan
+flops' SE pins and the register-file enables, so that every register is
+clocked in shift (commit 62fbc09).
+
+Run 056 is `make gds` from an empty build folder at commit 2db136f. Its
+synthesized netlist has 144,895 cells (62.8% of the core with scan
+flops). Placement with its setup repair ended at -10.4 ps (placement
+estimate), and the tree step with its repair at -8.9 ps setup and +9.4
+ps hold, after 6,652 hold buffers. Global routing ended with no overflow
+at the calibrated capacities, after ten extra iterations, with -128.2 ps
+setup and -32.6 ps hold in its estimate before the repair on its wires.
+The repair on the global-route wires, detailed routing and the later
+steps had not finished when these figures were committed, so the current
+RTL has no routed layout yet.
+
+Neither design of the current RTL has a layout that has been signed off.
+The sign-off figures below, the layout picture, the ECO, the hand-off
+views and release 1.0 are of the RTL before commit 2db136f.
+
+## Sign-off of run 051 (RTL before commit 2db136f)
 
 `signoff run signoff/biak_slu.toml --record` on run 051's layout, the
 flow's default (`make gds` with the flow files of commit d1bb777, run
@@ -194,14 +227,25 @@ its records and in the integration notes.
 Closed:
 
 - **RTL freeze at commit 0a3724f.** Later RTL changes need a reason from
-  a report, a review or a failing test (record `runs/014_rtl_freeze.rst`);
+  a report, a review or a failing test (record `runs/014_rtl_freeze.rst`).
+  Two followed: the rotating gather (commit f4a6133, from the global-route
+  overflow) and the operation records with the descriptor window (commit
+  2db136f, from the failing `long_latency` run);
+- the line rate of two-line full-length operations at long L1D latencies:
+  one line a cycle up to a latency of 122 on the RTL (`long_latency`), and
+  random traffic with faults and kills at 40 to 120 cycles passes
+  (`long_faults`, record `runs/055_operation_table.rst`);
+- `shift` constraints that clock every register: SE of the scan flops and
+  the register-file enables held by case analysis, the `scan_en` port
+  free; the constraint check judges endpoints and clock arrivals in both
+  modes and fails the old constraints (`make flow-check-cases`);
 - specification, interface specification, design review tables (six
   reviews: the plan twice, the changed data path, the ECO plan, the
   edge-row floorplan and the rotating gather, and the findings of runs
   008 to 016, C1 to C8),
   reference and schedule models, two Murphi protocol models;
 - full-size RTL with `XBAR_SLICES = 4`;
-- testbench: ten runs pass, and three runs of a probe bench on the clock
+- testbench: twelve runs pass, and three runs of a probe bench on the clock
   gate enables and the staging writes; the latency check of the line
   pipeline and the squash (`make check-latency`, with two failing cases);
   the arrival check of the line table (`make check-arrival`);
@@ -278,6 +322,9 @@ Closed:
 
 Open (see `signoff/pending` and `runs/`):
 
+- the layout of the current RTL (run 056, Current RTL above), its
+  sign-off, the poisoned-line ECO on it with its own sign-off, the
+  hand-off views and the integration notes' figures of both designs;
 - slew: 3 pins at FF over the 320 ps limit by up to 1.7 ps on run 051's
   layout (row `biak_slu:electrical`, and the ECO's as well), loads of one
   64-load net whose driver is already the fastest flavour. This is the
@@ -308,21 +355,26 @@ Open (see `signoff/pending` and `runs/`):
 - 42 of 1,707 port registers lie more than the plan's 30 ps from the mean
   at SS on run 051's layout (worst +43.5 ps), though all are within the
   sign-off's 58.8 ps;
-- the rotating gather is larger than the plan allows for: 124,000 cells
-  fill 53.5% of the locked core against the plan's 47% (design review
-  G2), and its zero mask only clears bytes that are never written (G3);
-- the column's densest bin is 71.3% on run 051's layout (71.1% on run
-  043's), over the plan's 60%;
+- the netlist is larger than the plan allows for: 144,895 cells fill
+  62.8% of the locked core against the plan's 47%, because of the
+  rotating gather (design review G2, 53.5% before commit 2db136f) and the
+  operation records, and the gather's zero mask only clears bytes that are
+  never written (G3);
+- the data-path column is 69.8% full after placement of the current RTL,
+  and its densest bin 80.6% (run 056), over the plan's 60% (71.3% in the
+  densest bin on run 051's layout);
 - the cell count is over the plan's estimate, because the gather rotates
-  a 128-byte window in each of eight lanes (specification, Word gather);
+  a 128-byte window in each of eight lanes (specification, Word gather)
+  and the table keeps 80 operation records;
 - `nf` of 3, 5, 6 and 7 run at 1.28 to 1.54 cycles a line, not one,
   because such a line completes more words than the crossbar places in a
   cycle, or its fields' words meet in one staging column (specification,
   Latency and throughput, and Word gather; `make schedule-report`);
-- two mutants of the sign-off draw survive the benches (93.3% of all and
-  95% of the control mutants are caught); none of them changes what the
-  specification fixes, and the verification notes give the reason for
-  each;
+- three mutants of the sign-off draw survive the port bench (93.3% of
+  all and 90% of the control mutants are caught, at the release bars,
+  in the CI's function checks at commit 0f69ddf); none of them changes
+  what the specification fixes, and the verification notes give the
+  reason for each;
 - run 022's placer crashed twice (SIGFPE in its timing-driven buffering)
   when it estimated congestion with the global router; that run was made
   without timing-driven placement.
@@ -365,4 +417,7 @@ minutes (2,066 s) beside the ECO's 8-thread release run. Since the CI
 steps run side by side, clean clones passed in 16 to 18 minutes: 938 s
 alone at commit 9cf9e2e, and 954 s at commit 8e2d08f beside run 049's
 swap pass and final steps, and 934 s at commit d1bb777 beside the
-hand-off. CI aims at 20 minutes.
+hand-off. With the operation records the CI's global placement alone
+takes about 15 minutes (927 s): a clean clone at commit 0f69ddf passed in
+2,796 s beside run 056's tree and global-route steps. CI aims at 20
+minutes.

@@ -468,10 +468,11 @@ sign-off ``mutants`` check, which runs them with no mutant first.
    * - ``line_cycles_lat64``, ``lat110``, ``lat122``
      - 1.000, 1.000, 1.000
    * - mutants (sign-off ``mutants`` check)
-     - 28 of 30 over all modules and 19 of 20 in control logic, 27 and 18
-       by the port bench alone. The probe bench catches the held-open
-       clock gates and the staging write in reset. The three survivors are
-       cases listed under What is not checked.
+     - 28 of 30 over all modules and 18 of 20 in control logic by the
+       port bench alone (the CI's function checks at commit 0f69ddf). The
+       probe bench catches the held-open clock gates and the staging write
+       in reset. The three survivors are cases listed under What is not
+       checked.
    * - four-state check
      - 11 writes, 4 completions, no unknown control output; 1,540
        unknown values without reset
@@ -498,7 +499,7 @@ What is not checked
   the probe bench.
 - The probe bench counts for coverage and mutants but not at a release,
   where the port bench alone must meet the mutant bars (27 of 30 and 18
-  of 20 at the time of writing). The gate-level runs use the port bench
+  of 20). The gate-level runs use the port bench
   only.
 - The reader's column selects have a window step for the eighth word of
   one field in one reader cycle. A line holds at most 32 bytes of a field

@@ -190,9 +190,11 @@ power and bumps, reset and scan, and the ECO.
 
 ## Targets
 
-SS is 0.63 V, 100 C. Figures of the frozen design come from run 051's
-layout, the flow's default: the whole sign-off run (`runs/signoff.csv`)
-and the own checks at the same layout, where a row names another run.
+SS is 0.63 V, 100 C. Figures of `biak_slu` come from run 051's layout of
+the RTL before commit 2db136f: the whole sign-off run (`runs/signoff.csv`)
+and the own checks at the same layout, where a row names another run. The
+current RTL has no routed layout yet (Current RTL above); its synthesized
+netlist has 144,895 cells and fills 62.8% of the core.
 Figures of the ECO come from its own run on the ECO of run 051's layout
 (run 052). Release 1.0's figures (run 043 and its ECO, run 045) are in
 its records and in the integration notes.

@@ -513,6 +513,12 @@ What is not checked
   places packets where the outcome does not depend on the exact cycle.
 - Masked forms and the issue rules of the interface are the core's
   obligations and are never violated by the bench.
+- Some bounds of the interface specification have no bench check. The
+  squash bound is checked only while ``l1d_req_ready`` stays high, no run
+  checks first presentations after a kill, the L1D model compares line
+  addresses without the wrap at ``2^42``, and the latency run measures
+  the port bound for ``nf`` of 2, 4 and 8 only, not the reader-cycle bound
+  for ``nf`` of 3, 5, 6 and 7.
 
 Latency check
 -------------

@@ -163,8 +163,18 @@ Run 056 is ``make gds`` from an empty build folder at the RTL of commit
      - -32.6 ps
      - no overflow after ten extra iterations; M2 66.6%, M4 61.7% used
 
-The repair on the global-route wires was still running when this record
-was committed, and detailed routing had not started, so routability and
-timing of the routed layout, and every sign-off check of it, are not
-known yet.
+   * - repair on the global-route wires
+     - 33 min
+     - -47.2 ps
+     - +8.4 ps
+     - 409 and 392 buffers in the two slew and load repairs, 569 hold
+       buffers; the incremental global route ended with congestion
+       (GRT-0115) and gave no overflow count
+
+The run went on into detailed routing on that congestion, since the flow
+does not stop on it. Detailed routing was still running when this record
+was committed, so routability and timing of the routed layout, and every
+sign-off check of it, are not known. Whether the congestion after the
+repair needs a change before the next detailed route has not been
+judged: its congestion map was not read.
 

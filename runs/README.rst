@@ -641,11 +641,11 @@ something has a record beside this file.
      - 055_operation_table.rst
    * - 056
      - 2db136f
-     - global route (repair on its wires still running)
-     - -128.2 (GR, before repair)
+     - repair on the global-route wires; detailed route not finished
+     - -47.2 (GR, after repair; -128.2 before)
      -
-     - -32.6 (GR)
-     - 0
+     - +8.4 (GR)
+     - 0 before the repair; congestion after it (GRT-0115)
      -
      - 17,583 (cells, scan flops), 62.8% of the core
      - 144,895 synthesized

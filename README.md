@@ -44,9 +44,11 @@ estimate), and the tree step with its repair at -8.9 ps setup and +9.4
 ps hold, after 6,652 hold buffers. Global routing ended with no overflow
 at the calibrated capacities, after ten extra iterations, with -128.2 ps
 setup and -32.6 ps hold in its estimate before the repair on its wires.
-The repair on the global-route wires, detailed routing and the later
-steps had not finished when these figures were committed, so the current
-RTL has no routed layout yet.
+That repair (801 buffers for slew and load, 569 for hold) left -47.2 ps
+setup and +8.4 ps hold, and its incremental global route ended with
+congestion (GRT-0115; the overflow count was not reported). Detailed
+routing started at 6 threads and had not finished when these figures
+were committed, so the current RTL has no routed layout yet.
 
 Neither design of the current RTL has a layout that has been signed off.
 The sign-off figures below, the layout picture, the ECO, the hand-off

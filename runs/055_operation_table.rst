@@ -172,8 +172,16 @@ Run 056 is ``make gds`` from an empty build folder at the RTL of commit
        (GRT-0115) and gave no overflow count
 
 The run went on into detailed routing on that congestion, since the flow
-does not stop on it. Detailed routing was still running when this record
-was committed, so routability and timing of the routed layout, and every
+does not stop on it. Round 0 read::
+
+   Completing 50% with 15588 violations.
+   elapsed time = 00:23:00, memory = 32110.04 (MB).
+   Completing 70% with 29929 violations.
+   elapsed time = 00:38:36, memory = 34034.25 (MB).
+
+Run 051's round 0 ended with 44,059 violations and that run peaked at
+39.6 GB. Detailed routing was still running when this record was
+committed, so routability and timing of the routed layout, and every
 sign-off check of it, are not known. Whether the congestion after the
 repair needs a change before the next detailed route has not been
 judged: its congestion map was not read.

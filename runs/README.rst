@@ -641,7 +641,7 @@ something has a record beside this file.
      - 055_operation_table.rst
    * - 056
      - 2db136f
-     - repair on the global-route wires; detailed route not finished
+     - detailed route round 0 at 70% (29,929 violations), not finished
      - -47.2 (GR, after repair; -128.2 before)
      -
      - +8.4 (GR)

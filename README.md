@@ -47,8 +47,10 @@ setup and -32.6 ps hold in its estimate before the repair on its wires.
 That repair (801 buffers for slew and load, 569 for hold) left -47.2 ps
 setup and +8.4 ps hold, and its incremental global route ended with
 congestion (GRT-0115; the overflow count was not reported). Detailed
-routing started at 6 threads and had not finished when these figures
-were committed, so the current RTL has no routed layout yet.
+routing started at 6 threads. Its first round had reached 70% of the
+die after 39 minutes, with 29,929 violations and 34.0 GB (run 051's
+round 0 ended with 44,059), when these figures were committed, so the
+current RTL has no routed layout yet.
 
 Neither design of the current RTL has a layout that has been signed off.
 The sign-off figures below, the layout picture, the ECO, the hand-off
@@ -422,6 +424,7 @@ steps run side by side, clean clones passed in 16 to 18 minutes: 938 s
 alone at commit 9cf9e2e, and 954 s at commit 8e2d08f beside run 049's
 swap pass and final steps, and 934 s at commit d1bb777 beside the
 hand-off. With the operation records the CI's global placement alone
-takes about 15 minutes (927 s): a clean clone at commit 0f69ddf passed in
-2,796 s beside run 056's tree and global-route steps. CI aims at 20
+takes about 15 minutes (927 s): clean clones passed at commit 0f69ddf in
+2,796 s beside run 056's tree and global-route steps, and at commit
+7ff34e5 in 2,410 s beside its repair and detailed route. CI aims at 20
 minutes.

@@ -58,13 +58,16 @@ Every run applies these checks in every cycle.
        discarded operation.
    * - L1D request
      - Each new request is the next line of one operation, in ascending
-       address order. Its ID is not outstanding. The lines in flight never
-       exceed the LINE_CREDITS value that applies to the operation. The
-       request holds until it is taken, also across a kill.
-   * - squash
-     - From ``c + 4`` after a faulting response in cycle ``c``, with
-       ``l1d_req_ready`` high since ``c``, no new request belongs to the
-       squashed operation, or after an exception to any younger operation.
+       address order, with line 0 after line ``2^42 - 1``. Its ID is not
+       outstanding. The lines in flight never exceed the LINE_CREDITS
+       value that applies to the operation. The request holds until it is
+       taken, also across a kill.
+   * - squash and kill
+     - After a faulting response in cycle ``c``, no new request belongs to
+       the squashed operation, or after an exception to any younger
+       operation, from the fourth cycle after ``c`` in which
+       ``l1d_req_ready`` is high (``c + 4`` when it stays high). The same
+       holds after a kill for every operation that the kill discards.
        Operations accepted during an exception hold send no request.
    * - reset
      - ``iss_ready``, ``l1d_req_valid``, ``rf_wr_valid`` and ``cmp_valid``
@@ -102,6 +105,19 @@ cycle after that one's counted return. A register's ``rf_wr_valid`` must
 rise by the counted return of its last needed line plus 10, or in the cycle
 after the older register was taken if that is later.
 
+For ``nf`` of 3, 5, 6 and 7 the latency run holds every register to the
+reader-cycle bound of the interface specification, section Latency, with
+``T`` worked out from the response cycles of the operation's lines and the
+same allowance for an older register. These operations are offered one at
+a time with ``vl*E`` a multiple of 8, their lines return in address order
+and ``rf_wr_ready`` is high, so the bound's conditions hold.
+
+Every run counts the squashes and kills that leave an operation with lines
+not yet requested when their fourth cycle with ``l1d_req_ready`` high
+comes, and prints the counts at the end. The faults run fails unless one
+such squash saw ``l1d_req_ready`` low in between, and the kill run fails
+unless one such kill occurred.
+
 Runs
 ----
 
@@ -132,8 +148,10 @@ builds the bench with Verilator and runs each of them, and the sign-off
        with random out-of-order latency, line 0 often last, both ports
        stalling and LINE_CREDITS and GATE_ENABLE packets. Then every ``nf``
        and ``eew`` with ``vstart > 0`` and a random ``vl``, long
-       register-file stalls with sporadic traffic, and back to back at a
-       latency of 1.
+       register-file stalls with sporadic traffic, back to back at a
+       latency of 1, and last four directed and eight random operations
+       across the top of the address space, where line addresses wrap to
+       0.
      - O1, D6, Operation
    * - ``+test=faults``
      - Directed: statuses 01 and 10 in and out of order, fault-only-first
@@ -146,9 +164,12 @@ builds the bench with Verilator and runs each of them, and the sign-off
        the second page, the ``nf`` = 8, ``eew`` = 8, ...FF8 case with the
        access fault first, ``nf`` = 2, EMUL = 4, ``vl`` = 256 with line 2
        faulting, base ...001 with the last line faulting and returning
-       last, two faults with the higher one first, status 11 on every line,
+       last, two faults with the higher one first, a fault two lines past
+       the wrap of the line address (``s*`` = 5, in and out of order, with
+       and without fault-only-first), status 11 on every line,
        squash timing at a latency of 1 with a younger operation walking
-       when the faulting line returns, every ``nf`` and ``eew`` with one
+       when the faulting line returns, with ``l1d_req_ready`` always high
+       and then high in half the cycles, every ``nf`` and ``eew`` with one
        faulting line, an operation and a packet offered during an
        exception hold, and a truncation with the staging buffer full. A
        two-line fault-only-first operation whose last line faults is
@@ -199,8 +220,12 @@ builds the bench with Verilator and runs each of them, and the sign-off
        first to the last write over the lines read is printed as
        ``line_cycles_nf3`` and so on, and must not exceed the
        specification's 1.48, 1.54, 1.40 and 1.28 cycles a line by more
-       than 0.03.
-     - Latency and throughput, O2, O3, D4
+       than 0.03. Last, 40 operations of ``nf`` 3, 5, 6 and 7 one at a
+       time, each ``eew`` and EMUL once full and line aligned and once
+       partial at a random offset, responses in order one to four cycles
+       apart and one line in three cases 20 cycles late, all held to the
+       reader-cycle bound.
+     - Latency and throughput, O2, O3, D4, reader-cycle bound
    * - ``+test=long_latency``
      - 200 back-to-back line-aligned two-line operations (``nf`` 2,
        ``eew`` 0, EMUL 1, ``vl`` 64, ``vd`` 0, 8 and 16 in turn) at an L1D
@@ -476,6 +501,43 @@ sign-off ``mutants`` check, which runs them with no mutant first.
    * - four-state check
      - 11 writes, 4 completions, no unknown control output; 1,540
        unknown values without reset
+   * - reader-cycle bound (latency run)
+     - 210 writes of ``nf`` 3, 5, 6 and 7, at most 6 cycles after ``T(m)``
+       where the write did not follow the older register straight away
+   * - squashes and kills that left lines to request
+     - faults run: 103 squashes, 7 of them with ``l1d_req_ready`` low in
+       between. Kill run: 28 kills, and 8 requests of discarded operations
+       first presented before the fourth cycle with ``l1d_req_ready``
+       high. No other run has such a squash, except one in ``faults.vec``.
+
+Scratch copies of the RTL with one fault each make the new checks fail.
+The bench as it was before these checks passes the first and the last of
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Result
+   * - the sequencer's walk ignores a fault whose squash reaches it in a
+       cycle with ``l1d_req_ready`` low
+     - faults run: a request of the squashed operation in cycle 1773, in
+       the fourth cycle with ``l1d_req_ready`` high after the faulting
+       response of cycle 1765
+   * - a kill lets the walk finish the operation that it is on
+     - kill run: a request of a discarded operation in cycle 470, four
+       cycles with ``l1d_req_ready`` high after the kill in cycle 466. The
+       earlier bench saw only wrong data, in cycle 3071.
+   * - the walk's line address stops at ``2^42 - 1``
+     - shapes runs: line ``3ffffffffff`` requested again instead of line 0
+   * - the reader sees a line of ``nf`` 3, 5, 6 or 7 that it waited for
+       four cycles late
+     - latency run: a write in cycle 10018, one cycle after ``T(m) + 9``
+
+A copy of the L1D model without the wrap in its comparison fails the
+shapes and faults runs on the unchanged RTL at the first request for
+line 0.
 
 What is not checked
 -------------------
@@ -513,12 +575,11 @@ What is not checked
   places packets where the outcome does not depend on the exact cycle.
 - Masked forms and the issue rules of the interface are the core's
   obligations and are never violated by the bench.
-- Some bounds of the interface specification have no bench check. The
-  squash bound is checked only while ``l1d_req_ready`` stays high, no run
-  checks first presentations after a kill, the L1D model compares line
-  addresses without the wrap at ``2^42``, and the latency run measures
-  the port bound for ``nf`` of 2, 4 and 8 only, not the reader-cycle bound
-  for ``nf`` of 3, 5, 6 and 7.
+- No run places a faulting line at line 0 after the wrap. A segment that
+  starts below ``2^48`` and faults in line 0 lies in the second page in
+  the sense of the interface specification, but its start address is
+  above that of line 0, so ``cmp_second_page`` depends on how "starts
+  below" is read across the wrap.
 
 Latency check
 -------------

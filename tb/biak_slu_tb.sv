@@ -227,6 +227,7 @@ module biak_slu_tb;
   endfunction
 
   // STIMULUS HELPERS
+  localparam longint TOP = longint'(1) << ADDR_BITS;
   int tag_next = 0;
   bit used_page[longint];
 
@@ -257,7 +258,7 @@ module biak_slu_tb;
     longint page;
     do
       page = ((longint'($urandom) << 4) ^ longint'($urandom_range(15))) & 64'hf_ffff_ffff;
-    while (page == 0 || used_page.exists(page) || used_page.exists(page + 1));
+    while (page == 0 || page + 1 >= TOP >> 12 || used_page.exists(page) || used_page.exists(page + 1));
     used_page[page] = 1;
     used_page[page + 1] = 1;
     return page;
@@ -525,6 +526,21 @@ module biak_slu_tb;
     settings(1, 1, 1, 100, 100);
     random_traffic(40, 0, 25);
     wait_idle();
+
+    // line addresses wrap from 2^42 - 1 to 0
+    offer(new_op(TOP - 200, 8, 3, 0, 8));
+    offer(new_op(TOP - 512, 8, 3, 0, 8));
+    offer(new_op(TOP - 64, 2, 0, 0, 64, 40));
+    offer(new_op(TOP - 8, 3, 2, 1, 32, 0, -1, 1));
+    for (int i = 0; i < 8; i++) begin
+      int nf = $urandom_range(8, 2);
+      int eew = $urandom_range(3);
+      int emul = nf > 4 ? 0 : $urandom_range(nf > 2 ? 1 : 2);
+      int vl = $urandom_range(vlmax(eew, emul), 1);
+      offer(new_op(TOP - (longint'($urandom_range(600, 1)) & ~longint'((1 << eew) - 1)), nf, eew, emul, vl,
+                   $urandom_range(3) == 0 ? $urandom_range(vl - 1) : 0));
+    end
+    wait_idle();
   endtask
 
   task automatic test_faults();
@@ -642,6 +658,17 @@ module biak_slu_tb;
     settings(2, 2, 0, 100, 100);
     run_one(op);
 
+    // faults past the wrap at 2^42 - 1, segment 5 the first faulting one
+    for (int fof = 0; fof < 2; fof++)
+      for (int late = 0; late < 2; late++) begin
+        op = new_op(TOP - 200, 8, 3, 0, 8, 0, -1, fof);
+        set_status(op, 6, fof ? STATUS_ACCESS_FAULT : STATUS_PAGE_FAULT);
+        op.extra_delay[6] = late ? 20 : 0;
+        settings(2, 2, late == 0, 100, 100);
+        run_one(op);
+      end
+    settings(2, 2, 0, 100, 100);
+
     // status 11 is treated as OK
     op = new_op(fresh_base(2), 5, 1, 0, 32);
     for (int i = 0; i < op.line_count; i++)
@@ -649,20 +676,22 @@ module biak_slu_tb;
     run_one(op);
 
     // squash timing at a latency of 1: the faulting operation's own walk, and
-    // a younger operation that is walking when the faulting line returns
-    for (int fof = 0; fof < 2; fof++)
-      for (int late = 0; late < 2; late++) begin
-        op = new_op(fresh_base(1, 8), 8, 0, 0, late ? 16 : 64, 0, -1, fof);
-        set_status(op, 1, STATUS_ACCESS_FAULT);
-        op.extra_delay[1] = late ? 6 : 0;
-        settings(1, 1, 0, 100, 100);
-        offer(op);
-        offer(new_op(fresh_base(1, 8), 8, 0, 0, 64));
-        resolve(op);
-        if (op.exception)
-          offer_kill_mark();
-        wait_idle(4);
-      end
+    // a younger operation that is walking when the faulting line returns,
+    // with l1d_req_ready always high, then high in half the cycles
+    for (int stall = 0; stall < 2; stall++)
+      for (int fof = 0; fof < 2; fof++)
+        for (int late = 0; late < 2; late++) begin
+          op = new_op(fresh_base(1, 8), 8, 0, 0, late ? 16 : 64, 0, -1, fof);
+          set_status(op, 1, STATUS_ACCESS_FAULT);
+          op.extra_delay[1] = late ? 6 : 0;
+          settings(1, 1, 0, stall ? 50 : 100, 100);
+          offer(op);
+          offer(new_op(fresh_base(1, 8), 8, 0, 0, 64));
+          resolve(op);
+          if (op.exception)
+            offer_kill_mark();
+          wait_idle(4);
+        end
 
     // the next operation's first line reaches the reader in the cycle in which a
     // truncation ends, found by sweeping the offer gap and the latency
@@ -754,6 +783,8 @@ module biak_slu_tb;
     settings(2, 2, 1, 100, 100);
     random_traffic(30, 40, 10);
     wait_idle();
+    if (squash_closed_stalled == 0)
+      fail("no squash closed with lines left to request and l1d_req_ready low after the faulting response");
   endtask
 
   task automatic test_kill();
@@ -886,6 +917,8 @@ module biak_slu_tb;
 
     // every ID still out when the ring comes round to it
     ring_turn();
+    if (kill_closed == 0)
+      fail("no kill closed the requests of an operation with lines left to request");
   endtask
 
   // The lines of 15 killed operations return at least 7 cycles apart in
@@ -1019,6 +1052,7 @@ module biak_slu_tb;
   // rf_wr_ready high. Line 0 returning last is counted as if the lines had
   // returned in order from its return on.
   task automatic test_latency();
+    int reader_fields[4] = '{3, 5, 6, 7};
     slu_op op;
     latency_check = 1;
     for (int i = 0; i < 80; i++) begin
@@ -1061,6 +1095,35 @@ module biak_slu_tb;
     stream_rate(5, 1.54);
     stream_rate(6, 1.40);
     stream_rate(7, 1.28);
+
+    // reader-cycle bound of nf 3, 5, 6 and 7, one operation at a time, whole
+    // and then partial with a random offset, one line in three returning late
+    latency_check = 1;
+    foreach (reader_fields[n])
+      for (int eew = 0; eew < 4; eew++)
+        for (int emul = 0; (reader_fields[n] << emul) <= 8; emul++)
+          for (int whole = 1; whole >= 0; whole--) begin
+            int vl = vlmax(eew, emul);
+            int vstart = 0;
+            if (!whole) begin
+              do
+                vl = $urandom_range(vlmax(eew, emul), 1);
+              while ((vl << eew) % 8 != 0);
+              vstart = $urandom_range(vl - 1);
+            end
+            op = new_op(fresh_base(1 << eew, whole ? 0 : -1), reader_fields[n], eew, emul, vl, vstart);
+            if ($urandom_range(2) == 0)
+              op.extra_delay[$urandom_range(op.line_count - 1)] = 20;
+            settings(6, 6, 1, 100, 100);
+            l1d_gap = $urandom_range(4, 1);
+            run_one(op);
+          end
+    latency_check = 0;
+    l1d_gap = 1;
+    $display("latency: %0d writes of nf 3, 5, 6 and 7 checked, worst %0d cycles after the last line counts as read, not counting writes shown right after the older one",
+             reader_checked, reader_worst);
+    if (reader_checked == 0)
+      fail("no write of nf 3, 5, 6 or 7 held to the reader-cycle bound");
   endtask
 
   // Full-length operations back to back with a response every cycle, so
@@ -1242,6 +1305,8 @@ module biak_slu_tb;
     if (errors == 0) begin
       $display("test %s: %0d operations, %0d writes, %0d completions, %0d resets in %0d cycles", test, ops.size(),
                writes_done, cmps_done, resets_seen, cycle);
+      $display("requests closed with lines left: %0d squashes (%0d with l1d_req_ready low in between), %0d kills (%0d requests first presented before the close)",
+               squash_closed, squash_closed_stalled, kill_closed, killed_requests);
       $display("BENCH PASS");
       $finish;
     end

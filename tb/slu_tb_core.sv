@@ -140,6 +140,15 @@ module slu_tb_core
     exc_pending = 0;
   endfunction
 
+  // A kill also closes the requests of the operations that it discards.
+  function automatic void note_kill(int now);
+    for (int seq = open_from; seq < ops.size(); seq++)
+      if (!ops[seq].completed && ops[seq].next_request < ops[seq].line_count) begin
+        ops[seq].killed_cycle = now;
+        bound_windows.push_back('{op: ops[seq], from: now, kill: 1});
+      end
+  endfunction
+
   // Drop the stream items that follow a trapping operation, up to its kill mark.
   function automatic void drop_to_kill_mark();
     int mark = -1;
@@ -222,6 +231,16 @@ module slu_tb_core
     return chain_cycle;
   endfunction
 
+  // Lines of nf 3, 5, 6 and 7 take up to three reader cycles, so line j
+  // counts as read three cycles after the later of its return and the read
+  // of line j - 1.
+  function automatic int read_cycle(slu_op op, int last);
+    int read = op.rsp_cycle[0] + 3;
+    for (int j = 1; j <= last; j++)
+      read = (op.rsp_cycle[j] > read ? op.rsp_cycle[j] : read) + 3;
+    return read;
+  endfunction
+
   // REGISTER FILE
   function automatic void write_port(int now);
     bit exempt = now == kill_cycle || now == kill_cycle + 1;
@@ -289,7 +308,18 @@ module slu_tb_core
                            show_write(rf_wr_index, rf_wr_be, rf_wr_data)));
         end
       end
-      if (latency_check && !op.trunc && !op.exception) begin
+      if (latency_check && !op.trunc && !op.exception && op.nf != 2 && op.nf != 4 && op.nf != 8) begin
+        int read = read_cycle(op, want.need_last);
+        int limit = read + 9;
+        if (last_transfer + 1 > limit)
+          limit = last_transfer + 1;
+        reader_checked++;
+        if (wr_first_cycle > last_transfer + 1 && wr_first_cycle - read > reader_worst)
+          reader_worst = wr_first_cycle - read;
+        if (wr_first_cycle > limit)
+          fail($sformatf("write of v%0d of %s shown in cycle %0d, its last line counts as read in cycle %0d (limit %0d)",
+                         want.index, op.describe(), wr_first_cycle, read, limit));
+      end else if (latency_check && !op.trunc && !op.exception) begin
         int ready_cycle = effective_return(op, want.need_last);
         int limit = ready_cycle + 10;
         if (last_transfer + 1 > limit)
@@ -404,8 +434,10 @@ module slu_tb_core
       write_port(now);
     end
     retire_packets();
-    if (iss_kill)
+    if (iss_kill) begin
+      note_kill(now);
       discard_open(now);
+    end
     if (!rst_n)
       flush(now);
     if ((exp_cmps.size() > 0 || exp_writes.size() > 0) && now - last_progress > 4000) begin

@@ -28,7 +28,7 @@ module slu_tb_l1d
   logic [ADDR_BITS-1:6] held_addr = '0;
   logic [LB_ID_BITS-1:0] held_id = '0;
   int last_due = 0;
-  int ready_low_cycle = 0;      // last cycle with req_ready low
+  int ready_high[$];            // cycles with req_ready high, up to each cycle
   bit shown = 0;                // a response is on the port in this cycle
   int shown_id = 0;
   int shown_seq = 0;
@@ -46,10 +46,18 @@ module slu_tb_l1d
 
   // REQUEST ATTRIBUTION
   // A squashed or killed operation may still own a request that was on its
-  // way, so live operations are matched first, then discarded ones, and a
-  // squashed one last.
+  // way, so live operations are matched first, then discarded ones, and one
+  // whose squash or kill has closed its requests last.
+  function automatic int ready_cycles(int from, int now);
+    return ready_high[now] - ready_high[from];
+  endfunction
+
   function automatic bit forbidden(slu_op op, int now);
-    return op.forbid_cycle >= 0 && now >= op.forbid_cycle + 4 && ready_low_cycle < op.forbid_cycle;
+    return op.forbid_cycle >= 0 && ready_cycles(op.forbid_cycle, now) >= 4;
+  endfunction
+
+  function automatic bit killed(slu_op op, int now);
+    return op.killed_cycle >= 0 && ready_cycles(op.killed_cycle, now) >= 4;
   endfunction
 
   function automatic slu_op owner(longint line, int now);
@@ -57,8 +65,8 @@ module slu_tb_l1d
     slu_op forbidden_match = null;
     foreach (requesting[i]) begin
       slu_op op = requesting[i];
-      if (op.next_request < op.line_count && op.first_line + op.next_request == line) begin
-        if (forbidden(op, now)) begin
+      if (op.next_request < op.line_count && port_line(op.first_line + op.next_request) == line) begin
+        if (forbidden(op, now) || killed(op, now)) begin
           if (forbidden_match == null)
             forbidden_match = op;
         end else if (op.discarded) begin
@@ -89,8 +97,13 @@ module slu_tb_l1d
       return;
     end
     if (forbidden(op, now))
-      fail($sformatf("request for line %h of squashed %s, squash response in cycle %0d", req_addr,
-                     op.describe(), op.forbid_cycle));
+      fail($sformatf("request for line %h of squashed %s, squash response in cycle %0d, l1d_req_ready high in %0d cycles since",
+                     req_addr, op.describe(), op.forbid_cycle, ready_cycles(op.forbid_cycle, now)));
+    else if (killed(op, now))
+      fail($sformatf("request for line %h of %s, killed in cycle %0d, l1d_req_ready high in %0d cycles since",
+                     req_addr, op.describe(), op.killed_cycle, ready_cycles(op.killed_cycle, now)));
+    else if (op.killed_cycle >= 0 && now > op.killed_cycle)
+      killed_requests++;
     if (outstanding_count + 1 > op.credits)
       fail($sformatf("request for line %h with %0d lines in flight, LINE_CREDITS %0d", req_addr,
                      outstanding_count, op.credits));
@@ -111,6 +124,36 @@ module slu_tb_l1d
     return delay < 1 ? 1 : delay;
   endfunction
 
+  // SQUASH AND KILL WINDOWS
+  function automatic void squash(slu_op op, int when);
+    op.forbid_cycle = when;
+    if (op.next_request < op.line_count)
+      bound_windows.push_back('{op: op, from: when, kill: 0});
+  endfunction
+
+  // A window counts only if its operation still has lines to request when
+  // it closes, so that a run can tell whether it judged any.
+  function automatic void close_windows(int now);
+    int i = 0;
+    while (i < bound_windows.size()) begin
+      bound_window_t window = bound_windows[i];
+      if (ready_cycles(window.from, now) < 4) begin
+        i++;
+        continue;
+      end
+      if (window.op.next_request < window.op.line_count) begin
+        if (window.kill) begin
+          kill_closed++;
+        end else begin
+          squash_closed++;
+          if (now - window.from > 4)
+            squash_closed_stalled++;
+        end
+      end
+      bound_windows.delete(i);
+    end
+  endfunction
+
   // FAULTS SEEN AT THE PORT
   // A faulting response squashes the rest of its operation, and under an
   // exception every younger operation, from its response cycle on.
@@ -125,12 +168,12 @@ module slu_tb_l1d
       return;
     op.fault_line = line;
     if (op.forbid_cycle < 0)
-      op.forbid_cycle = when;
+      squash(op, when);
     first = fault_segment(op, line);
     if (!(op.fof && first > 0)) begin
       for (int seq = op.seq + 1; seq < ops.size(); seq++)
         if (ops[seq].forbid_cycle < 0)
-          ops[seq].forbid_cycle = when;
+          squash(ops[seq], when);
       if (!exc_pending) begin
         exc_pending = 1;
         exc_cycle = when;
@@ -140,16 +183,17 @@ module slu_tb_l1d
 
   always @(posedge clk) begin
     automatic int now = cycle;
+    ready_high.push_back((ready_high.size() > 0 ? ready_high[$] : 0) + int'(req_ready));
     if (!rst_n) begin
       pending.delete();
       requesting.delete();
+      bound_windows.delete();
       foreach (outstanding[i])
         outstanding[i] = 1'b0;
       outstanding_count = 0;
       held = 0;
       shown = 0;
       last_due = 0;
-      ready_low_cycle = now;
       req_ready <= 1'b0;
       rsp_valid <= 1'b0;
     end else begin
@@ -181,8 +225,6 @@ module slu_tb_l1d
           fail($sformatf("request for line %h ID %0d withdrawn before it was taken", held_addr, held_id));
         held = 0;
       end
-      if (!req_ready)
-        ready_low_cycle = now;
 
       // RESPONSE OF THIS CYCLE DONE
       if (shown) begin
@@ -236,6 +278,7 @@ module slu_tb_l1d
       end
 
       req_ready <= $urandom_range(99) < l1d_ready_pct;
+      close_windows(now);
       prune(now);
     end
     l1d_outstanding = outstanding_count;

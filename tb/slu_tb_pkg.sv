@@ -47,6 +47,7 @@ package slu_tb_pkg;
     int credits = LB_ENTRIES;
     int next_request;
     int forbid_cycle = -1;      // first squash seen at the response port
+    int killed_cycle = -1;      // kill that discarded it
     longint fault_line = -1;    // lowest faulting line returned so far
     int writes_left;
     int rsp_cycle[];
@@ -102,6 +103,14 @@ package slu_tb_pkg;
     int need_last;
   } exp_write_t;
 
+  // A squash or kill closes an operation's requests once l1d_req_ready has
+  // been high in four cycles after it.
+  typedef struct {
+    slu_op op;
+    int from;
+    bit kill;
+  } bound_window_t;
+
   typedef struct {
     int seq;
     int tag;
@@ -132,6 +141,7 @@ package slu_tb_pkg;
   int l1d_outstanding = 0;
   int l1d_pending = 0;
   bit core_busy = 0;
+  bound_window_t bound_windows[$];
 
   // KNOBS
   int l1d_ready_pct = 100;
@@ -164,6 +174,12 @@ package slu_tb_pkg;
   int latency_worst = 0;
   int latency_checked = 0;
   bit id_waited[LB_ENTRIES];      // still out when the ring came round to it
+  int squash_closed = 0;          // squash windows closed with lines left to request
+  int squash_closed_stalled = 0;  // the same with l1d_req_ready low inside the window
+  int kill_closed = 0;            // kill windows closed with lines left to request
+  int killed_requests = 0;        // first presented for a killed operation before its window closed
+  int reader_checked = 0;
+  int reader_worst = 0;
 
   // PROBE BENCH
   event run_end;                  // the run's own checks are done
@@ -191,8 +207,15 @@ package slu_tb_pkg;
     return x[39:32] ^ x[63:56];
   endfunction
 
+  // Line addresses wrap from 2^42 - 1 to 0. Operations keep their lines
+  // unwrapped, so only the port and the memory image see the wrap.
+  function automatic longint port_line(longint line);
+    return line & ((longint'(1) << (ADDR_BITS - 6)) - 1);
+  endfunction
+
   function automatic logic [LINE_BITS-1:0] line_data(longint line);
     logic [LINE_BITS-1:0] data;
+    line = port_line(line);
     if (vec_memory) begin
       if (vec_lines.exists(line))
         return vec_lines[line];
@@ -209,6 +232,7 @@ package slu_tb_pkg;
   endfunction
 
   function automatic logic [7:0] mem_byte(longint addr);
+    addr &= (longint'(1) << ADDR_BITS) - 1;
     if (vec_memory) begin
       if (!vec_lines.exists(addr >> 6)) begin
         fail($sformatf("line %0h is not in the vector file", addr >> 6));

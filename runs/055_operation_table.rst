@@ -124,7 +124,6 @@ Run 056: layout
 ---------------
 
 Run 056 is ``make gds`` from an empty build folder at the RTL of commit
-2db136f.
 2db136f, at 8 threads (detailed routing at 6).
 
 .. list-table:: Run 056 by stage, flow's own estimates at SS
@@ -186,3 +185,85 @@ sign-off check of it, are not known. Whether the congestion after the
 repair needs a change before the next detailed route has not been
 judged: its congestion map was not read.
 
+
+Run 057: the same layout again
+------------------------------
+
+The build folder was empty again, so run 057 is ``make gds`` from an
+empty build folder at commit cd92ef7, whose RTL and flow files are those
+of 2db136f, at the same thread counts. The slack and buffer figures of every stage up to detailed routing equal
+run 056's, and so do round 0's violation counts at 50% and 70% of the
+die (15,588 and 29,929), so the flow repeats at 8 threads. The
+stages ran faster on a machine with less else to do.
+
+.. list-table:: Runs 056 and 057 by stage
+   :header-rows: 1
+
+   * - Stage
+     - Run 056
+     - Run 057
+     - Figures (both runs)
+   * - synthesis
+     - 10 min
+     - 12 min
+     - 144,895 cells
+   * - floorplan
+     - 6 min
+     - 6 min
+     -
+   * - placement and scan chains
+     - 44 min
+     - 36 min
+     - 10,691 buffers in 1,065 nets in global placement
+   * - clock tree and its repair
+     - 50 min
+     - 37 min
+     - -8.9 ps setup, +9.4 ps hold, 6,652 hold buffers
+   * - global route
+     - 12 min
+     - 21 min
+     - no overflow, -128.2 ps setup, -32.6 ps hold
+   * - repair on the global-route wires
+     - 33 min
+     - 26 min
+     - -47.2 ps setup, +8.4 ps hold, 409, 392 and 569 buffers,
+       congestion after the incremental global route (GRT-0115)
+
+Detailed routing started at 03:37 at 6 threads. Pin access took 15
+minutes. Round 0 ended after 66 minutes with 71,905 violations, against
+44,059 in run 051's round 0, most of them on M2 and M3::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4
+   Metal Spacing       88   1397      0   3387      0   1238
+   Recheck             27  10905      0   7317      0   2168
+   Short                0   4738    219   1953     68   2482
+   eolKeepOut           0  18552      0   3124      0   4759
+   cpu time = 06:21:53, elapsed time = 01:06:11, memory = 40393.20 (MB), peak = 41992.58 (MB)
+
+Round 1 took 71 minutes and left 15,789 violations (run 051's left
+6,812)::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4
+   Metal Spacing       61    260      0   1878      0    395
+   Short                0    885     51    665     11    758
+   eolKeepOut           0   3876      0    997      0   2092
+   cpu time = 06:48:13, elapsed time = 01:10:44, memory = 41778.57 (MB), peak = 44645.68 (MB)
+
+Round 2 started at 06:07.
+
+The router's own peak was 44,646 MB in round 1, on a machine with 48,327
+MB. Two runs of the CI's placement beside it were stopped to leave the
+router room; the rest of that CI dry run had passed (README, CI). Run
+051 peaked at 39.6 GB on the smaller netlist. At 6 threads the detailed
+route of this netlist is therefore at the edge of the machine's memory,
+and more threads cannot be used to shorten it.
+
+Run 051's whole detailed route, five rounds after round 0, took 71
+minutes. Here round 0 and round 1 alone took 66 and 71 minutes, and each
+left more violations than run 051's rounds. Round 2 was
+still running when this record was committed, so routability and timing
+of the routed layout, and every sign-off check of it, are still not
+known. The congestion after the repair on the global-route wires has not
+been read in either run. Its incremental global route writes no
+congestion report, and a second global route beside the detailed route
+would not have fitted in memory.

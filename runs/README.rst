@@ -650,3 +650,14 @@ something has a record beside this file.
      - 17,583 (cells, scan flops), 62.8% of the core
      - 144,895 synthesized
      - 055_operation_table.rst
+   * - 057
+     - cd92ef7 (RTL of 2db136f)
+     - detailed route round 2 (round 1: 15,789 violations), not finished
+     - -47.2 (GR, after repair; -128.2 before)
+     -
+     - +8.4 (GR)
+     - 0 before the repair; congestion after it (GRT-0115)
+     -
+     - 17,583 (cells, scan flops), 62.8% of the core
+     - 144,895 synthesized
+     - 055_operation_table.rst

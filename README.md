@@ -37,20 +37,26 @@ detailed placement (run 055). The `shift` constraints hold the scan
 flops' SE pins and the register-file enables, so that every register is
 clocked in shift (commit 62fbc09).
 
-Run 056 is `make gds` from an empty build folder at commit 2db136f. Its
-synthesized netlist has 144,895 cells (62.8% of the core with scan
-flops). Placement with its setup repair ended at -10.4 ps (placement
-estimate), and the tree step with its repair at -8.9 ps setup and +9.4
-ps hold, after 6,652 hold buffers. Global routing ended with no overflow
-at the calibrated capacities, after ten extra iterations, with -128.2 ps
-setup and -32.6 ps hold in its estimate before the repair on its wires.
-That repair (801 buffers for slew and load, 569 for hold) left -47.2 ps
-setup and +8.4 ps hold, and its incremental global route ended with
-congestion (GRT-0115; the overflow count was not reported). Detailed
-routing started at 6 threads. Its first round had reached 70% of the
-die after 39 minutes, with 29,929 violations and 34.0 GB (run 051's
-round 0 ended with 44,059), when these figures were committed, so the
-current RTL has no routed layout yet.
+Runs 056 and 057 are `make gds` from an empty build folder at the RTL of
+commit 2db136f (run 057 at commit cd92ef7, with the same RTL and flow
+files), at 8 threads and detailed routing at 6. The slack and buffer figures of
+every stage up to detailed routing, and round 0's violation counts at
+50% and 70%, are equal in both, so the flow repeats at a fixed thread
+count. The synthesized netlist has 144,895 cells (62.8% of
+the core with scan flops). Placement with its setup repair ended at
+-10.4 ps (placement estimate), and the tree step with its repair at -8.9
+ps setup and +9.4 ps hold, after 6,652 hold buffers. Global routing
+ended with no overflow at the calibrated capacities, after ten extra
+iterations, with -128.2 ps setup and -32.6 ps hold in its estimate before
+the repair on its wires. That repair (801 buffers for slew and load, 569
+for hold) left -47.2 ps setup and +8.4 ps hold, and its incremental
+global route ended with congestion (GRT-0115; the overflow count was not
+reported). In run 057, detailed routing's round 0 took 66 minutes and
+left 71,905 violations (run 051's left 44,059), and round 1 took 71
+minutes and left 15,789 (run 051's left 6,812). The router's own peak
+was 44,646 MB, of the machine's 48,327 MB. Round 2 was still running
+when these figures were committed, so the current RTL has no routed
+layout yet (record `runs/055_operation_table.rst`).
 
 Neither design of the current RTL has a layout that has been signed off.
 The sign-off figures below, the layout picture, the ECO, the hand-off
@@ -252,7 +258,11 @@ Closed:
   reference and schedule models, two Murphi protocol models;
 - full-size RTL with `XBAR_SLICES = 4`;
 - testbench: twelve runs pass, and three runs of a probe bench on the clock
-  gate enables and the staging writes; the latency check of the line
+  gate enables and the staging writes. Since commit cd24b18 the port
+  bench also checks the squash bound with `l1d_req_ready` low, first
+  presentations after a kill, the line-address wrap at 2^42 and the
+  reader-cycle bound of `nf` 3, 5, 6 and 7, each seen to fail on a
+  scratch copy with a fault (verification notes, Results). The latency check of the line
   pipeline and the squash (`make check-latency`, with two failing cases);
   the arrival check of the line table (`make check-arrival`);
 - the throughput goal: `kib_cycles` is the sustained rate from the first
@@ -328,8 +338,10 @@ Closed:
 
 Open (see `signoff/pending` and `runs/`):
 
-- the layout of the current RTL (run 056, Current RTL above), its
-  sign-off, the poisoned-line ECO on it with its own sign-off, the
+- the layout of the current RTL (runs 056 and 057, Current RTL above):
+  detailed routing of run 057 had not finished when these figures were
+  committed, and the flow from an empty build folder to the GDS takes
+  about six hours here. Its sign-off, the poisoned-line ECO on it with its own sign-off, the
   hand-off views and the integration notes' figures of both designs;
 - slew: 3 pins at FF over the 320 ps limit by up to 1.7 ps on run 051's
   layout (row `biak_slu:electrical`, and the ECO's as well), loads of one
@@ -378,7 +390,7 @@ Open (see `signoff/pending` and `runs/`):
   Latency and throughput, and Word gather; `make schedule-report`);
 - three mutants of the sign-off draw survive the port bench (93.3% of
   all and 90% of the control mutants are caught, at the release bars,
-  in the CI's function checks at commit 0f69ddf); none of them changes
+  in the CI's function checks at commits 0f69ddf and cd24b18); none of them changes
   what the specification fixes, and the verification notes give the
   reason for each;
 - run 022's placer crashed twice (SIGFPE in its timing-driven buffering)
@@ -427,4 +439,9 @@ hand-off. With the operation records the CI's global placement alone
 takes about 15 minutes (927 s): clean clones passed at commit 0f69ddf in
 2,796 s beside run 056's tree and global-route steps, and at commit
 7ff34e5 in 2,410 s beside its repair and detailed route. CI aims at 20
-minutes.
+minutes. At commit cd92ef7 the CI passed in 2,186 s. At commit
+cd24b18 (new bench checks) a clean clone passed the sign-off function
+checks of both designs, the model tests and the gather check beside run
+057's detailed route. Its placement step was stopped twice, to leave
+memory to that route, so it did not run to the end at that commit; its
+inputs are those of cd92ef7.

@@ -249,11 +249,14 @@ Round 1 took 71 minutes and left 15,789 violations (run 051's left
    eolKeepOut           0   3876      0    997      0   2092
    cpu time = 06:48:13, elapsed time = 01:10:44, memory = 41778.57 (MB), peak = 44645.68 (MB)
 
-Round 2 started at 06:07.
+Round 2 started at 06:07 and had reached 80% of the die with 13,744
+violations by 06:57.
 
 The router's own peak was 44,646 MB in round 1, on a machine with 48,327
 MB. Two runs of the CI's placement beside it were stopped to leave the
-router room; the rest of that CI dry run had passed (README, CI). Run
+router room, and in a third CI dry run the kernel stopped the floorplan
+step (signal 9). The other CI steps passed beside the router (README,
+CI). Run
 051 peaked at 39.6 GB on the smaller netlist. At 6 threads the detailed
 route of this netlist is therefore at the edge of the machine's memory,
 and more threads cannot be used to shorten it.

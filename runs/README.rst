@@ -652,7 +652,7 @@ something has a record beside this file.
      - 055_operation_table.rst
    * - 057
      - cd92ef7 (RTL of 2db136f)
-     - detailed route round 2 (round 1: 15,789 violations), not finished
+     - detailed route round 2 at 80% (13,744 violations; round 1 left 15,789), not finished
      - -47.2 (GR, after repair; -128.2 before)
      -
      - +8.4 (GR)

@@ -54,8 +54,8 @@ global route ended with congestion (GRT-0115; the overflow count was not
 reported). In run 057, detailed routing's round 0 took 66 minutes and
 left 71,905 violations (run 051's left 44,059), and round 1 took 71
 minutes and left 15,789 (run 051's left 6,812). The router's own peak
-was 44,646 MB, of the machine's 48,327 MB. Round 2 was still running
-when these figures were committed, so the current RTL has no routed
+was 44,646 MB, of the machine's 48,327 MB. Round 2 had reached 80% of
+the die with 13,744 violations when these figures were committed, so the current RTL has no routed
 layout yet (record `runs/055_operation_table.rst`).
 
 Neither design of the current RTL has a layout that has been signed off.
@@ -443,5 +443,7 @@ minutes. At commit cd92ef7 the CI passed in 2,186 s. At commit
 cd24b18 (new bench checks) a clean clone passed the sign-off function
 checks of both designs, the model tests and the gather check beside run
 057's detailed route. Its placement step was stopped twice, to leave
-memory to that route, so it did not run to the end at that commit; its
-inputs are those of cd92ef7.
+memory to that route. A clean clone at commit c74793c passed the same
+four steps, and the kernel stopped its floorplan step (signal 9) for
+memory beside the route. The placement step has therefore not run to
+the end since commit cd92ef7, and its inputs have not changed since.

@@ -32,13 +32,16 @@ $(FLOW_RESULTS)/5_1_grt_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/route.mk flow/
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/5_1_grt_route.odb flow/scripts/global_route_repair.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
 
-# Detailed routing at fewer threads than the other steps, to keep its memory under the machine's.
+# Detailed routing at fewer threads than the other steps, to keep its memory under the machine's. The router's
+# arguments are the platform's own, with a marker report after every round (5_route_drc.rpt-N), so that the
+# markers of the early rounds can be mapped; the report does not change the route.
 ROUTE_CORES ?= 6
+ROUTE_ARGS := -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	awk '/Final congestion report/ { seen = 1 } seen && $$1 == "Total" { total = $$NF } \
 	  END { if (total == "") { print "no global-route congestion report"; exit 1 } \
 	  if (total != 0) { print "global route left " total " overflow"; exit 1 } }' $(FLOW_LOGS)/5_1_grt.log
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_ARGS='$(ROUTE_ARGS)' do-5_2_route do-5_3_fillcell
 
 # REPAIR ON THE ROUTED DATABASE
 # The clock-pin slew is measured at TT alone and mended by faster clock buffers (route_clock_slew.tcl). Setup,

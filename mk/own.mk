@@ -100,3 +100,19 @@ check-macro-model-cases:
 	grep -q "Assertion failed in model_check_tb.u_macro" $(MODEL_CASE_DIR)/after_idle.log
 	! grep -q "MODEL CHECK DONE" $(MODEL_CASE_DIR)/after_idle.log
 	echo "register-file model check: passes at the first edge, stops after an idle cycle, as it must"
+
+# ROUTER MARKER MAP
+# The markers of one round of detailed routing (5_route_drc.rpt-N, written after every round) in 5 um bins,
+# beside the placement density of the routed database's bins. The case holds a line the script cannot read, and
+# must fail.
+MARKER_ROUND ?= 0
+MARKER_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
+MARKER_REPORT ?= $(FLOW_REPORTS)/5_route_drc.rpt-$(MARKER_ROUND)
+
+.PHONY: marker-map marker-map-cases
+marker-map:
+	mkdir -p $(MAPS_OUT)
+	openroad -python -exit scripts/marker_map.py $(MARKER_ODB) $(MARKER_REPORT) $(MAPS_OUT)/markers_round$(MARKER_ROUND).png
+
+marker-map-cases:
+	! openroad -python -exit scripts/marker_map.py $(MARKER_ODB) tests/cases/marker_map/unread_line.rpt /dev/null

@@ -105,9 +105,9 @@ check-macro-model-cases:
 # The markers of one round of detailed routing (5_route_drc.rpt-N, written after every round) in 5 um bins,
 # beside the placement density of the routed database's bins. The case holds a line the script cannot read, and
 # must fail.
-MARKER_ROUND ?= 0
+MARKER_ROUND ?= 1
 MARKER_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
-MARKER_REPORT ?= $(FLOW_REPORTS)/5_route_drc.rpt-$(MARKER_ROUND)
+MARKER_REPORT ?= $(FLOW_REPORTS)/5_route_drc.rpt-$(MARKER_ROUND).rpt
 
 .PHONY: marker-map marker-map-cases
 marker-map:

@@ -661,3 +661,25 @@ something has a record beside this file.
      - 17,583 (cells, scan flops), 62.8% of the core
      - 144,895 synthesized
      - 055_operation_table.rst
+   * - 058
+     - 25dd5b4 (RTL of 2db136f), detailed route from e15097f
+     - detailed route round 2 at 30% (15,147 violations; round 0 left 71,905, round 1 15,789), stopped
+     - -47.2 (GR, after repair; -128.2 before)
+     -
+     - +8.4 (GR)
+     - 0 before the repair; congestion after it (GRT-0115)
+     - 15,789 after round 1, 41% in the south strip
+     - 19,502 (standard cells after the tree)
+     - 144,895 synthesized
+     - 058_south_strip.rst
+   * - 059
+     - 25dd5b4 with the request pins under the column (not kept)
+     - global placement, stopped
+     -
+     -
+     -
+     -
+     -
+     - west strip 486 (478 in run 058)
+     - 144,895 synthesized
+     - 058_south_strip.rst

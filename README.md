@@ -55,8 +55,26 @@ reported). In run 057, detailed routing's round 0 took 66 minutes and
 left 71,905 violations (run 051's left 44,059), and round 1 took 71
 minutes and left 15,789 (run 051's left 6,812). The router's own peak
 was 44,646 MB, of the machine's 48,327 MB. Round 2 had reached 80% of
-the die with 13,744 violations when these figures were committed, so the current RTL has no routed
+the die with 13,744 violations when that run was stopped, so the current RTL has no routed
 layout yet (record `runs/055_operation_table.rst`).
+
+Run 058 (the same flow from an empty build folder, at commit 25dd5b4,
+detailed routing from e15097f) repeated every figure of run 057 through
+round 1, and took 1 h 42 min to detailed routing, 38 min for round 0
+and 48 min for round 1; it was stopped in round 2. The router now writes
+a marker report after every round, and `make marker-map` maps a round's
+markers beside the placement density. The cells fill 72.4% of the free
+area at global placement, so the placer raises the flow's target
+density of 0.50 to 0.73, and to 0.79 after its timing-driven buffering;
+after the tree the standard cells cover about 75% of the free area. In
+round 1 the markers per 5 um bin rise from about 10 at a density of 0.6
+to 0.8 to 22 at 0.8 to 0.9 and 49 over 0.9, and 41% of them lie in the
+south strip under the line-buffer groups, most under the west group,
+where the walk queue, the setup pipelines and the address registers sit
+beside the response register and the banks' hold buffers. Run 059 moved
+the request pins under the data-path column: at global placement the
+request side stayed in the strip, so that change was not kept (record
+`runs/058_south_strip.rst`, picture `runs/058_markers_round1.png`).
 
 Neither design of the current RTL has a layout that has been signed off.
 The sign-off figures below, the layout picture, the ECO, the hand-off
@@ -338,11 +356,20 @@ Closed:
 
 Open (see `signoff/pending` and `runs/`):
 
-- the layout of the current RTL (runs 056 and 057, Current RTL above):
-  detailed routing of run 057 had not finished when these figures were
-  committed, and the flow from an empty build folder to the GDS takes
-  about six hours here. Its sign-off, the poisoned-line ECO on it with its own sign-off, the
-  hand-off views and the integration notes' figures of both designs;
+- the layout of the current RTL (runs 056 to 058, Current RTL above):
+  no run has finished detailed routing. From an empty build folder the
+  flow takes about 1 h 45 min to detailed routing, whose first two rounds
+  took 86 min in run 058 and left 15,789 markers, so the whole flow to
+  the GDS, its sign-off and the ECO do not fit in one session on this
+  machine unless the build folder is kept. Its sign-off, the
+  poisoned-line ECO on it with its own sign-off, the hand-off views and
+  the integration notes' figures of both designs;
+- the placement density of the current RTL: 72.4% of the free area at
+  global placement and about 75% after the tree, on the locked die;
+  detailed routing leaves most markers in bins over 0.8, and 41% of
+  round 1's in the south strip (record `runs/058_south_strip.rst`). Why
+  the placer puts the request side under the west line-buffer group is
+  not known;
 - slew: 3 pins at FF over the 320 ps limit by up to 1.7 ps on run 051's
   layout (row `biak_slu:electrical`, and the ECO's as well), loads of one
   64-load net whose driver is already the fastest flavour. This is the

@@ -33,8 +33,9 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/5_1_grt_route.odb flow/scripts/glob
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
 
 # Detailed routing at fewer threads than the other steps, to keep its memory under the machine's. The router's
-# arguments are the platform's own, with a marker report after every round (5_route_drc.rpt-N), so that the
-# markers of the early rounds can be mapped; the report does not change the route.
+# arguments are the platform's own, with a marker report after every round from round 1 (5_route_drc.rpt-N.rpt;
+# none is written for round 0), so that the markers of the early rounds can be mapped (make marker-map); the
+# report does not change the route.
 ROUTE_CORES ?= 6
 ROUTE_ARGS := -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb

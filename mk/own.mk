@@ -102,7 +102,7 @@ check-macro-model-cases:
 	echo "register-file model check: passes at the first edge, stops after an idle cycle, as it must"
 
 # ROUTER MARKER MAP
-# The markers of one round of detailed routing (5_route_drc.rpt-N, written after every round) in 5 um bins,
+# The markers of one round of detailed routing (5_route_drc.rpt-N.rpt, written after every round from 1) in 5 um bins,
 # beside the placement density of the routed database's bins. The case holds a line the script cannot read, and
 # must fail.
 MARKER_ROUND ?= 1

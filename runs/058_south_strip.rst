@@ -1,5 +1,5 @@
-Runs 058 and 059: where detailed routing of the 80-operation RTL leaves its markers
-==================================================================================
+Runs 058 to 060: where detailed routing of the 80-operation RTL leaves its markers
+=================================================================================
 
 Run 058: the same layout, with marker reports
 ---------------------------------------------
@@ -163,6 +163,56 @@ setup pipelines, 30 um and more from the moved pins. The pins do not
 hold them there, so the change gains nothing. Run 059 was stopped after
 global placement and the pin change was not kept: the south edge keeps
 its order, as the physical design notes give it.
+
+Run 060: a soft blockage over the west strip
+--------------------------------------------
+
+A probe at global placement, from run 058's synthesis in a build folder
+of its own, with a copy of ``tapcell.tcl`` (not committed) that adds one
+soft placement blockage over the strip under the west group (x = 2.16 to
+69.49 um, y = 2.16 to 11.88 um). The global placer counts it as blocked
+(utilization 74.2%, target density 0.75, and 0.81 after its
+timing-driven buffering); the legalizer and the repairs may still use it.
+
+.. list-table:: Global placement (``3_3_place_gp.odb``), 5 um bins
+   :header-rows: 1
+
+   * - Run
+     - West strip (um2)
+     - Bins over 0.8
+     - Bins over 0.85
+     - Peak bin
+   * - 058
+     - 478
+     - 63
+     - 12
+     - 0.91
+   * - 060, soft blockage
+     - 24
+     - 132
+     - 31
+     - 0.95
+
+The request side left the strip (the median of the walk queue and
+request address flops moved from x = 42.1, y = 8.8 um to x = 20.8, y =
+54.3 um, above the west group), and 107 of the response register's bits
+0 to 255 went to the centre of the strip. The bins over 0.8, where round
+1 left 47% of its markers, doubled, mostly in the control band west of
+the column. The probe moves the crowding rather than lowering it, so it
+was not taken further.
+
+What the netlist holds
+----------------------
+
+Flops of the placed database by unit (run 058, ``3_place.odb``): the
+sequencer 7,747 of 14,512, the line table 2,011, the reader 1,336, the
+drain 1,322, the crossbar 1,306, the line buffer's response register 512.
+Within the sequencer: the 80 operation records 3,840, the window of 16
+full descriptors 1,680, the 80 first line identifiers 560, the setup
+pipeline 601, the walk queue 400, the second setup pipeline 385 and the
+80 started bits 80. The physical design notes give 3,163 flops for the
+sequencer of run 018's RTL, before the operation records. Each flop is a scan flop of 0.36 um2, with its enable
+multiplexer and its share of the read multiplexers.
 
 Why the placer puts the request side under the west group has not been
 found. The density over the whole die is not changed by any pin order

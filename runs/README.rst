@@ -683,3 +683,14 @@ something has a record beside this file.
      - west strip 486 (478 in run 058)
      - 144,895 synthesized
      - 058_south_strip.rst
+   * - 060
+     - 25dd5b4 with a soft blockage over the west strip (probe, not kept)
+     - global placement, stopped
+     -
+     -
+     -
+     -
+     -
+     - west strip 24; 132 bins over 0.8 (63 in run 058)
+     - 144,895 synthesized
+     - 058_south_strip.rst

@@ -73,8 +73,11 @@ south strip under the line-buffer groups, most under the west group,
 where the walk queue, the setup pipelines and the address registers sit
 beside the response register and the banks' hold buffers. Run 059 moved
 the request pins under the data-path column: at global placement the
-request side stayed in the strip, so that change was not kept (record
-`runs/058_south_strip.rst`, picture `runs/058_markers_round1.png`).
+request side stayed in the strip, so that change was not kept. Run 060,
+a probe with a soft blockage over that strip, moved the request side
+above the west group and doubled the bins over 0.8 (63 to 132), so it
+was not kept either (record `runs/058_south_strip.rst`, picture
+`runs/058_markers_round1.png`).
 
 Neither design of the current RTL has a layout that has been signed off.
 The sign-off figures below, the layout picture, the ECO, the hand-off

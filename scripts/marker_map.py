@@ -6,35 +6,17 @@ import sys
 from collections import Counter
 
 import odb
-from png_map import colour, write_png
+from bin_map import density_grid, render
 
 BIN_UM = 5.0
-SCALE = 8
 
 odb_path, report_path, out_png = sys.argv[1:4]
 database = odb.dbDatabase.create()
 odb.read_db(database, odb_path)
 block = database.getChip().getBlock()
-dbu = block.getDbUnitsPerMicron()
-die = block.getDieArea()
-columns = int(die.xMax() / dbu / BIN_UM) + 1
-rows = int(die.yMax() / dbu / BIN_UM) + 1
 
 # PLACEMENT DENSITY
-area = [[0.0] * columns for _ in range(rows)]
-macros = []
-for inst in block.getInsts():
-    box = inst.getBBox()
-    x0, y0, x1, y1 = (value / dbu for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-    if inst.getMaster().isBlock():
-        macros.append((x0, y0, x1, y1))
-        continue
-    if inst.getMaster().getType() in ("CORE_WELLTAP", "CORE_SPACER"):
-        continue
-    column = min(columns - 1, int((x0 + x1) / 2 / BIN_UM))
-    row = min(rows - 1, int((y0 + y1) / 2 / BIN_UM))
-    area[row][column] += (x1 - x0) * (y1 - y0)
-density = [[value / (BIN_UM * BIN_UM) for value in line] for line in area]
+density, columns, rows, macros = density_grid(block, BIN_UM)
 
 # MARKERS
 # Every "violation type" line must be followed by its bbox line; any other shape of report stops the script.
@@ -72,28 +54,8 @@ if count == 0:
     raise SystemExit(f"no markers read from {report_path}")
 
 peak = max(max(line) for line in markers)
-pixels_width = columns * SCALE
-pixels_height = rows * SCALE
-pixels = [0] * (pixels_width * pixels_height * 3)
-for row in range(rows):
-    for column in range(columns):
-        # a quarter of the peak saturates, so the spread of the markers shows
-        red, green, blue = colour(markers[row][column] / (peak / 4))
-        for dy in range(SCALE):
-            for dx in range(SCALE):
-                y = pixels_height - 1 - (row * SCALE + dy)
-                index = (y * pixels_width + column * SCALE + dx) * 3
-                pixels[index:index + 3] = [red, green, blue]
-for (x0, y0, x1, y1) in macros:
-    for x in range(int(x0 * SCALE / BIN_UM), min(pixels_width, int(x1 * SCALE / BIN_UM))):
-        for y in (int(y0 * SCALE / BIN_UM), min(pixels_height - 1, int(y1 * SCALE / BIN_UM))):
-            index = ((pixels_height - 1 - y) * pixels_width + x) * 3
-            pixels[index:index + 3] = [0, 0, 255]
-    for y in range(int(y0 * SCALE / BIN_UM), min(pixels_height, int(y1 * SCALE / BIN_UM))):
-        for x in (int(x0 * SCALE / BIN_UM), min(pixels_width - 1, int(x1 * SCALE / BIN_UM))):
-            index = ((pixels_height - 1 - y) * pixels_width + x) * 3
-            pixels[index:index + 3] = [0, 0, 255]
-write_png(out_png, pixels, pixels_width, pixels_height)
+# a quarter of the peak saturates, so the spread of the markers shows
+render(out_png, markers, columns, rows, macros, peak / 4, BIN_UM)
 
 print(f"markers: {count} in {columns} x {rows} bins of {BIN_UM} um, peak {peak} per bin")
 print("by type: " + ", ".join(f"{name} {value}" for name, value in kinds.most_common()))

@@ -589,8 +589,8 @@ and status, and every shape of the VDD and VSS grid are unchanged, and
 fewer than 2% of the instances are touched. Fillers count on neither side
 of that share, because they follow any change of placement. On run 012's
 trial 6 of 118,992 cells were touched. A missing or unreadable database fails. ``make eco-count-cases`` moves one
-line-buffer bank by 2 um, widens the die by 1 um and moves 3,000 cells by
-one site in copies of the ECO database, and the count must fail on each,
+line-buffer bank by 2 um, widens the die by 1 um and moves 3% of the placed
+standard cells by one site in copies of the ECO database, and the count must fail on each,
 as it must on a database that does not exist.
 
 ``signoff/biak_slu_eco.toml`` signs the ECO off to the frozen design's

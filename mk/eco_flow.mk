@@ -76,7 +76,7 @@ ECO_COUNT = openroad -python -exit scripts/eco_count.py $(ECO_FROZEN_ODB)
 eco-count:
 	$(ECO_COUNT) $(ECO_RESULTS)/6_final.odb
 
-# The ECO database with one macro moved, with a wider die and with 3,000 cells moved, and a database that does
+# The ECO database with one macro moved, with a wider die and with 3% of its cells moved, and a database that does
 # not exist, must each fail.
 ECO_CASES := $(BUILD)/eco_cases
 eco-count-cases:

@@ -694,3 +694,25 @@ something has a record beside this file.
      - west strip 24; 132 bins over 0.8 (63 in run 058)
      - 144,895 synthesized
      - 058_south_strip.rst
+   * - 061
+     - 3bc8089 (RTL of 2db136f), from detailed routing on run 058's results
+     - GDS and whole sign-off (``SIGNOFF FAIL``: slack, clocks; electrical open)
+     - -10.4 (sign-off, SS; -87.4 before the routed repair, -25.5 after it in the flow's extraction)
+     - -0.011 (sign-off)
+     - -5.1 (sign-off, FF)
+     - 0 before the repair on its wires (run 058)
+     - 0 after round 21 (71,905 after round 0); routing, drc and lvs pass
+     - 19,495 (sign-off cell area)
+     - 160,931 placed
+     - 061_first_route.rst
+   * - 062
+     - 3bc8089, the poisoned-line ECO on run 061's layout
+     - ECO GDS and its own sign-off
+     - -10.7 (sign-off, SS)
+     -
+     - -5.1 (sign-off, FF)
+     -
+     - 0 after round 0 in the ECO's window
+     -
+     - 9 of 166,848 instances touched
+     - 061_first_route.rst

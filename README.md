@@ -11,16 +11,15 @@ registers with byte enables. It is one flat ASAP7 block, `biak_slu`, at
 850 MHz at the slow corner, with 16 two-port macros. The poisoned-line ECO
 is the level `biak_slu_eco`, with the same top cell.
 
-![Routed layout, run 051](doc/layout.png)
+![Routed layout, run 061](doc/layout.png)
 
-The picture is the GDS of run 051 (`make layout-image`, KLayout with the
+The picture is the GDS of run 061 (`make layout-image`, KLayout with the
 platform's layer colours): the 16 macros in four corner groups (their views
 are empty boxes in the kit), the data-path column between them, and the
-routed cells. Run 051 is the layout of the RTL before the operation-table
-change below (commit f4a6133, with the rotating gather), rebuilt from the
-repair on the global-route wires on, with that step's second slew repair
-(record `runs/051_grt_slew_repair.rst`). It is not the layout of the
-current RTL.
+routed cells. Run 061 is the first routed layout of the current RTL
+(commit 2db136f and later, with the operation records), made at commit
+3bc8089 (record `runs/061_first_route.rst`). It is not signed off
+(below).
 
 ## Current RTL
 
@@ -79,9 +78,54 @@ above the west group and doubled the bins over 0.8 (63 to 132), so it
 was not kept either (record `runs/058_south_strip.rst`, picture
 `runs/058_markers_round1.png`).
 
-Neither design of the current RTL has a layout that has been signed off.
-The sign-off figures below, the layout picture, the ECO, the hand-off
-views and release 1.0 are of the RTL before commit 2db136f.
+Run 061 is `make gds` at commit 3bc8089 from detailed routing on, on
+run 058's results up to it, which the build folder had kept. Detailed
+routing at 6 threads ended with no violation after round 21, in 2 h 49
+min with a peak of 46.1 GB: round 2 removed few violations (15,789 to
+13,731), round 3 removed 84% of the rest, and the later rounds took
+minutes each. The repairs on the routed database and the final steps
+took 26 minutes. The threshold swaps on the extracted route took setup
+at SS from -87.4 to -25.5 ps in the flow's extraction.
+
+## Sign-off of run 061 (current RTL)
+
+`signoff run signoff/biak_slu.toml --record` on run 061's layout (58
+minutes) ended `SIGNOFF FAIL` with 25 checks passing, routing (no router
+violation), drc, lvs, gatesim (24 of 24), bench, equiv, coverage,
+mutants, ir, power, sdc and goals among them. It fails slack and clocks
+and leaves electrical open; its figures are in `runs/signoff.csv`. Rows
+for the three items are in `signoff/pending` since that run, so a run on
+the same layout would end `SIGNOFF OPEN`; none of it is signed off.
+
+| Check | Run 061 | Left for a fix on the routed database |
+|---|---|---|
+| Setup | -10.4 ps at SS (`l1d_rsp_id[1]` into `u_line_table.hit_trap`, 2 of 30,640 endpoints), +122.7 ps at TT, +185.9 ps at FF; `shift` +4,010 ps at SS | a faster or added cell on the two paths |
+| Hold | +14.2 ps at SS, +2.6 ps at TT, -5.1 ps at FF in `func` and `shift` (11 endpoints, 32.3 ps in all: a scan hop into an SI pin, two L1D response-data inputs, `scan_in[14]`, register paths) | a delay cell on each path; no flavour swap serves |
+| Slew over 320 ps | 5 pins at SS (worst 343.7 ps), 1 at TT, 1 at FF: the loads of `net45501`, a BUFx6f (already SL) with 8 sinks over 109 x 55 um | a buffer that splits the net |
+| Clock-pin slew at TT | 115.2 ps (limit 60 ps), 21 of 14,512 pins over, on five leaf nets whose drivers are already SL; the worst has 11 sinks over 75 x 36 um and 170 um of wire | a clock buffer that splits the net |
+| Port-register spread | 45.4 ps at SS (sign-off limit 58.8 ps, passes); 698 of 1,938 over the plan's 30 ps at SS, 233 at FF (`make check-clock`) | |
+| Routing, LVS, DRC | pass: 0 router violations, LVS 7 of 7, deck clean | |
+| Static IR drop, power | 2.10%; 148.9 mW at TT on the sustained workload (macros 97.6 mW) | |
+
+The own checks on run 061's layout: `make check-slvt` 6.8% (pass),
+`make check-scan` 16 chains of 14,512 flops (pass), `make
+check-final-floorplan` open on utilization and the column (73.4%, densest
+bin 91.5%). The poisoned-line ECO on this layout (run 062, `make eco`)
+takes two spare gates beside the response-status registers, adds no
+cell, routes its four nets in a
+window with no violation after round 0, and touches 9 of 166,848
+instances (`make eco-count` passes). Its own run ended `SIGNOFF FAIL`
+with 26 checks passing (frozen 11 of 11, equiv, gatesim 24 of 24,
+routing, drc, lvs among them), failing slack and clocks on run 061's
+misses and record on run 052's recorded figures; electrical was open.
+A second run with `--record`, after the pending rows were written, ended
+`SIGNOFF OPEN` (26 pass; slack, clocks and electrical open), and its
+figures are the ECO rows of `runs/signoff.csv`.
+
+`make handoff handoff-cases` on run 061's layout and its ECO wrote both
+folders, which pass the hand-off check with all 12 views each (the
+damaged copy fails on its two). The integration notes' figures and
+release 1.0 are still of the RTL before commit 2db136f.
 
 ## Sign-off of run 051 (RTL before commit 2db136f)
 
@@ -214,46 +258,49 @@ the SDC of `func` and `shift` (`make handoff`, checked by
 `scripts/check_handoff.py`: both folders pass with all 12 views, and a
 damaged copy fails on exactly its two damaged views). For release 1.0
 they were made on run 043's layout and its ECO; `make handoff` now makes
-them on the flow's layout, run 051, and its ECO (run 052), where both
-folders pass the same check. The integration notes
+them on the flow's layout, run 061, and its ECO (run 062), where both
+folders pass the same check (`make handoff handoff-cases`, this session);
+those views are of a layout that is not signed off. The integration notes
 (`doc/integration.rst`) cover the pins, the timing models, clock latency,
 power and bumps, reset and scan, and the ECO.
 
 ## Targets
 
-SS is 0.63 V, 100 C. Figures of `biak_slu` come from run 051's layout of
-the RTL before commit 2db136f: the whole sign-off run (`runs/signoff.csv`)
-and the own checks at the same layout, where a row names another run. The
-current RTL has no routed layout yet (Current RTL above); its synthesized
-netlist has 144,895 cells and fills 62.8% of the core.
+SS is 0.63 V, 100 C. Figures of the current RTL come from run 061's
+layout (commit 3bc8089): its whole sign-off run (`runs/signoff.csv`) and
+the own checks at the same layout. Figures of run 051's layout, of the
+RTL before commit 2db136f, come from its sign-off run (Sign-off of run
+051 above; `runs/signoff.csv` held its figures until run 061) and the own
+checks there, where a row names another run.
 Figures of the ECO come from its own run on the ECO of run 051's layout
-(run 052). Release 1.0's figures (run 043 and its ECO, run 045) are in
+(run 052); those of the ECO on run 061's layout (run 062) are under
+Sign-off of run 061 above and in its record. Release 1.0's figures (run 043 and its ECO, run 045) are in
 its records and in the integration notes.
 
-| Target | Limit | `biak_slu`, run 051 | `biak_slu_eco`, run 052 |
-|---|---|---|---|
-| Setup, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps | +8.2 ps at SS (`l1d_rsp_id[0]` into `u_line_table.hit_op[1]`), +150.9 ps at TT, +226.7 ps at FF; before the repair on the routed database -62.4 ps (flow's extraction) | +8.2 ps at SS, +150.9 ps at TT, +226.7 ps at FF (the frozen design's paths) |
-| Hold at SS, TT and FF | slack >= 0 | +9.3 ps at SS, +13.0 ps at TT, +1.1 ps at FF | +9.3 ps at SS, +13.0 ps at TT, +1.1 ps at FF |
-| Port budgets | issue 590 ps, line return 530 ps, register-file write 470 ps, L1D request 530 ps | set in the SDC as the limits give (sign-off `sdc` passes); output setup +160.2 ps at SS, output hold +39.9 ps at FF | as the frozen design (sign-off `sdc` passes) |
-| Port-register spread | 58.8 ps (sign-off), 30 ps (plan) | 49.7 ps at SS, 45.1 ps at TT, 43.2 ps at FF (sign-off passes); 42 of 1,707 over the plan's 30 ps at SS, worst +43.5 ps, 1 at FF (`make check-clock`, open) | the tree unchanged |
-| Clock-pin slew | at most 60 ps at TT | 54.2 ps (61.3 ps before the repair) | 54.2 ps |
-| Slew and load | 320 ps, 23 fF | none at SS and TT, 3 pins at FF at up to 321.7 ps (open; 74, 74 and 102 on run 043's layout); none over the load limit | 3 pins at FF (open, the frozen layout's) |
-| Routing, DRC, LVS | no marker, no error | no router violation, open or short; DRC deck clean (258 rules); LVS traces every net to the cells' pins | the same; the frozen table passes with the three removed ties listed |
-| Global-route overflow | none | none after the tree (run 041, calibrated capacities) and after the repair on its wires (run 051) | the ECO's four nets routed again in a window around them, no marker after round 2 (12 after round 0) |
-| Change count of the ECO | under 2% of instances; outline, pins, macros and grid unchanged | | 9 of 144,847 instances other than fillers (0.006%): two spare gates and the changed register rewired, three tie cells removed, three cells on changed nets; outline, pins, macros and grid unchanged (`make eco-count`) |
-| Static IR drop | at most 3% per rail | 2.11% on VDD, 1.71% on VSS | 2.11% on VDD, 1.71% on VSS |
-| Power on the sustained workload | reported | 146.1 mW at TT (macros 97.5 mW, run 043) | 146.1 mW at TT |
-| Line return to staging write | at most 8 cycles | 5 cycles over 1,196 lines (`make check-latency`) | the same pipeline |
-| Squash of younger lines | one cycle | 1 cycle over 22 faults (`make check-latency`) | the same pipeline |
-| Throughput | `kib_cycles * slices <= 64` | 16.000 x 4 = 64.0, at the limit (sustained rate) | 16.000 x 4 = 64.0 |
-| SLVT share | at most 32% of cells | 5.8% (8,040 of 138,930 cells, `make check-slvt`) | not run |
-| Idle power | at most 15% of full-load power | 0.8%: standard cells 0.383 mW idle at TT against 48.598 mW on the sign-off workload (`make check-idle-power`) | not run |
-| Scan shift, 16 chains | every chain shifts | 16 chains, 9,057 flops, each shifts through its `scan_out` (`make check-scan`) | not run |
-| Four-state run after reset | no unknown control output | none after reset, 11 writes and 4 completions (`make xcheck`, Icarus) | not run |
-| Utilization, aspect | 47% at 1.6:1 | 53.5% of the core synthesized (open), 58.8% placed with the tree, repair and hold buffers (run 043); core 235.008 x 147.150 um | as the frozen design |
-| Die area | at most 36,300 um2 | 36,251 um2 (239.328 x 151.470 um) | the same outline |
-| Column density | at most 60% in any bin | 71.3% in the densest 14.7 um bin (open), 59.4% over the whole column (`make check-final-floorplan`) | not run |
-| Cells | 100,000 in the locked limits (sign-off `size` passes) | 124,000 synthesized, 138,930 placed with the tree, repair and hold buffers | 123,690 synthesized from the patched RTL |
+| Target | Limit | `biak_slu`, run 061 (current RTL) | `biak_slu`, run 051 | `biak_slu_eco`, run 052 |
+|---|---|---|---|---|
+| Setup, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps | -10.4 ps at SS (open: `l1d_rsp_id[1]` into `u_line_table.hit_trap`, 2 endpoints), +122.7 ps at TT, +185.9 ps at FF; -87.4 ps before the repair on the routed database (flow's extraction) | +8.2 ps at SS (`l1d_rsp_id[0]` into `u_line_table.hit_op[1]`), +150.9 ps at TT, +226.7 ps at FF; before the repair on the routed database -62.4 ps (flow's extraction) | +8.2 ps at SS, +150.9 ps at TT, +226.7 ps at FF (the frozen design's paths) |
+| Hold at SS, TT and FF | slack >= 0 | +14.2 ps at SS, +2.6 ps at TT, -5.1 ps at FF (open: 11 endpoints) | +9.3 ps at SS, +13.0 ps at TT, +1.1 ps at FF | +9.3 ps at SS, +13.0 ps at TT, +1.1 ps at FF |
+| Port budgets | issue 590 ps, line return 530 ps, register-file write 470 ps, L1D request 530 ps | set in the SDC as the limits give (sign-off `sdc` passes) | set in the SDC as the limits give (sign-off `sdc` passes); output setup +160.2 ps at SS, output hold +39.9 ps at FF | as the frozen design (sign-off `sdc` passes) |
+| Port-register spread | 58.8 ps (sign-off), 30 ps (plan) | 45.4 ps at SS (sign-off passes); 698 of 1,938 over the plan's 30 ps at SS, worst -45.4 ps, 233 at FF (`make check-clock`, open) | 49.7 ps at SS, 45.1 ps at TT, 43.2 ps at FF (sign-off passes); 42 of 1,707 over the plan's 30 ps at SS, worst +43.5 ps, 1 at FF (`make check-clock`, open) | the tree unchanged |
+| Clock-pin slew | at most 60 ps at TT | 115.2 ps (open), 21 pins over; 121.8 ps before the repair | 54.2 ps (61.3 ps before the repair) | 54.2 ps |
+| Slew and load | 320 ps, 23 fF | 5 pins at SS (worst 343.7 ps), 1 at TT, 1 at FF (open), loads of one net | none at SS and TT, 3 pins at FF at up to 321.7 ps (open; 74, 74 and 102 on run 043's layout); none over the load limit | 3 pins at FF (open, the frozen layout's) |
+| Routing, DRC, LVS | no marker, no error | no router violation (after round 21); DRC deck clean; LVS passes | no router violation, open or short; DRC deck clean (258 rules); LVS traces every net to the cells' pins | the same; the frozen table passes with the three removed ties listed |
+| Global-route overflow | none | none after the extra iterations (run 058's global route); the incremental route after its repair ended with congestion (GRT-0115) | none after the tree (run 041, calibrated capacities) and after the repair on its wires (run 051) | the ECO's four nets routed again in a window around them, no marker after round 2 (12 after round 0) |
+| Change count of the ECO | under 2% of instances; outline, pins, macros and grid unchanged | the ECO on this layout (run 062): 9 of 166,848 instances other than fillers (0.005%); outline, pins, macros and grid unchanged (`make eco-count`) | | 9 of 144,847 instances other than fillers (0.006%): two spare gates and the changed register rewired, three tie cells removed, three cells on changed nets; outline, pins, macros and grid unchanged (`make eco-count`) |
+| Static IR drop | at most 3% per rail | 2.10% | 2.11% on VDD, 1.71% on VSS | 2.11% on VDD, 1.71% on VSS |
+| Power on the sustained workload | reported | 148.9 mW at TT (macros 97.6 mW) | 146.1 mW at TT (macros 97.5 mW, run 043) | 146.1 mW at TT |
+| Line return to staging write | at most 8 cycles | 5 cycles over 1,196 lines (`make check-latency`, RTL of run 061) | 5 cycles over 1,196 lines (`make check-latency`) | the same pipeline |
+| Squash of younger lines | one cycle | 1 cycle over 22 faults (`make check-latency`) | 1 cycle over 22 faults (`make check-latency`) | the same pipeline |
+| Throughput | `kib_cycles * slices <= 64` | 16.000 x 4 = 64.0 (sign-off `goals` passes) | 16.000 x 4 = 64.0, at the limit (sustained rate) | 16.000 x 4 = 64.0 |
+| SLVT share | at most 32% of cells | 6.8% (10,904 of 160,931 cells, `make check-slvt`) | 5.8% (8,040 of 138,930 cells, `make check-slvt`) | not run |
+| Idle power | at most 15% of full-load power | 0.9%: standard cells 0.438 mW idle at TT against 51.268 mW on the sign-off workload (`make check-idle-power`) | 0.8%: standard cells 0.383 mW idle at TT against 48.598 mW on the sign-off workload (`make check-idle-power`) | not run |
+| Scan shift, 16 chains | every chain shifts | 16 chains, 14,512 flops, each shifts through its `scan_out` (`make check-scan`) | 16 chains, 9,057 flops, each shifts through its `scan_out` (`make check-scan`) | not run |
+| Four-state run after reset | no unknown control output | none after reset, 11 writes and 4 completions (`make xcheck`, Icarus) | none after reset, 11 writes and 4 completions (`make xcheck`, Icarus) | not run |
+| Utilization, aspect | 47% at 1.6:1 | 62.8% of the core synthesized (open), 68.8% placed (sign-off figure); core 235.008 x 147.150 um | 53.5% of the core synthesized (open), 58.8% placed with the tree, repair and hold buffers (run 043); core 235.008 x 147.150 um | as the frozen design |
+| Die area | at most 36,300 um2 | 36,251 um2, the same outline | 36,251 um2 (239.328 x 151.470 um) | the same outline |
+| Column density | at most 60% in any bin | 91.5% in the densest 14.7 um bin (open), 73.4% over the whole column (`make check-final-floorplan`) | 71.3% in the densest 14.7 um bin (open), 59.4% over the whole column (`make check-final-floorplan`) | not run |
+| Cells | 100,000 in the locked limits (sign-off `size` passes) | 144,879 synthesized (sign-off), 160,931 placed with the tree, repair and hold buffers | 124,000 synthesized, 138,930 placed with the tree, repair and hold buffers | 123,690 synthesized from the patched RTL |
 
 ## Status
 
@@ -324,7 +371,7 @@ Closed:
   of `response_status[1]`), bench patch with seven directed cases and a
   mixed workload, the ECO plan (`doc/eco.rst`) and its review, the
   scripted ECO stage (`make eco`), its change count (`make eco-count`,
-  which fails on a moved macro, a wider die, 3,000 moved cells and a
+  which fails on a moved macro, a wider die, 3% of the cells moved and a
   missing file) and `signoff/biak_slu_eco.toml`. On run 043's layout
   (run 045) it takes two spare gates beside the response-status registers
   and removes three of their tie cells, adds no cell, and routes its four
@@ -352,6 +399,10 @@ Closed:
   run 051's layout no pin is over the limit at SS and TT, with every
   other sign-off check passing (record `runs/051_grt_slew_repair.rst`,
   design review G1);
+- the detailed route of the current RTL (run 061): no router violation
+  after round 21, in 2 h 49 min at 6 threads; its sign-off passes
+  routing, drc, lvs, gatesim (24 of 24), bench, equiv, coverage, mutants,
+  ir, power and sdc (record `runs/061_first_route.rst`);
 - the register-file models' check on a read and a write of one address
   starts after the first idle cycle, so that a gate-level run that starts
   every register at one does not stop before reset (`make
@@ -359,28 +410,27 @@ Closed:
 
 Open (see `signoff/pending` and `runs/`):
 
-- the layout of the current RTL (runs 056 to 058, Current RTL above):
-  no run has finished detailed routing. From an empty build folder the
-  flow takes about 1 h 45 min to detailed routing, whose first two rounds
-  took 86 min in run 058 and left 15,789 markers, so the whole flow to
-  the GDS, its sign-off and the ECO do not fit in one session on this
-  machine unless the build folder is kept. Its sign-off, the
-  poisoned-line ECO on it with its own sign-off, the hand-off views and
-  the integration notes' figures of both designs;
+- the sign-off of the current RTL: run 061's layout fails slack (setup
+  -10.4 ps at SS on 2 endpoints, hold -5.1 ps at FF on 11 endpoints) and
+  clocks (clock-pin slew 115.2 ps at TT, limit 60 ps), and leaves 5 slew
+  pins open (rows `biak_slu:slack`, `biak_slu:clocks` and
+  `biak_slu:electrical`; Sign-off of run 061 above). Each needs a cell
+  added on the routed database, which the repair there, by flavour swaps
+  in place, cannot do. Then the ECO's own sign-off on the fixed layout,
+  the hand-off views and the integration notes' figures of both designs;
 - the placement density of the current RTL: 72.4% of the free area at
   global placement and about 75% after the tree, on the locked die;
   detailed routing leaves most markers in bins over 0.8, and 41% of
   round 1's in the south strip (record `runs/058_south_strip.rst`). Why
   the placer puts the request side under the west line-buffer group is
   not known;
-- slew: 3 pins at FF over the 320 ps limit by up to 1.7 ps on run 051's
-  layout (row `biak_slu:electrical`, and the ECO's as well), loads of one
-  64-load net whose driver is already the fastest flavour. This is the
-  sixth attempt at the finding. One buffer on the routed database mends
-  them, but its window routes break the routing check (run 053: 8
-  router-rule violations) or, after the fix pass, the drc check (run
-  054: 2 markers of M4.S.2) at one spot beside line-buffer bank 5's pins,
-  where run 048 had its deck markers too (record
+- slew on the RTL before commit 2db136f: 3 pins at FF over the 320 ps
+  limit by up to 1.7 ps on run 051's layout, loads of one 64-load net
+  whose driver is already the fastest flavour. One buffer on the routed
+  database mends them, but its window routes break the routing check
+  (run 053: 8 router-rule violations) or, after the fix pass, the drc
+  check (run 054: 2 markers of M4.S.2) at one spot beside line-buffer
+  bank 5's pins, where run 048 had its deck markers too (record
   `runs/051_grt_slew_repair.rst`). Every other check of the sign-off
   passes on run 051's layout;
 - the ECO rebuilt on run 051's layout (run 052) gives 9 of 144,847
@@ -390,27 +440,33 @@ Open (see `signoff/pending` and `runs/`):
   24 of 24, routing, drc, lvs among them) and only electrical open, on
   the frozen layout's 3 pins. `make handoff handoff-cases` on run 051's
   layout and that ECO wrote both folders, which pass the hand-off check
-  with all 12 views each (the damaged copy fails on its two); the
-  integration notes still give release 1.0's figures;
+  with all 12 views each (the damaged copy fails on its two), as they do
+  on run 061's and run 062's; the integration notes still give release
+  1.0's figures. The ECO on run
+  061's layout (run 062) touches 9 of 166,848 instances, and its own run
+  fails only on run 061's misses (and record, before its figures were
+  recorded again);
 - release 1.0 is therefore not signed off, and its `--release` runs fail
   on the open item (Release 1.0 above);
 - `make signoff` has not run end to end from a clean checkout with an
   empty build folder: a clean clone rebuilt the layout through the
-  repair on the global-route wires (run 044, byte for byte), run 051 ran
-  `make gds` from that step on in the build folder, and the slew
-  repair's steps of runs 053 and 054 ran one by one in a copy of the
-  results folder (row `clean_rebuild`);
-- 42 of 1,707 port registers lie more than the plan's 30 ps from the mean
-  at SS on run 051's layout (worst +43.5 ps), though all are within the
-  sign-off's 58.8 ps;
+  repair on the global-route wires (run 044, byte for byte), and run 061
+  reached the GDS from run 058's results up to detailed routing. From an
+  empty folder the flow to the GDS takes about 4 h 55 min here (1 h 40
+  min to detailed routing, 2 h 49 min of it, 26 min after it), and the
+  sign-off 58 minutes more (row `clean_rebuild`);
+- 698 of 1,938 port registers lie more than the plan's 30 ps from the
+  mean at SS on run 061's layout (worst -45.4 ps) and 233 at FF, though
+  the sign-off's spread, 45.4 ps, is within its 58.8 ps (42 of 1,707 on
+  run 051's layout);
 - the netlist is larger than the plan allows for: 144,895 cells fill
   62.8% of the locked core against the plan's 47%, because of the
   rotating gather (design review G2, 53.5% before commit 2db136f) and the
   operation records, and the gather's zero mask only clears bytes that are
   never written (G3);
-- the data-path column is 69.8% full after placement of the current RTL,
-  and its densest bin 80.6% (run 056), over the plan's 60% (71.3% in the
-  densest bin on run 051's layout);
+- the data-path column is 73.4% full on run 061's final layout, and its
+  densest bin 91.5%, over the plan's 60% (69.8% and 80.6% after
+  placement in run 056; 59.4% and 71.3% on run 051's layout);
 - the cell count is over the plan's estimate, because the gather rotates
   a 128-byte window in each of eight lanes (specification, Word gather)
   and the table keeps 80 operation records;

@@ -209,7 +209,13 @@ builds the bench with Verilator and runs each of them, and the sign-off
      - LINE_CREDITS at reset and after the values 1, 3, 0x102, 0 and 200,
        packets to register numbers 2 and 0xFF, a packet behind an operation
        that has not finished its requests, GATE_ENABLE at 0, at
-       0xFFFFFFFE and at 1 with idle gaps between bursts.
+       0xFFFFFFFE and at 1 with idle gaps between bursts. Each value is
+       probed by the most lines in flight, which must equal the value: one
+       9-line operation at 40 cycles of latency for values up to 8, and
+       for 128 (reset, 0 and 200) sixteen 9-line operations at 200 cycles,
+       so that all 128 credits are used before the first response. The
+       same probe follows the exception hold, the kill and the reset in
+       the faults, kill and reset runs.
      - configuration registers, D11
    * - ``+test=latency``
      - 80 operations of ``nf`` 2, 4 and 8 with whole words, one at a time,

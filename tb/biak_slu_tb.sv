@@ -386,20 +386,27 @@ module biak_slu_tb;
     wait_idle(4);
   endtask
 
-  // Offer one 9-line operation against a slow L1D and compare the most
-  // lines in flight with the credits that should apply.
+  // Offer 9-line operations against a slow L1D and compare the most lines
+  // in flight with the credits that should apply. Up to 8 credits, one
+  // operation at 40 cycles shows the bound. Above 8, sixteen operations
+  // (144 lines) at 200 cycles, so that every one of up to 128 credits is
+  // used before the first response returns.
   task automatic probe_credits(int expected, string what);
-    slu_op op = new_op(fresh_base(1, 8), 8, 0, 0, 64);
+    int count = expected < 9 ? 1 : 16;
+    int latency = expected < 9 ? 40 : 200;
+    int lines = 9 * count;
+    int bound = expected < lines ? expected : lines;
     int was_min = l1d_lat_min;
     int was_max = l1d_lat_max;
     bit was_order = l1d_in_order;
-    settings(40, 40, 1, 100, 100);
+    settings(latency, latency, 1, 100, 100);
     wait_idle(4);
     max_outstanding = 0;
-    run_one(op);
-    if (max_outstanding != (expected < 9 ? expected : 9))
-      fail($sformatf("%s: %0d lines in flight at most, expected %0d", what, max_outstanding,
-                     expected < 9 ? expected : 9));
+    for (int i = 0; i < count; i++)
+      offer_checked(new_op(fresh_base(1, 8), 8, 0, 0, 64));
+    wait_idle(4);
+    if (max_outstanding != bound)
+      fail($sformatf("%s: %0d lines in flight at most, expected %0d", what, max_outstanding, bound));
     l1d_lat_min = was_min;
     l1d_lat_max = was_max;
     l1d_in_order = was_order;

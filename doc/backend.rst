@@ -377,10 +377,35 @@ given in the Biak-SLU integration notes, section Hand-off views.
 Sign-off
 --------
 
-``make signoff`` builds the GDS, writes the bump file, runs
-``signoff run signoff/biak_slu.toml`` into ``build/signoff/full`` with its
-output in ``build/signoff/full.log``, and then runs our own checks,
-whatever the verdict. It fails if the run or any check fails.
+``make signoff`` builds the GDS and writes the bump file. Then
+``scripts/signoff_steps.sh`` runs, one after another and whatever the
+verdicts before, ``signoff run signoff/biak_slu.toml`` into
+``build/signoff/full``, the project's own checks below with their failing
+cases, and ``make eco-signoff`` (the ECO on the frozen layout, its own
+run and the change count). Each step writes ``build/signoff/steps/STEP.log``.
+The last lines are a summary: each step's result, and for each step that
+did not pass the lines of its log that name the miss with its figure (the
+sign-off checks that failed or stayed open with their items, the own
+checks' FAIL and OPEN lines), then one verdict:
+
+* ``make signoff: FAIL``, exit 1, when a step failed;
+* ``make signoff: OPEN``, exit 0, when no step failed and one or more left
+  an item open because ``signoff/pending`` lists it, as the sign-off's
+  own ``SIGNOFF OPEN`` does;
+* ``make signoff: PASS`` when every step passed with nothing open.
+
+Neither FAIL nor OPEN is signed off; only ``SIGNOFF PASS`` of both
+sign-off runs is. ``make signoff-steps-cases`` (in CI) runs the step
+runner on stand-in steps in ``tests/cases/signoff_steps``: all passing,
+two left open, and failing ones, one of which names no miss and is shown
+by its last lines. Each must give its verdict, exit code and lines.
+
+The plan limits that the own checks hold (utilization, the column and
+the port registers' clock arrival) stay open rather than failed while
+``signoff/pending`` lists them (keys ``utilization``,
+``column_density``, ``clock_port_skew``). The row opens the item whatever
+its figure, so a worse figure on a new layout is also only open; the
+check prints the figure of the layout it read each time.
 
 .. list-table::
    :header-rows: 1
@@ -396,8 +421,9 @@ whatever the verdict. It fails if the run or any check fails.
      - a chain cut in a copy of the netlist
    * - ``check-clock``
      - port registers within 30 ps of the mean arrival, every corner and
-       mode
-     - a port register clocked late in a copy of the layout
+       mode (open while ``signoff/pending`` lists ``clock_port_skew``)
+     - a port register clocked late in a copy of the layout, with an
+       empty pending list; a pending list that cannot be read
    * - ``check-idle-power``
      - idle standard-cell power at most 15% of the workload's
      - ``tests/cases/power/small_full_load.json``
@@ -427,7 +453,7 @@ Release 1.0 is judged on the layout that the committed files build:
 ``make gds`` takes the frozen design through the flow to the repaired,
 routed layout, and ``make release`` then runs, on that layout (or on
 another routed folder given with ``LAYOUT=``), the sign-off of both levels
-with ``--release``, our own checks with ``FLOW_RESULTS`` set to it, the
+with ``--release``, the own checks with ``FLOW_RESULTS`` set to it, the
 ECO on it with its own sign-off, and the hand-off of both designs.
 
 The earlier release layout, run 012's database of the RTL before the

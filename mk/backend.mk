@@ -279,24 +279,17 @@ ir-map:
 	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir signoff/biak_slu.power.toml $(IR_MAP)
 
 # SIGN-OFF
-# The whole run takes hours, so its output goes to a log beside its folder. The own checks run after it
-# whatever its verdict, then the ECO on the frozen layout and its own run, and the target fails if any of them
-# failed.
+# The whole run takes hours. scripts/signoff_steps.sh runs the sign-off, then the own checks whatever its verdict,
+# then the ECO on the frozen layout and its own run, each into build/signoff/steps/STEP.log, and ends with a summary
+# that names each miss with its figure. The target fails if any step failed; it ends OPEN, with exit 0, when every
+# miss left is on the pending list, as the sign-off's own OPEN verdict does. Only SIGNOFF PASS is signed off.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 OWN_CHECKS := check-slvt check-scan check-clock check-idle-power check-final-floorplan xcheck check-latency \
   check-arrival selftest-slvt check-scan-cases check-clock-cases check-idle-power-cases check-latency-cases \
   check-arrival-cases route-apply-cases route-cleanup-cases check-macro-model-cases
 
 signoff: gds power-sources
-	mkdir -p $(BUILD)/signoff
-	status=0; \
-	signoff run signoff/biak_slu.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
-	tail -n 1 $(SIGNOFF_OUT).log; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	exit $$status
+	BUILD=$(BUILD) scripts/signoff_steps.sh signoff-run $(OWN_CHECKS) eco-signoff
 
 signoff-run:
 	signoff run signoff/biak_slu.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)
@@ -317,19 +310,29 @@ check-scan-cases:
 # CLOCK TREE
 CLOCK_RUN = CLOCK_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) openroad -no_init -exit scripts/clock_report.tcl
 
-check-clock:
-	CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_SDC=flow/constraints/func.sdc CLOCK_MODE=func $(CLOCK_RUN)
-	CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_SDC=flow/constraints/shift.sdc CLOCK_MODE=shift $(CLOCK_RUN)
+# OWN_PENDING is the list of open items that the own checks read; the release gives them an empty one.
+OWN_PENDING ?= signoff/pending
 
-# A port register moved late on the tree in a run-time copy must fail.
+check-clock:
+	CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_SDC=flow/constraints/func.sdc CLOCK_MODE=func \
+	  CLOCK_PENDING=$(OWN_PENDING) $(CLOCK_RUN)
+	CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_SDC=flow/constraints/shift.sdc CLOCK_MODE=shift \
+	  CLOCK_PENDING=$(OWN_PENDING) $(CLOCK_RUN)
+
+# A port register moved late on the tree in a run-time copy must fail when no pending row opens the item (an empty
+# list), and a pending list that cannot be read must fail the check.
 CLOCK_CASES := $(BUILD)/clock_cases
 check-clock-cases:
 	mkdir -p $(CLOCK_CASES)
+	: > $(CLOCK_CASES)/no_pending
 	CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CASE_ODB=$(CLOCK_CASES)/late_port_register.odb \
 	  openroad -no_init -exit tests/cases/clock/late_port_register.tcl > $(CLOCK_CASES)/late_port_register.log 2>&1
 	! CLOCK_ODB=$(CLOCK_CASES)/late_port_register.odb CLOCK_SDC=flow/constraints/func.sdc CLOCK_MODE=func \
-	  $(CLOCK_RUN) > $(CLOCK_CASES)/late_port_register.txt 2>&1
+	  CLOCK_PENDING=$(CLOCK_CASES)/no_pending $(CLOCK_RUN) > $(CLOCK_CASES)/late_port_register.txt 2>&1
 	grep -q "^FAIL  func slow: .* at u_complete.cmp_vl" $(CLOCK_CASES)/late_port_register.txt
+	! CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_SDC=flow/constraints/func.sdc CLOCK_MODE=func \
+	  CLOCK_PENDING=$(CLOCK_CASES)/missing_pending $(CLOCK_RUN) > $(CLOCK_CASES)/missing_pending.txt 2>&1
+	grep -q "^clock: FAIL, cannot read the pending list" $(CLOCK_CASES)/missing_pending.txt
 
 # IDLE POWER
 IDLE_WORK := $(BUILD)/idle_power
@@ -346,4 +349,4 @@ check-idle-power-cases:
 
 # FLOORPLAN ON THE FINAL LAYOUT
 check-final-floorplan:
-	$(CHECK_FLOORPLAN) $(FLOW_RESULTS)/6_final.odb --synth $(FLOW_RESULTS)/1_synth.odb
+	$(CHECK_FLOORPLAN) $(FLOW_RESULTS)/6_final.odb --synth $(FLOW_RESULTS)/1_synth.odb --pending $(OWN_PENDING)

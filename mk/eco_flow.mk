@@ -104,7 +104,8 @@ SIGNOFF_FLAGS ?=
 eco-signoff: eco
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/biak_slu_eco.toml -D layout=$(LAYOUT) $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_OUT).log 2>&1 || status=1; \
-	tail -n 1 $(ECO_SIGNOFF_OUT).log; \
+	signoff run signoff/biak_slu_eco.toml -D layout=$(LAYOUT) $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT) 2>&1 \
+	  | tee $(ECO_SIGNOFF_OUT).log; \
+	[ "$${PIPESTATUS[0]}" -eq 0 ] || status=1; \
 	$(MAKE) --no-print-directory eco-count eco-count-cases || status=1; \
 	exit $$status

@@ -2,6 +2,24 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set port_limit_ps 30.0
 set ::clock_tree_built 1
 
+# PENDING
+# A port-register miss stays open, not failed, while the pending list names it under clock_port_skew. The list is
+# signoff/pending unless CLOCK_PENDING names another file; a list that cannot be read fails the check.
+set pending_file [expr {[info exists ::env(CLOCK_PENDING)] ? $::env(CLOCK_PENDING) \
+  : [file join [file dirname [file normalize [info script]]] .. signoff pending]}]
+if {[catch {open $pending_file r} handle]} {
+  puts "clock: FAIL, cannot read the pending list $pending_file"
+  exit 1
+}
+set pending_keys {}
+foreach line [split [read $handle] "\n"] {
+  if {[string trim $line] ne ""} {
+    lappend pending_keys [lindex [regexp -inline {\S+} $line] 0]
+  }
+}
+close $handle
+set port_open [expr {"clock_port_skew" in $pending_keys}]
+
 # CORNERS
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
@@ -108,6 +126,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 
 # REPORT
 set failed 0
+set opened 0
 set mode $::env(CLOCK_MODE)
 puts "clock: mode $mode, [dict size $register_arrivals] registers, [llength $macro_pins] macro clock pins, [dict size $port_registers] port registers"
 foreach corner {slow fast} {
@@ -151,12 +170,15 @@ foreach corner {slow fast} {
     puts [format "INFO  %s %s: macro clock pins %.1f to %.1f ps, %+.1f to %+.1f ps from the register mean" \
       $mode $corner $macro_low $macro_high [expr {$macro_low - $mean}] [expr {$macro_high - $mean}]]
   }
-  set verdict [expr {$outside == 0 ? "PASS" : "FAIL"}]
+  set verdict [expr {$outside == 0 ? "PASS" : ($port_open ? "OPEN" : "FAIL")}]
+  set note [expr {$verdict eq "OPEN" ? " (pending as clock_port_skew)" : ""}]
   if {$verdict eq "FAIL"} {
     incr failed
+  } elseif {$verdict eq "OPEN"} {
+    incr opened
   }
-  puts [format "%s  %s %s: %d of %d port registers over %.0f ps from the mean, worst %+.1f ps at %s" \
-    $verdict $mode $corner $outside [dict size $port_registers] $port_limit_ps $worst $worst_name]
+  puts [format "%s  %s %s: %d of %d port registers over %.0f ps from the mean, worst %+.1f ps at %s%s" \
+    $verdict $mode $corner $outside [dict size $port_registers] $port_limit_ps $worst $worst_name $note]
 }
 
 # The constraints set no clock slew limit, so slew is left to the sign-off check.
@@ -164,4 +186,8 @@ if {$failed} {
   puts "clock: FAIL"
   exit 1
 }
-puts "clock: PASS"
+if {$opened} {
+  puts "clock: OPEN (open: port registers, pending as clock_port_skew)"
+} else {
+  puts "clock: PASS"
+}

@@ -406,7 +406,23 @@ Closed:
 - the register-file models' check on a read and a write of one address
   starts after the first idle cycle, so that a gate-level run that starts
   every register at one does not stop before reset (`make
-  check-macro-model-cases`).
+  check-macro-model-cases`);
+- the bench's LINE_CREDITS probe at 128 (at reset, after the values 0 and
+  200, and after an exception hold, a kill and a reset) puts 144 lines
+  at 200 cycles of latency, so all 128 credits are used and exactly 128
+  lines must be in flight (commit aed968f). A copy of the RTL that stores
+  127 for 0 and for values above 128 fails `+test=config`; the earlier
+  probe used one 9-line operation and could not tell 127 from 128;
+- `make signoff` runs the sign-off, the own checks and the ECO's own run
+  one after another, each into `build/signoff/steps/STEP.log`, and ends
+  with a summary of each step's result and the lines that name each miss
+  with its figure, then `make signoff: FAIL` (exit 1), `OPEN` (exit 0,
+  every miss left on `signoff/pending`, as the sign-off's own `SIGNOFF
+  OPEN`) or `PASS`. Before, a failed step showed only make's error line
+  at the end. `make check-clock` now leaves the port registers' 30 ps
+  item open under the `clock_port_skew` row, as the floorplan check does
+  for utilization and the column, and `make release` gives the own
+  checks an empty pending list (back-end notes, Sign-off).
 
 Open (see `signoff/pending` and `runs/`):
 
@@ -454,11 +470,21 @@ Open (see `signoff/pending` and `runs/`):
   reached the GDS from run 058's results up to detailed routing. From an
   empty folder the flow to the GDS takes about 4 h 55 min here (1 h 40
   min to detailed routing, 2 h 49 min of it, 26 min after it), and the
-  sign-off 58 minutes more (row `clean_rebuild`);
+  sign-off 58 minutes more (row `clean_rebuild`). From a clean checkout
+  of commit 21d7168, `make signoff` exited with 2 and its last lines named
+  no failed step. Of its steps, `make check-clock` failed in both modes
+  on run 061's layout (the port registers above), while both sign-off
+  runs end `SIGNOFF OPEN` under their pending rows with exit 0. With the
+  summary and the open port-register item, run 061's figures lead to
+  `make signoff: OPEN`, which is not signed off; `make signoff` has not
+  yet been run with them;
 - 698 of 1,938 port registers lie more than the plan's 30 ps from the
   mean at SS on run 061's layout (worst -45.4 ps) and 233 at FF, though
   the sign-off's spread, 45.4 ps, is within its 58.8 ps (42 of 1,707 on
-  run 051's layout);
+  run 051's layout). `make check-clock` reports the item open under the
+  `clock_port_skew` row; that row, like the `utilization` and
+  `column_density` rows of the floorplan check, opens its item whatever
+  the figure, and the check prints the figure of the layout it read;
 - the netlist is larger than the plan allows for: 144,895 cells fill
   62.8% of the locked core against the plan's 47%, because of the
   rotating gather (design review G2, 53.5% before commit 2db136f) and the
@@ -504,7 +530,8 @@ sign-off. `make` builds every result from the committed files into
 | `make release` | release 1.0 on the flow's own layout (or `LAYOUT=`): both `--release` sign-off runs, the own checks, the ECO's own run and change count, and the hand-off of both designs (hours; outside CI) |
 | `make handoff` | the views of both designs (database, GDS, abstract LEF, netlist, SPEF and timing model for SS, TT and FF, SDC of each mode) in `build/handoff/biak_slu` and `build/handoff/biak_slu_eco`; `LAYOUT=` names another routed database |
 | `make ir-map` | the drop of each rail from the whole sign-off run, with the bump feed points |
-| `make signoff` | GDS, bump file, `signoff run` and the project's own checks, then the ECO and its own run (hours; outside CI) |
+| `make signoff` | GDS, bump file, `signoff run`, the project's own checks, then the ECO and its own run, one after another, ending with a summary of each miss and its figure and `make signoff: FAIL`, `OPEN` or `PASS` (hours; outside CI; only `SIGNOFF PASS` of both runs is signed off) |
+| `make signoff-steps-cases` | the step runner of `make signoff` on stand-in steps that pass, stay open and fail (in CI) |
 | `make eco-sources`, `make eco-rtl-sim` | the patched RTL and bench under `build/eco`, and the ECO bench runs |
 | `make eco`, `make eco-count`, `make eco-signoff` | the ECO stage on the frozen routed database (or on `LAYOUT`, with `ECO_BASE_COMMIT` for a database of an older RTL), the change count against it, and `signoff run signoff/biak_slu_eco.toml` |
 | `make check-latency` | the line pipeline and squash latency on the RTL |
@@ -513,7 +540,8 @@ sign-off. `make` builds every result from the committed files into
 The test command that CI runs is `make ci`. Its steps run side by side:
 the sign-off function checks of `biak_slu` and of `biak_slu_eco` (with the
 ECO's early check on its synthesized netlist), the model tests, the
-gather check and the flow through global placement with its checks. On a
+gather check, the cases of `make signoff`'s step runner and the flow
+through global placement with its checks. On a
 clean clone at commit 80d2919 it took 28 minutes (1,681 s) beside a
 6-thread detailed route. At commit fd65d28 it took 38 minutes (2,262 s),
 beside two sign-off runs and the hand-off, and at commit 1da56f6 34

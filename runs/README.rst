@@ -716,3 +716,14 @@ something has a record beside this file.
      -
      - 9 of 166,848 instances touched
      - 061_first_route.rst
+   * - 063
+     - 9903556 (RTL of 2db136f), make gds from an empty build folder
+     - GDS and the sign-off run (``SIGNOFF OPEN``: slack, clocks, electrical; record passes)
+     - -10.4 (sign-off, SS)
+     -
+     - -5.1 (sign-off, FF)
+     - -128.2 / -32.6 after global route, -47.2 / +8.4 after its repair
+     - 0 after round 21 (71,905 after round 0, 15,789 after round 1)
+     -
+     - 160,931 placed
+     - README, Status

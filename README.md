@@ -476,8 +476,19 @@ Open (see `signoff/pending` and `runs/`):
   on run 061's layout (the port registers above), while both sign-off
   runs end `SIGNOFF OPEN` under their pending rows with exit 0. With the
   summary and the open port-register item, run 061's figures lead to
-  `make signoff: OPEN`, which is not signed off; `make signoff` has not
-  yet been run with them;
+  `make signoff: OPEN`, which is not signed off. Run 063 (`make gds` from
+  an empty build folder at commit 9903556, 8 threads, detailed routing
+  at 6) reached the GDS in 4 h 29 min with run 061's figures at every
+  stage read (71,905 and 15,789 violations after rounds 0 and 1, none
+  after round 21, 821 swaps). On it, the steps of `make signoff` up to
+  the ECO, run by `scripts/signoff_steps.sh` in two groups side by side,
+  gave: `signoff run` `SIGNOFF OPEN` (26 pass, record among them; slack,
+  clocks and electrical open with run 061's figures), check-clock and
+  check-final-floorplan OPEN, and check-slvt, check-scan, check-scan-cases,
+  check-clock-cases, check-idle-power, check-idle-power-cases and
+  route-apply-cases PASS. The layout-independent checks passed on the
+  same RTL that day. `make eco-signoff` was not run on run 063, so
+  `make signoff` has still not run end to end as one command;
 - 698 of 1,938 port registers lie more than the plan's 30 ps from the
   mean at SS on run 061's layout (worst -45.4 ps) and 233 at FF, though
   the sign-off's spread, 45.4 ps, is within its 58.8 ps (42 of 1,707 on
